@@ -179,9 +179,10 @@ The last bit of codeword B of a pair that ends with word *k* is bit
 
 Ordering, frame start and PRBS type take effect together at a pair
 boundary: the first word that has position 0 under the old frame start is
-the first word that uses the new values, and its position is computed from
-the new frame start. The pair that follows a change of frame start is
-therefore usually short and is not tallied.
+the first word that uses the new values. When the frame start changes, the
+words from that one up to the first word with position 0 under the new
+frame start belong to no pair. They give no record and no count, so a
+change of frame start never produces a short pair.
 
 Tally
 -----
@@ -204,8 +205,11 @@ For each codeword of a tallied pair:
   counter.
 
 Every other codeword that reaches the last word of a pair counts one in the
-unlocked counter of its flow. Its record still shows the counts over the
-words that the core saw, with the tallied bit clear. A pair that never
+unlocked counter of its flow. Its record still shows the counts, with the
+tallied bit clear, over the words that the core saw in sequence up to the
+close: from position 0, or from the first word after a break in the
+sequence. Symbols are flagged only in words whose lane was locked for the
+word and the one before, so errors in other words do not show there. A pair that never
 reaches position 16 (its quad stopped or was reset) gives no record and no
 count. Every pair that the module sends at line rate while the quad is
 locked and nothing is being reset is tallied.
@@ -309,7 +313,7 @@ request whose hop count is not zero with the count reduced by one, and a
 response unchanged. It takes a request with hop count zero: the request's
 bytes leave as idle, and the response is sent when the request is done,
 starting after the request's last byte and never in the middle of a
-forwarded frame. The ring master must wait for the response to each
+forwarded frame. A write's response echoes the data as sent. The ring master must wait for the response to each
 request before it sends the next. A frame that reaches a node while it
 sends a response is lost.
 
@@ -343,9 +347,9 @@ the others through a handshake with their clock domain.
      - RING_STATUS
      - R
      - ring
-     - bits 2 to 0: quad A, quad B and core in reset; bits 6 to 4: their
-       configuration not yet loaded; bits 10 to 8: their channel busy with a
-       request that timed out
+     - bits 0, 1 and 2: quad A, quad B and core in reset; bits 4, 5 and 6:
+       their configuration not yet loaded; bits 8, 9 and 10: their channel
+       busy with a request that timed out
    * - 0x0010
      - RXA_CONFIG
      - RW
@@ -366,7 +370,7 @@ the others through a handshake with their clock domain.
      - SWAP
      - W
      - core
-     - page swap; any data
+     - page swap; any data, which the answer echoes
    * - 0x0100
      - CORE_STATUS
      - R

@@ -11,7 +11,7 @@ module ICGx1_ASAP7_75t_L (
 
   always_latch begin
     if (!CLK) begin
-      open_q <= ENA | SE;
+      open_q = ENA | SE;
     end
   end
 

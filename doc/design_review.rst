@@ -1,0 +1,139 @@
+Design review of the FEA plan
+=============================
+
+The plan was reviewed against the requirements before design work began,
+and again later by reading the plan alone. Each finding below gives the
+case that fails, its severity, what the design does about it, and the test
+or run that shows it. Test names are the runs of the top-level testbench
+(``test=...``) and the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A pair seen only in part (lock gained mid-pair, a core reset alone,
+       frame start or ordering written mid-pair) reads as locked at its
+       close, lands in a high bin and fires the trigger.
+     - serious
+     - Each FIFO word carries the quad's lock bits and its position. A pair
+       is tallied only if all 17 words were seen in order and locked.
+       Loads take effect only at a pair boundary. Other pairs count as
+       unlocked.
+     - ``test=prbs``, ``test=midtraffic``, ``test=reset_alone``
+   * - R2
+     - A clock gate closed by back-pressure hides the core reset, so
+       ``rec_valid`` stays high in reset and stale valid bits survive.
+     - serious
+     - Every gate enable includes its domain's synchronized reset. The
+       minimum core reset covers the synchronizer, the gate latch and one
+       gated cycle.
+     - ``test=trace`` (reset under back-pressure), the four-state
+       simulation, gate-level runs from random starts
+   * - R3
+     - Readout races a page swap, and a swap hangs on a flow whose quad
+       sends nothing.
+     - serious
+     - The swap acts in the core clock between increment bursts and is
+       answered only when both old pages are final. It never waits for a
+       receive clock.
+     - ``test=hist`` (swap then at once the busiest bin; swap with quad B
+       in reset; swap with ``rxclk_a`` stopped)
+   * - R4
+     - The 2% IR budget fails if the chip's bumps are modelled at a coarse
+       pitch.
+     - serious
+     - Each rail is fed along its M9 straps as block pins, and the drop is
+       derived from the power density in the specification.
+     - the flow's grid analysis on the placed design, then the ir check
+   * - R5
+     - The feedthrough rank, clocked after the core mean, fails hold on
+       every ``tx_in`` bit at the fast corner.
+     - minor
+     - The rank is clocked at or before the mean, with a hold cell per bit
+       reserved in the size estimate.
+     - fast-corner hold on ``tx_in`` after the clock tree
+   * - R6
+     - A and B of one flow often close in the same codeword bin, and
+       overlapping read-modify-writes lose an increment.
+     - minor
+     - ``cw_hist`` serializes its operations and adds two in one operation
+       when A and B share a bin.
+     - ``test=workload`` (exact codeword histogram, mostly bin 0)
+   * - R7
+     - A full flag FIFO could stall the writer or drop words silently.
+     - minor
+     - The writer never stalls. A full FIFO drops the word and sets a
+       sticky overflow flag, and the pair is not tallied.
+     - ``test=workload`` (flag never set), ``test=overflow`` (core clock
+       stopped)
+   * - R8
+     - A reset of one side of a flag FIFO restarts one pointer against a
+       live one, and a ring request to a quad in reset never gets its
+       acknowledge.
+     - minor
+     - The FIFO reset is a handshake that zeroes each pointer only after
+       the other side is held. A request to a domain in reset is answered
+       with an error.
+     - ``test=reset_alone``, ``test=ring``
+   * - R9
+     - Records held in the output stage could be overwritten by new ones.
+     - minor
+     - Only records still in the buffer are dropped, the oldest first, and
+       counted.
+     - ``test=trace``
+   * - R10
+     - 16 chains of 800 flops cannot hold 11,000 to 13,000 flops split by
+       domain and edge.
+     - minor
+     - 24 chains, the count following the flop census.
+     - the scan shift simulation through every chain
+   * - R11
+     - 2% of 0.63 V would be 12.6 mV, but power and IR are judged at the
+       typical corner.
+     - minor
+     - The budget is 14 mV at 0.7 V.
+     - none needed
+   * - R12
+     - The locked size check allows twice the planned 50,000 cells.
+     - left as is
+     - Synthesis settings alone move the count by half, so the limit stays
+       a ceiling. ``NUM_ORDERINGS`` brings the count nearest 50,000.
+     - the cell count recorded in ``runs/``
+   * - R13
+     - One lane could carry PCS lanes of both flows.
+     - left as is
+     - Flow 0 is on quad A and flow 1 on quad B, since the quads have
+       unrelated phase.
+     - ``test=orderings``
+   * - S1
+     - With ``rxclk_a`` stopped and its reset high, a swap waits forever
+       for flow 0's pair boundary, and all readout waits with it.
+     - serious
+     - The swap acts in the core clock between increment bursts for each
+       flow, so it never depends on a receive clock.
+     - ``test=hist`` (swap with ``rxclk_a`` stopped)
+   * - S2
+     - After a timed-out toggle request, the next request finds request
+       equal to acknowledge and reports success without being executed.
+     - serious
+     - The channels use a four-phase level handshake. A timed-out request
+       stays pending with its operands, and every later request to that
+       domain is answered with an error until the domain answers.
+       Configuration is reloaded from the ring's registers whenever a
+       domain's configuration-valid flag is low.
+     - ``test=ring`` (time-out, retry while stopped, configuration in use
+       after the clock returns)
+   * - S3
+     - A burst that makes a codeword uncorrectable also drops lock under a
+       common unlock rule, so the worst codewords go uncounted.
+     - serious
+     - The generator runs freely once locked, and lock drops only after 64
+       words in a row with more than 40 bit errors each.
+     - ``test=prbs`` (a two-cycle burst over every symbol of a lane is
+       tallied and triggers)
