@@ -1,0 +1,29 @@
+# Detailed placement and repair at the slow and fast corners
+
+source flow/fea.tcl
+load_stage 3_scan_stitch
+
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+# The scan enable and the chain ends are new nets here, and the enable
+# reaches every flop.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# Report
+estimate_parasitics -placement
+source flow/report.tcl
+report_stage 3_dpl
+save_picture $build/3_dpl.png
+
+save_stage 3_dpl

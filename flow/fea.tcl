@@ -1,0 +1,106 @@
+# Dorado-FEA flow settings
+
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 8
+suppress_message PPL 70
+suppress_message STA 1212
+
+# Libraries
+set vt_flavours {LVT SLVT}
+set lib_groups {AO INVBUF OA SEQ SIMPLE}
+set srams {fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# Floorplan
+set utilization 0.48
+set aspect 1.3
+set core_margin 2.16
+set macro_halo 2.0
+set sram_pin_halo 4.0
+set rx_density 0.55
+set capture_density 0.5
+set feedthrough_density 0.45
+set channel_density 0.8
+
+# Power grid
+set strap_pitch 5.4
+set mesh_pitch 12.0
+set mesh_width 1.6
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set setup_margin 0
+set hold_margin 15
+
+# Scan
+set scan_chains 24
+set sync_first_stage {*meta*}
+
+# Corners and resistances
+proc read_libraries {{corners {slow SS fast FF}}} {
+  global platform vt_flavours lib_groups srams
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+  }
+  foreach sram $srams {
+    read_lef $platform/lef/$sram.lef
+  }
+  define_corners {*}[dict keys $corners]
+  dict for {corner tag} $corners {
+    foreach vt $vt_flavours {
+      foreach group $lib_groups {
+        read_liberty -corner $corner \
+          [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+      }
+    }
+    # The SRAMs have only a typical view, which stands in at every corner.
+    foreach sram $srams {
+      read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+    }
+  }
+}
+
+proc set_resistances {} {
+  global platform
+  source $platform/setRC.tcl
+  # Give M8 and M9 the extraction rules' resistance. The platform leaves
+  # them at zero, which stops the grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+}
+
+proc read_constraints {} {
+  global scan_free
+  # Leave scan_en and test_mode free so that repair sees shift paths too.
+  set scan_free 1
+  read_sdc constraints/fea_func.sdc
+}
+
+proc load_stage {name} {
+  global build dont_use
+  read_libraries
+  read_db $build/$name.odb
+  read_constraints
+  set_resistances
+  set_dont_use $dont_use
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# Print a result line that the Makefile shows.
+proc note {text} {
+  puts "\[stage\] $text"
+}

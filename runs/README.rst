@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its day. The records
+beside this file give the reports and what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01_first_synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,245 (9,979 cells, 4,354 macros)
+   * - r02_timing_driven_placement
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r03_scan_enable_bound
+     - detailed placement (repair)
+     - -25.1 at an SE pin
+     - -7,009
+     -
+     - 30% at global placement
+     -
+     -
+   * - r04_first_placement
+     - detailed placement
+     - +26.9 (core_clk +200.5, rx +105.9)
+     - 0
+     - +13.8
+     - 10% at global placement
+     - not routed
+     - 11,604 cells, 54.0% utilization
