@@ -3,7 +3,7 @@
 package fea_pkg;
 
   // sizing
-  localparam int NUM_ORDERINGS = 8;
+  localparam int NUM_ORDERINGS = 4;
   localparam int ORDER_W = 4;
 
   // lanes and frame
