@@ -76,14 +76,26 @@
     "top": "fea_tb",
     "files": [
       "model/fea_model_pkg.sv",
+      "tb/fea_bench_pkg.sv",
+      "tb/fea_bench_tests.sv",
+      "tb/fea_tb_pins.sv",
       "tb/fea_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=orderings +seed=1",
+      "+test=lock +seed=1",
+      "+test=histograms +seed=1",
+      "+test=trace +seed=1",
+      "+test=ring +seed=1",
+      "+test=reset_alone +seed=1",
+      "+test=reset_together +seed=1",
+      "+test=core_stop +seed=1",
+      "+test=config_change +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -44,6 +44,7 @@ module trace
   logic [TOTAL_W-1:0]    write_total;
   logic [15:0]           write_seq;
   logic [1:0][1:0]       over;
+  logic [1:0][1:0]       over_held;
   logic [1:0]            flow_over;
   logic                  write_over;
   logic [REC_W-1:0]      record;
@@ -103,7 +104,17 @@ module trace
     end
   end
 
-  assign flow_over = write_flow ? over[1] : over[0];
+  // Judge the threshold at the close, as the trigger does, since a load can
+  // change it before the records are written.
+  for (genvar f = 0; f < 2; f++) begin : g_over_held
+    always_ff @(posedge gclk) begin
+      if (close[f]) begin
+        over_held[f] <= over[f];
+      end
+    end
+  end
+
+  assign flow_over = write_flow ? over_held[1] : over_held[0];
   assign write_over = write_cw ? flow_over[1] : flow_over[0];
 
   always_comb begin
