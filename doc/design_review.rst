@@ -25,7 +25,7 @@ or run that shows it. Test names are the runs of the top-level testbench
        is tallied only if all 17 words were seen in order and locked.
        Loads take effect only at a pair boundary. Other pairs count as
        unlocked.
-     - ``test=prbs``, ``test=midtraffic``, ``test=reset_alone``
+     - ``test=lock``, ``test=config_change``, ``test=reset_alone``
    * - R2
      - A clock gate closed by back-pressure hides the core reset, so
        ``rec_valid`` stays high in reset and stale valid bits survive.
@@ -42,7 +42,7 @@ or run that shows it. Test names are the runs of the top-level testbench
      - The swap acts in the core clock between increment bursts and is
        answered only when both old pages are final. It never waits for a
        receive clock.
-     - ``test=hist`` (swap then at once the busiest bin; swap with quad B
+     - ``test=histograms`` (swap then at once the busiest bin; swap with quad B
        in reset; swap with ``rxclk_a`` stopped)
    * - R4
      - The 2% IR budget fails if the chip's bumps are modelled at a coarse
@@ -70,7 +70,7 @@ or run that shows it. Test names are the runs of the top-level testbench
      - minor
      - The writer never stalls. A full FIFO drops the word and sets a
        sticky overflow flag, and the pair is not tallied.
-     - ``test=workload`` (flag never set), ``test=overflow`` (core clock
+     - ``test=workload`` (flag never set), ``test=core_stop`` (core clock
        stopped)
    * - R8
      - A reset of one side of a flag FIFO restarts one pointer against a
@@ -117,7 +117,7 @@ or run that shows it. Test names are the runs of the top-level testbench
      - serious
      - The swap acts in the core clock between increment bursts for each
        flow, so it never depends on a receive clock.
-     - ``test=hist`` (swap with ``rxclk_a`` stopped)
+     - ``test=histograms`` (swap with ``rxclk_a`` stopped)
    * - S2
      - After a timed-out toggle request, the next request finds request
        equal to acknowledge and reports success without being executed.
@@ -135,5 +135,5 @@ or run that shows it. Test names are the runs of the top-level testbench
      - serious
      - The generator runs freely once locked, and lock drops only after 64
        words in a row with more than 40 bit errors each.
-     - ``test=prbs`` (a two-cycle burst over every symbol of a lane is
+     - ``test=lock`` (a two-cycle burst over every symbol of a lane is
        tallied and triggers)
