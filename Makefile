@@ -6,8 +6,9 @@ OPENROAD ?= openroad
 THREADS  := 8
 BUILD    ?= build/flow
 
-.PHONY: all synth floorplan place ir early floorplan-check floorplan-check-fails ci-flow clean-flow
-all: place
+.PHONY: all synth floorplan place cts route final ir clocks early signoff \
+        floorplan-check floorplan-check-fails ci-flow flow-check-fails clean-flow
+all: final
 
 FORCE:
 
@@ -54,7 +55,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 
 STAGE_TCL := flow/fea.tcl
 RUN_STAGE = @mkdir -p $(BUILD)/logs; \
-        BUILD=$(BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+        BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) \
         -log $(BUILD)/logs/$(1).log flow/$(1).tcl > $(BUILD)/logs/$(1).out 2>&1 || \
         { tail -20 $(BUILD)/logs/$(1).out; exit 1; }; \
         grep -E "^\[stage\]" $(BUILD)/logs/$(1).log || true
@@ -79,16 +80,55 @@ $(eval $(call flow_stage,3_dpl,$(BUILD)/3_scan_stitch.odb,$(SDC)))
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_dpl.odb
 
-ir: $(BUILD)/3_dpl.odb
-	$(call RUN_STAGE,ir)
+# ---------------------------------------------------------------------------
+# Clock trees, routing and the final database
+
+$(eval $(call flow_stage,4_cts,$(BUILD)/3_dpl.odb,$(SDC)))
+$(eval $(call flow_stage,5_grt,$(BUILD)/4_cts.odb,$(SDC)))
+$(eval $(call flow_stage,5_drt,$(BUILD)/5_grt.odb,))
+$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC)))
+$(eval $(call flow_stage,6_final,$(BUILD)/6_eco.odb,))
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_drt.odb
+final: $(BUILD)/6_final.gds
+
+# Stream the final DEF with the flow's KLayout script and the platform's
+# layer map. The DEF goes into the flow's results folder first, because
+# the generated layer technology finds its LEFs relative to the DEF.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(BUILD)/logs/6_gds.out 2>&1 || \
+	  { tail -20 $(BUILD)/logs/6_gds.out; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	@ls -l $@
+
+# Static IR drop and clock tree figures of any saved stage
+IR_STAGE ?= 3_dpl
+ir: $(BUILD)/$(IR_STAGE).odb
+	@mkdir -p $(BUILD)/logs
+	STAGE=$(IR_STAGE) $(CHECK) -log $(BUILD)/logs/ir_$(IR_STAGE).log flow/ir.tcl \
+	  > $(BUILD)/logs/ir_$(IR_STAGE).out 2>&1 || { tail -20 $(BUILD)/logs/ir_$(IR_STAGE).out; exit 1; }
+	@grep -E "^\[stage\]" $(BUILD)/logs/ir_$(IR_STAGE).log
+
+CLOCK_STAGE ?= 4_cts
+clocks: $(BUILD)/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/logs
+	@for corner in slow fast; do \
+	  STAGE=$(CLOCK_STAGE) CORNER=$$corner $(CHECK) -log $(BUILD)/logs/clocks_$(CLOCK_STAGE)_$$corner.log \
+	    flow/clocks.tcl > $(BUILD)/logs/clocks_$(CLOCK_STAGE)_$$corner.out 2>&1 || \
+	    { tail -20 $(BUILD)/logs/clocks_$(CLOCK_STAGE)_$$corner.out; exit 1; }; \
+	  grep -E "^\[stage\]" $(BUILD)/logs/clocks_$(CLOCK_STAGE)_$$corner.log; \
+	done
 
 # ---------------------------------------------------------------------------
 # Checks
 
-CHECK = BUILD=$(BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS)
+CHECK = BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
 
 early: $(BUILD)/3_dpl.odb
-	signoff run signoff/fea.toml --early $(BUILD)/3_dpl.odb
+	signoff run signoff/fea.toml --early $(BUILD)/3_dpl.odb --out $(BUILD)/signoff_early
 
 floorplan-check: $(BUILD)/2_floorplan.odb $(BUILD)/3_dpl.odb
 	STAGE=floorplan $(CHECK) scripts/check_floorplan.tcl
@@ -109,5 +149,29 @@ floorplan-check-fails: $(BUILD)/3_dpl.odb
 ci-flow: $(BUILD)/3_gpl.odb
 	MODE=flow DB=$(BUILD)/3_gpl.odb $(CHECK) scripts/check_flow.tcl
 
+# Show the flow check rejecting an SRAM with an open supply pin.
+flow-check-fails: $(BUILD)/3_gpl.odb
+	@mkdir -p $(BUILD)/logs
+	@if CASE=tests/cases/open_supply.tcl MODE=flow DB=$(BUILD)/3_gpl.odb $(CHECK) scripts/check_flow.tcl \
+	    > $(BUILD)/logs/flow_check_fails.log 2>&1; then \
+	  echo "flow check passed an open supply pin"; exit 1; fi
+	@grep "FAIL: every supply pin connected" $(BUILD)/logs/flow_check_fails.log
+	@echo "flow check rejected the open supply pin, as it must"
+
+# The whole sign-off on the final database, then the project's own
+# checks of the layout. From a clean checkout this builds everything.
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/fea.toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory clocks CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory ir IR_STAGE=6_final || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Verification and CI
+
+include verify.mk

@@ -2,7 +2,7 @@
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 suppress_message PPL 70
 suppress_message STA 1212
 
@@ -24,9 +24,10 @@ set feedthrough_density 0.45
 set channel_density 0.8
 
 # Power grid
-set strap_pitch 5.4
-set mesh_pitch 12.0
-set mesh_width 1.6
+set m5_strap {0.216 2.7}
+set m6_strap {0.288 5.4}
+set m7_strap {0.288 6.0}
+set mesh_strap {1.6 6.0}
 
 # Placement
 set signal_layers M2-M7
@@ -42,6 +43,7 @@ set sync_first_stage {*meta*}
 # Corners and resistances
 proc read_libraries {{corners {slow SS fast FF}}} {
   global platform vt_flavours lib_groups srams
+  set ::corner_names [dict keys $corners]
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_flavours {
     read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
@@ -84,9 +86,41 @@ proc load_stage {name} {
   global build dont_use
   read_libraries
   read_db $build/$name.odb
+  # Stages after the tree read the constraints with propagated clocks.
+  set ::clock_tree_built [expr {![regexp {^[23]_} $name]}]
   read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_resistances
   set_dont_use $dont_use
+}
+
+# Extract a routed database, or estimate the wires of a placed one.
+# The extracted wires go through a SPEF read at each corner, since one
+# read leaves the fast corner's hold a few ps off.
+proc stage_parasitics {} {
+  global platform build
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    estimate_parasitics -placement
+    return
+  }
+  catch {define_process_corner -ext_model_index 0 X}
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/reports/extracted_[pid].spef
+  file mkdir $build/reports
+  write_spef $spef
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
 }
 
 proc connect_supplies {} {

@@ -2,13 +2,13 @@
 
 # Sum the failing slack of a path group at a corner, in ps.
 proc group_slack {group corner delay} {
-  set paths [find_timing_paths -path_group $group -path_delay $delay -corner $corner \
+  set paths [find_timing_paths -path_group [list $group] -path_delay $delay -corner $corner \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set total 0.0
   foreach path $paths {
     set total [expr {$total + [get_property $path slack]}]
   }
-  set worst [find_timing_paths -path_group $group -path_delay $delay -corner $corner \
+  set worst [find_timing_paths -path_group [list $group] -path_delay $delay -corner $corner \
     -group_path_count 1 -endpoint_path_count 1]
   set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
   return [list $wns $total [llength $paths]]
@@ -63,8 +63,8 @@ proc report_stage {name} {
 
   # Worst paths of each group at the slow corner
   foreach group [sta::path_group_names] {
-    report_checks -path_group $group -corner slow -path_delay max -fields {fanout cap slew} \
-      -digits 1 -group_path_count 3 > $build/reports/$name.$group.paths
+    report_checks -path_group [list $group] -corner slow -path_delay max -fields {fanout cap slew} \
+      -digits 1 -group_path_count 3 > $build/reports/$name.[string map {" " _} $group].paths
   }
 }
 

@@ -47,3 +47,27 @@ beside this file give the reports and what each run decided.
      - 10% at global placement
      - not routed
      - 11,604 cells, 54.0% utilization
+   * - r05_orderings
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,019 (71,113 cells, 4,354 macros)
+   * - r06_power_grid
+     - detailed placement (grid and static IR)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r07_clean_placement
+     - detailed placement
+     - +10.3 (core_clk +201.5, rx +108.1)
+     - 0
+     - +14.2
+     - 9.9% at global placement
+     - not routed
+     - 11,466 (78,487 cells), 54.1% utilization

@@ -25,6 +25,10 @@ proc check {ok rule {detail ""}} {
 read_libraries
 read_db $file
 set_resistances
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  puts "applying $::env(CASE)"
+  source $::env(CASE)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
@@ -103,9 +107,23 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {$open == 0}] "every supply pin connected" "($open open)"
+
+# Global placement leaves cells off the rows, where their rails touch no
+# grid rail, so there only the grid and the macros are traced.
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+set off_row 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ([lindex [$inst getLocation] 1] - [$core_box yMin]) % $row_h != 0} {
+    incr off_row
+  }
+}
+set scope [expr {$off_row > 0 ? "-floorplanning" : ""}]
+puts [expr {$off_row > 0 ? "$off_row cells lie off the rows, so the grids are traced without them" : \
+  "every cell lies on a row"}]
 foreach net {VDD VSS} {
-  set ok [expr {![catch {check_power_grid -net $net -error_file $build/reports/$net.grid.rpt} message]}]
-  check $ok "$net grid reaches every cell and macro" "($message)"
+  set ok [expr {![catch {check_power_grid -net $net {*}$scope -error_file $build/reports/$net.grid.rpt} message]}]
+  check $ok "$net grid [expr {$off_row > 0 ? "whole and reaching every macro" : "reaches every cell and macro"}]" \
+    "($message)"
 }
 
 if {$failures > 0} {

@@ -1,0 +1,38 @@
+# Fill and final views
+
+source flow/fea.tcl
+load_stage 6_eco
+
+set block [ord::get_db_block]
+
+# Fill every free site
+# Filler and decap cells of the base flavour, largest first.
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${name}_ASAP7_75t_L
+}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
+
+# Write the views
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_def $build/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $build/6_final.v
+write_sdc $build/6_final.sdc
+
+# Report on the extracted wires
+stage_parasitics
+source flow/report.tcl
+report_stage 6_final
+save_picture $build/6_final.png
