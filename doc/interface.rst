@@ -468,7 +468,10 @@ is applied. The other domains continue.
      - Returns the quad's checkers to search, clears its raw error counts and
        overflow flag, restarts word numbering, empties its flag FIFO on both
        sides, and returns its configuration to the reset values until the
-       ring loads it again. The pair in progress gives no record.
+       ring loads it again. The pair in progress gives no record, and
+       neither does a pair whose last word reached the pins up to six
+       words before the reset acts, since the quad's pipeline and flag
+       FIFO are flushed.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Returns the configuration registers to their reset values, which are

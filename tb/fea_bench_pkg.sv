@@ -25,6 +25,7 @@ package fea_bench_pkg;
   localparam int ERRORS_SIGNATURE = 1;
   localparam int ERRORS_WORKLOAD = 2;
   localparam int ERRORS_PLACED = 3;
+  localparam int ERRORS_OVER = 4;
 
   // Count failures and keep the first
   int failures = 0;
@@ -637,6 +638,7 @@ package fea_bench_pkg;
     longint tallied_cw = 0;
     longint unlocked_cw = 0;
     longint over_cw = 0;
+    int first_tallied = -1;
     int matched[int];
     bit matched_over[int];
     real matched_arrival[int];
@@ -685,6 +687,7 @@ package fea_bench_pkg;
       tallied_cw = 0;
       unlocked_cw = 0;
       over_cw = 0;
+      first_tallied = -1;
       pages.core_reset();
     endfunction
 
@@ -840,6 +843,8 @@ package fea_bench_pkg;
       allow_jump = 1'b0;
       have_number = 1'b1;
       last_number = a.pair;
+      if (a.tallied && first_tallied < 0)
+        first_tallied = a.pair;
 
       // follow a pair not tallied
       if (!a.tallied) begin
@@ -1211,6 +1216,10 @@ package fea_bench_pkg;
           random_symbols(g_start, 1, random.below(4));
           // hit slipped bits near the start of a word
           flip(g_start + 1 + random.below(PAIR - 2), random.below(LANES), random.below(40) - 20);
+        end
+        ERRORS_OVER: begin
+          random_symbols(g_start, 0, 20 + random.below(8));
+          random_symbols(g_start, 1, 20 + random.below(8));
         end
         default: begin
         end

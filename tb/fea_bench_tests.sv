@@ -387,15 +387,15 @@ package fea_bench_tests;
                      flows[1].tallied_cw, flows[0].unlocked_cw, flows[1].unlocked_cw, over_total));
     endtask
 
-    task swap_pages();
+    task swap_pages(input longint start_edge = -1);
       bit answered;
       bit error;
       logic [63:0] result;
       longint cycles;
       real sent;
       logic [63:0] status;
-      sent = $realtime + 11 * RING_PERIOD;
-      ring_access(1'b1, ADDR_SWAP, random.next(), answered, error, result, cycles);
+      sent = start_edge < 0 ? $realtime + 11 * RING_PERIOD : ring_edge_time(start_edge) + 10 * RING_PERIOD;
+      ring_access(1'b1, ADDR_SWAP, random.next(), answered, error, result, cycles, start_edge);
       if (!answered || error)
         fail("ring: the page swap is not answered without error");
       for (int flow = 0; flow < 2; flow++)
@@ -404,6 +404,11 @@ package fea_bench_tests;
       if (status[1:0] != {1'(flows[1].pages.active_page()), 1'(flows[0].pages.active_page())})
         fail($sformatf("CORE_STATUS reads active pages %b", status[1:0]));
     endtask
+
+    // Time of a rising edge of ring_clk, counted from one
+    function real ring_edge_time(longint edge_index);
+      return 2.0 + RING_PERIOD * real'(edge_index - 1);
+    endfunction
 
     function logic [15:0] lane_address(int flow, int fec, int bin);
       return ADDR_LANE_HIST + 16'(16 * (16 * flow + fec) + bin);
@@ -414,7 +419,7 @@ package fea_bench_tests;
     endfunction
 
     // Read the inactive page of a flow: the bins that any candidate split fills, and a few empty ones
-    task check_inactive(int flow, int fec_list[$], bit busiest_first = 1'b0);
+    task check_inactive(int flow, int fec_list[$], bit busiest_first = 1'b0, bit used_only = 1'b0);
       page_book book = flows[flow].pages;
       int swaps = book.swap_sent.size();
       int first_low;
@@ -457,7 +462,7 @@ package fea_bench_tests;
           foreach (cand_hist[c])
             if (cand_hist[c].lane_bins[fec_list[i]][bin] != 0)
               used = 1'b1;
-          if (used || (zero_bins < 1 && random.below(4) == 0) || bin == 15) begin
+          if (used || (!used_only && ((zero_bins < 1 && random.below(4) == 0) || bin == 15))) begin
             if (!used)
               zero_bins++;
             address_list.push_back(lane_address(flow, fec_list[i], bin));
@@ -467,7 +472,7 @@ package fea_bench_tests;
           end
         end
       end
-      begin
+      if (!used_only) begin
         int zero_bins = 0;
         for (int bin = 0; bin < 64; bin++) begin
           bit used = 1'b0;
@@ -670,7 +675,9 @@ package fea_bench_tests;
       int frame_start = applied_frame_start(written_cfg[q]);
       int length;
       rx_edge(q);
-      length = 72 + ((relock_position + frame_start - (pins.rx_number[q] + 5)) % PAIR + 2 * PAIR) % PAIR;
+
+      // whole pairs of garbage, 85 words at least, keep the position that is asked for
+      length = 85 + ((relock_position + frame_start - (pins.rx_number[q] + 5)) % PAIR + 2 * PAIR) % PAIR;
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane])
           sources[q].garbage_words[lane] = length;
@@ -691,6 +698,16 @@ package fea_bench_tests;
     task expect_tallied(int q, int g_close, bit tallied, string what);
       if (flows[q].matched.exists(g_close) != tallied)
         fail($sformatf("flow %0d: the pair %s is %0stallied", q, what, tallied ? "not " : ""));
+    endtask
+
+    // Only the pair cut by a core reset may close untallied before the first tallied pair, so that pair is
+    // numbered 0 or 1
+    task check_first_tallied(int flow, string what);
+      if (flows[flow].first_tallied < 0)
+        fail($sformatf("flow %0d: no tallied pair after the core reset %s", flow, what));
+      else if (flows[flow].first_tallied > 1)
+        fail($sformatf("flow %0d: %0d pairs closed untallied before the first tallied pair after the core reset %s",
+                       flow, flows[flow].first_tallied, what));
     endtask
 
     task run_workload();
@@ -813,6 +830,35 @@ package fea_bench_tests;
       expect_tallied(1, g_pair, 1'b0, "in which lock returned");
       expect_tallied(1, g_pair + PAIR, 1'b1, "after lock returned");
       note($sformatf("quad B relocked: %0d codewords unlocked so far", flows[1].unlocked_cw));
+
+      // relock all of quad B on the last word of a pair, which the next pair needs as its word before
+      garbage_and_relock(1, 4'hF, PAIR - 1, g_relock);
+      pairs(8);
+      g_pair = pair_closing_after(1, g_relock);
+      expect_tallied(1, g_pair, 1'b0, "that ends on the first locked word");
+      expect_tallied(1, g_pair + PAIR, 1'b1, "that starts after the first locked word");
+
+      // relock each lane of quad B alone one word after a pair boundary
+      for (int lane = 0; lane < LANES; lane++) begin
+        garbage_and_relock(1, 4'(1 << lane), 1, g_relock);
+        pairs(10);
+        g_pair = pair_closing_after(1, g_relock);
+        expect_tallied(1, g_pair, 1'b0, $sformatf("that starts on the word before lane %0d locked", lane));
+        expect_tallied(1, g_pair + PAIR, 1'b1, $sformatf("after lane %0d locked", lane));
+      end
+
+      // relock all of quad B one word after a pair boundary, then send 63 bad words from the first locked word
+      garbage_and_relock(1, 4'hF, 1, g_relock);
+      while (pins.rx_g[1] < g_relock - 1)
+        rx_edge(1);
+      for (int lane = 0; lane < LANES; lane++)
+        sources[1].queue_errors(lane, 63, 80);
+      pairs(8);
+      g_pair = pair_closing_after(1, g_relock);
+      expect_tallied(1, g_pair, 1'b0, "that starts on the word before lock returned");
+      for (int k = 1; k <= 5; k++)
+        expect_tallied(1, g_pair + k * PAIR, 1'b1, "with 63 bad words from the first locked word");
+      note("quad B locked exactly four words after its seed and kept lock through 63 bad words");
       set_errors(ERRORS_SIGNATURE);
 
       // corrupt every symbol of one lane for two words
@@ -918,6 +964,43 @@ package fea_bench_tests;
       fec_list.delete();
       fec_list.push_back(FEC - 1);
       check_inactive(1, fec_list, 1'b1);
+
+      // sweep swaps across a pair of quad A, reading bin 0 of FEC lanes 0 to 3 of both flows after each
+      begin
+        int frame_start = applied_frame_start(written_cfg[0]);
+        real pair_period = PAIR * RX_PERIOD;
+        real reference;
+        do
+          rx_edge(0);
+        while (frame_position(pins.rx_number[0], frame_start) != 0);
+        reference = stores[0].rise[stores[0].slot(pins.rx_g[0])];
+        fec_list.delete();
+        for (int fec = 0; fec < 4; fec++)
+          fec_list.push_back(fec);
+        for (int step = 0; step < 12; step++) begin
+          real target = pair_period * step / 12.0;
+          longint best_edge = -1;
+          real best_error = 0.0;
+          for (longint e = pins.ring_edges + 3; e < pins.ring_edges + 30; e++) begin
+            real phase = ring_edge_time(e) - reference;
+            real error;
+            phase -= pair_period * $floor(phase / pair_period);
+            error = phase - target;
+            if (error < 0.0)
+              error = -error;
+            if (error > pair_period / 2.0)
+              error = pair_period - error;
+            if (best_edge < 0 || error < best_error) begin
+              best_edge = e;
+              best_error = error;
+            end
+          end
+          swap_pages(best_edge);
+          check_inactive(0, fec_list, 1'b0, 1'b1);
+          check_inactive(1, fec_list, 1'b0, 1'b1);
+        end
+      end
+      note("swaps swept across the increment bursts of a pair lose no increment");
       set_errors(ERRORS_SIGNATURE);
       pairs(10);
 
@@ -1301,6 +1384,25 @@ package fea_bench_tests;
       pairs(12);
       full_check();
 
+      // sweep a core reset across the closes of quad B in half-nanosecond steps, every codeword over the threshold
+      set_errors(ERRORS_OVER);
+      pairs(2);
+      for (int step = 0; step < 52; step++) begin
+        int frame_start = applied_frame_start(written_cfg[1]);
+        do
+          rx_edge(1);
+        while (frame_position(pins.rx_number[1], frame_start) != PAIR - 1);
+        #(0.5 * step);
+        pulse_core_reset(16);
+        pairs(4);
+        check_first_tallied(0, "swept across the closes");
+        check_first_tallied(1, "swept across the closes");
+      end
+      note("core reset swept across 26 ns of closes over the threshold");
+      set_errors(ERRORS_SIGNATURE);
+      pairs(2);
+      full_check();
+
       // reset each quad alone
       for (int q = 0; q < 2; q++) begin
         pulse_rx_reset(q, 16);
@@ -1501,6 +1603,7 @@ package fea_bench_tests;
     endtask
 
     task run_core_stop();
+      int g_stop;
       logic [63:0] value;
       longint cycles;
       real stop;
@@ -1550,6 +1653,33 @@ package fea_bench_tests;
       pairs(10);
       check_quad_status(0, 1'b0, 1'b0);
       check_quad_status(1, 1'b1, 1'b0);
+
+      // Reset the core twice while quad A is stopped, 136 words apart, so that the write pointer of its FIFO stands
+      // half the FIFO further on. The stop after a word at position 9 leaves the end of a pair among the words
+      // written and no pair start in the receive pipeline.
+      for (int trial = 0; trial < 2; trial++) begin
+        if (trial == 0) begin
+          int frame_start = applied_frame_start(written_cfg[0]);
+          do
+            rx_edge(0);
+          while (frame_position(pins.rx_number[0], frame_start) != 9);
+          g_stop = pins.rx_g[0];
+        end else begin
+          while (pins.rx_g[0] < g_stop + 8 * PAIR)
+            rx_edge(0);
+        end
+        pins.rx_run[0] = 1'b0;
+        wait (pins.rx_stopped[0]);
+        #(20.0);
+        pulse_core_reset(16);
+        #(60.0);
+        triggers.new_epoch($realtime);
+        pins.rx_run[0] = 1'b1;
+        pairs(4);
+        check_first_tallied(0, "with quad A stopped");
+        check_first_tallied(1, "with quad A stopped");
+      end
+      note("core reset with quad A stopped: quad A resumes in sequence");
       full_check(1'b0);
     endtask
 
