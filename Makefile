@@ -97,7 +97,7 @@ final: $(BUILD)/6_final.gds
 # layer map. The DEF goes into the flow's results folder first, because
 # the generated layer technology finds its LEFs relative to the DEF.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
-	@mkdir -p $(ORFS_RESULTS)
+	@mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/fea/base
 	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(BUILD)/logs/6_gds.out 2>&1 || \
 	  { tail -20 $(BUILD)/logs/6_gds.out; exit 1; }

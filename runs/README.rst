@@ -71,3 +71,11 @@ beside this file give the reports and what each run decided.
      - 9.9% at global placement
      - not routed
      - 11,466 (78,487 cells), 54.1% utilization
+   * - r08_clock_trees
+     - clock tree synthesis
+     - -4.4 (core_clk, read data into bank 3's SRAM; rx +202.6)
+     - -4.4
+     - +5.1
+     - 0 at a trial global route of the first tree
+     - not routed
+     - 12,273 (85,750 cells), 56.8% utilization

@@ -108,7 +108,8 @@ to the specification's 100 mW.
 Result
 ------
 
-The grid was then built on the placement of r07, with that activity.
+The grid was then built in a full ``make place`` (the RTL of r07 before
+its last change to ``trace``) and analysed with that activity.
 
 .. code-block:: text
 
@@ -121,28 +122,41 @@ Every node over 10 mV lies within 6 um of one of the three port buffers
 of ``rxclk_a``, ``rxclk_b`` and ``core_clk``. Before the tree is built,
 each drives its whole clock net and draws up to 0.9 mA from one rail.
 Away from them the worst drop is 3.9 mV on VDD (a tally cell) and 4.8 mV
-on VSS (bank 6), 0.7% of the supply.
+on VSS (bank 6), 0.7% of the supply. Once the trees of r08 are built,
+the clock load is spread over the tree's buffers, and the worst nodes
+are at the SRAMs:
+
+.. code-block:: text
+
+   [stage] VDD worst static drop 4.92 mV, 0.70% of 0.70 V (budget 2%), 131.0 mW
+   [stage] VDD worst cell g_bank\[6\].u_bank/u_ram/u_mem (fakeregfile_128x64) at 123.5740 19.1040 um
+   [stage] VSS worst static drop 6.67 mV, 0.95% of 0.70 V (budget 2%), 131.0 mW
+   [stage] VSS worst cell g_bank\[0\].u_bank/u_ram/u_mem (fakeregfile_128x64) at 77.5120 127.5360 um
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - r04
-     - r07, new grid
+     - r04, placed
+     - New grid, placed
+     - New grid, after the tree (r08)
    * - Power in the analysis
      - 196 mW (default activity)
      - 114 mW (stated activity)
+     - 131 mW (stated activity)
    * - VDD worst drop
      - 31.6 mV (4.51%)
-     - 15.7 mV (2.24%), at the clock port buffer
+     - 15.7 mV (2.24%), at a clock port buffer
+     - 4.9 mV (0.70%)
    * - VSS worst drop
      - 33.6 mV (4.80%)
-     - 19.3 mV (2.76%), at the clock port buffer
+     - 19.3 mV (2.76%), at a clock port buffer
+     - 6.7 mV (0.95%)
    * - Worst drop away from the clock port buffers
      - 31.6 mV
      - 3.9 mV VDD, 4.8 mV VSS
+     - as above
 
-Not checked here: the drop after the tree, signoff's ``ir`` check on the
-routed database with the workload's activity, and current density. The
+Not checked here: signoff's ``ir`` check on the routed database with the workload's activity, and current density. The
 SRAM power is the specification's estimate, so every figure here is an
 estimate too.

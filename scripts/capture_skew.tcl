@@ -48,7 +48,7 @@ if {![file exists $file]} {
 }
 puts "reading $file at the $corner corner"
 
-# Limit of the specification, in ps
+# Set the limit, in ps
 set spread_limit 50
 
 # Load one corner in functional mode
@@ -106,7 +106,7 @@ foreach quad {a b} {
   }
   puts "quad $quad: [llength $data_pins] capture flops"
 
-  # Data delay on the late and the early path from each pin
+  # Read the data delay on the late and early paths from each pin
   set delays {}
   foreach delay {max min} {
     set paths [find_timing_paths -from [get_ports rx${quad}_data*] -to $data_pins -path_delay $delay \
@@ -153,7 +153,7 @@ dict for {lane flops} $measures {
 }
 close $detail
 
-# Spread of data delay minus clock arrival per lane
+# Judge the spread of data delay minus clock arrival in each lane
 set lines [list [format "%-5s %-6s %-10s %5s %8s %8s %8s  %s" lane corner clocks flops min max spread result]]
 set csv {}
 foreach lane {A0 A1 A2 A3 B0 B1 B2 B3} {

@@ -38,7 +38,7 @@ if {![file exists $file]} {
 }
 puts "reading $file at the $corner corner"
 
-# Targets of the specification, in ps
+# Set the targets, in ps
 set skew_limit 80
 set insertion_limit 350
 set capture_insertion_aim 190
@@ -136,7 +136,7 @@ foreach clock {core_clk rxclk_a rxclk_b ring_clk} {
   set half [expr {1e12 * [lindex [[get_clocks $clock] waveform] 1]}]
   lassign [clock_network $clock] pins sinks
 
-  # Latency of every sink at its active edge
+  # Read the latency of every sink at its active edge
   set registers {}
   set srams {}
   set captures {}
@@ -162,7 +162,7 @@ foreach clock {core_clk rxclk_a rxclk_b ring_clk} {
     continue
   }
 
-  # Insertion and skew over the register clock pins
+  # Judge insertion and skew at the register clock pins
   lassign [latency_range $registers] low high late first last
   set skew [expr {$high - $low}]
   if {$high > $insertion_limit} {
@@ -174,7 +174,7 @@ foreach clock {core_clk rxclk_a rxclk_b ring_clk} {
   }
   set row [format "%-9s %5d %7.1f %7.1f %7.1f %7.1f" $clock [llength $registers] $low $high $late $skew]
 
-  # SRAM clock pins
+  # Judge the SRAM clock pins
   if {[llength $srams] > 0} {
     lassign [latency_range $srams] sram_low sram_high - - sram_last
     append row [format "  %3d %7.1f %7.1f" [llength $srams] $sram_low $sram_high]
@@ -186,7 +186,7 @@ foreach clock {core_clk rxclk_a rxclk_b ring_clk} {
     append row [format "  %3d %7s %7s" 0 - -]
   }
 
-  # Capture flops, held to the aim at the slow corner
+  # Hold the capture flops to their aim at the slow corner
   if {[llength $captures] > 0} {
     lassign [latency_range $captures] capture_low capture_high - - capture_last
     append row [format "  %3d %7.1f %7.1f" [llength $captures] $capture_low $capture_high]
@@ -198,7 +198,7 @@ foreach clock {core_clk rxclk_a rxclk_b ring_clk} {
     append row [format "  %3d %7s %7s" 0 - -]
   }
 
-  # Slew at every pin of the tree
+  # Read the slew at every pin of the tree
   set worst_slew 0.0
   set worst_pin ""
   set over 0

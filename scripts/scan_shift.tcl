@@ -133,7 +133,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   lappend chains [list $index $clock $edge $length $parity [llength $flops]]
 }
 
-# Every scan flop sits on exactly one chain
+# Check that every scan flop sits on a chain
 set chained [dict size $seen]
 puts "$chained of $flops_total scan flops on [llength $chains] chains"
 if {$chained != $flops_total} {

@@ -1,7 +1,7 @@
 # One capture bit behind a chain of buffers
 
 # Put six buffers between the input buffer and D of one capture flop of
-# lane A2, which adds about 80 ps to that bit's data delay at SS.
+# lane A2, which adds about 100 ps to that bit's data delay at SS.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set victim ""

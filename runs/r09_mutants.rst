@@ -1,4 +1,4 @@
-r08: mutants of the testbench
+r09: mutants of the testbench
 =============================
 
 ``signoff run signoff/fea.toml --only lock,design,bench,mutants -j 4``
