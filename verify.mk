@@ -26,3 +26,43 @@ fourstate-fails:
 
 ci: ci-function ci-flow early floorplan-check floorplan-check-fails fourstate fourstate-fails
 	@echo "ci: every check passed"
+
+# ---------------------------------------------------------------------------
+# Scan shift, clock trees and capture skew of a saved stage
+
+LAYOUT_STAGE ?= 6_final
+
+.PHONY: scan-shift clock-report capture-skew scan-shift-fails clock-report-fails capture-skew-fails
+
+scan-shift: $(BUILD)/$(LAYOUT_STAGE).odb
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/scan_shift.sh $<
+
+clock-report: $(BUILD)/$(LAYOUT_STAGE).odb
+	DB=$< $(CHECK) scripts/clock_report.tcl
+
+capture-skew: $(BUILD)/$(LAYOUT_STAGE).odb
+	DB=$< $(CHECK) scripts/capture_skew.tcl
+
+# Show each of them rejecting its bad input
+scan-shift-fails: $(BUILD)/4_cts.odb
+	@mkdir -p build/reports
+	@if scripts/scan_shift.sh $< tests/cases/scan_open_si.tcl > build/reports/scan_shift_fails.log 2>&1; then \
+	  echo "scan shift passed an open scan input"; exit 1; fi
+	@grep -E "FAIL: chain [0-9]+ broken|never reaches" build/reports/scan_shift_fails.log
+	@echo "scan shift rejected the open scan input, as it must"
+
+clock-report-fails: $(BUILD)/4_cts.odb
+	@mkdir -p build/reports
+	@if CASE=tests/cases/clock_late_capture_flop.tcl DB=$< $(CHECK) scripts/clock_report.tcl \
+	    > build/reports/clock_report_fails.log 2>&1; then \
+	  echo "clock report passed a late capture flop"; exit 1; fi
+	@grep "FAIL: rxclk_a skew" build/reports/clock_report_fails.log
+	@echo "clock report rejected the late capture flop, as it must"
+
+capture-skew-fails: $(BUILD)/3_dpl.odb
+	@mkdir -p build/reports
+	@if CASE=tests/cases/capture_slow_bit.tcl DB=$< $(CHECK) scripts/capture_skew.tcl \
+	    > build/reports/capture_skew_fails.log 2>&1; then \
+	  echo "capture skew passed a slow bit"; exit 1; fi
+	@grep -E "^A2 .*FAIL" build/reports/capture_skew_fails.log
+	@echo "capture skew rejected the slow bit, as it must"

@@ -54,7 +54,6 @@ set spread_limit 50
 # Load one corner in functional mode
 read_libraries [dict create $corner [dict get {slow SS fast FF} $corner]]
 read_db $file
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/fea_func.sdc
 set_resistances

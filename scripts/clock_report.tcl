@@ -61,7 +61,6 @@ foreach sdc [glob constraints/*.sdc] {
 # Load one corner in functional mode
 read_libraries [dict create $corner [dict get {slow SS fast FF} $corner]]
 read_db $file
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/fea_func.sdc
 set_resistances
@@ -160,6 +159,17 @@ foreach clock {core_clk rxclk_a rxclk_b ring_clk} {
   if {[llength $registers] == 0} {
     lappend failures "$clock reaches no register"
     continue
+  }
+
+  # Check that the walk reached every register of the clock
+  set expected 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr expected
+    }
+  }
+  if {$expected != [llength $registers]} {
+    lappend failures "$clock tree reaches [llength $registers] of its $expected registers"
   }
 
   # Judge insertion and skew at the register clock pins
