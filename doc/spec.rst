@@ -409,10 +409,16 @@ Derivations
 Die size
 ~~~~~~~~
 
-The macros take 8 × 8.36 × 33.6 + 16.72 × 42 + 16.72 × 84 = 4,354 µm². With
-the plan's estimate of 7,500 µm² of cells, the core at 48% is 24,700 µm²,
-and a 1.3:1 outline is 179 × 138 µm. The outline is recomputed from the
-first synthesis of the full design and frozen at RTL freeze.
+The macros take 8 × 8.36 × 33.6 + 16.72 × 42 + 16.72 × 84 = 4,354 µm². The
+plan estimated 7,500 µm² of cells, which would give a core of 24,700 µm²
+at 48% and a 1.3:1 outline of 179 × 138 µm.
+
+The synthesis of the full design with ``NUM_ORDERINGS`` = 4 gives 9,847 µm²
+of cells (run r07), so cells and macros take 14,201 µm². At 48% the core is
+29,540 µm², and at 1.3:1 it is 196.1 × 150.7 µm. With a margin of 2.16 µm
+between core and die on each side, the die is 200.4 × 155.0 µm. The receive
+strip is 61.2 µm wide, sized from the area of the two quads' cells. This
+outline becomes final at RTL freeze.
 
 DDR capture window
 ~~~~~~~~~~~~~~~~~~
@@ -432,6 +438,12 @@ leaves 67 ps of hold slack and about 270 ps of setup slack. At FF both
 delays shrink by about 40%, and hold gains about 40 ps. Hold at the slow
 corner therefore limits the receive trees, well inside the 350 ps target,
 and a tree built to the usual 300 ps would fail hold on every bit.
+
+The first clock tree (run r08) showed a data delay of only about 25 ps at
+SS, an input buffer and a few microns of wire, which lowers the bound to
+*c* ≤ 222 ps. Capture flops clocked later than that take hold buffers on
+their pin paths, and because the count differs from bit to bit, those
+buffers spread *d* − *c* within a lane.
 
 The per-lane capture skew target (50 ps) bounds the spread of *d* − *c*
 over a lane's 160 capture flops, which is why each lane's flops sit in pin

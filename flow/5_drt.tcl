@@ -6,10 +6,7 @@ load_stage 5_grt
 # Route on the global route's guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports
-detailed_route -output_drc $build/reports/5_drt_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/reports/5_drt_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Count the markers the router left.
 set markers 0

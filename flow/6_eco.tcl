@@ -74,9 +74,8 @@ if {$setup + $hold > 0} {
   connect_supplies
 
   # Route the changed nets.
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
   stage_parasitics
   lassign [misses] setup hold
 } else {

@@ -79,3 +79,11 @@ beside this file give the reports and what each run decided.
      - 0 at a trial global route of the first tree
      - not routed
      - 12,273 (85,750 cells), 56.8% utilization
+   * - r10_global_route
+     - global route (detailed route started)
+     - -16.7 at SE pins (core_clk +2.2, rx +209.8)
+     - -283.1
+     - +6.1
+     - 0
+     - not yet routed in detail
+     - 12,410 (87,391 cells), 57.3% utilization
