@@ -87,3 +87,6 @@ beside this file give the reports and what each run decided.
      - 0
      - not yet routed in detail
      - 12,410 (87,391 cells), 57.3% utilization
+
+``r09_mutants`` records the mutant runs of the testbench, which are not
+flow runs and have no row above.
