@@ -41,7 +41,7 @@ estimates until a whole sign-off run on the routed layout.
 | Global route overflow | 0 | 0 | r10 |
 | Cells | about 50,000 (ceiling 150,000) | 71,113 synthesized, 87,391 after global route | r05, r10 |
 | SLVT share | 32% | 19.9% | r10 |
-| Static IR drop per rail | 2% (14 mV) | placed: VDD 2.24%, VSS 2.76%, all at the clock port buffers before the tree; 0.7% elsewhere | r06 |
+| Static IR drop per rail | 2% (14 mV) | after the clock tree: VDD 0.70%, VSS 0.95% (flow's analysis, stated activity); placed before the tree: 2.24% and 2.76% at the clock port buffers | r06 |
 | Utilization at floorplan | 48% | 48.1%, die 200.4 x 155.0 um | r07 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r09 |
 
@@ -59,11 +59,11 @@ Closed:
 - Clock trees within 80 ps of skew and 350 ps of insertion on every
   clock at both corners; global route with no overflow.
 
-Open (also in `signoff/pending`):
+Open (the measured misses are also in `signoff/pending`):
 - Per-lane capture skew misses 50 ps on five lanes, from unequal hold
   buffers on the pin paths of late capture flops.
-- Static IR drop over 2% at the clock port buffers on the placed design;
-  not yet measured on the routed layout.
+- Static IR drop: within 2% after the clock tree by the flow's own
+  analysis, but not yet measured by `signoff` on the routed layout.
 - Detailed routing, the ECO stage, GDS and a whole sign-off run in both
   modes; coverage and gate-level simulation; RTL freeze.
 - The cell count is 42% over the planned 50,000 with `NUM_ORDERINGS` at
