@@ -1,7 +1,7 @@
 # Verification and CI targets of the fea block
 
 SIGNOFF_OUT ?= build/signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench function fourstate fourstate-fails ci ci-function
 

@@ -44,6 +44,7 @@ estimates until a whole sign-off run on the routed layout.
 | Static IR drop per rail | 2% (14 mV) | after the clock tree: VDD 0.70%, VSS 0.95% (flow's analysis, stated activity); placed before the tree: 2.24% and 2.76% at the clock port buffers | r06 |
 | Utilization at floorplan | 48% | 48.1%, die 200.4 x 155.0 um | r07 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r09 |
+| RTL coverage, lines and branches | 90% | 99.7%, 99.7% | signoff coverage |
 
 ## What is closed and open
 
@@ -51,7 +52,7 @@ Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`),
   integration notes and the review table (`doc/design_review.rst`).
 - Reference model and the full RTL; the top-level testbench passes all
-  ten runs, and mutants run in CI.
+  ten runs, and coverage and mutants run in CI.
 - Constraints for `func` and `shift`; synthesis and the project's own
   stages through detailed placement, with the floorplan check, in CI.
 - Scan: 24 chains, each in one domain and on one edge, shifted clean by
@@ -65,7 +66,7 @@ Open (the measured misses are also in `signoff/pending`):
 - Static IR drop: within 2% after the clock tree by the flow's own
   analysis, but not yet measured by `signoff` on the routed layout.
 - Detailed routing, the ECO stage, GDS and a whole sign-off run in both
-  modes; coverage and gate-level simulation; RTL freeze.
+  modes; gate-level simulation; RTL freeze.
 - The cell count is 42% over the planned 50,000 with `NUM_ORDERINGS` at
   the lower end of its range (`runs/r05_orderings.rst`).
 - Three surviving mutants are known weaknesses of the bench
@@ -84,7 +85,7 @@ the ASAP7 kit as installed.
 
     make ci
 
-This runs `signoff run signoff/fea.toml --only lock,design,bench,mutants`,
+This runs `signoff run signoff/fea.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the flow through global placement with its checks,
 `signoff run --early` on the placed database, the floorplan check (and
 its failing case), and the four-state simulation (and its failing case).
