@@ -441,9 +441,21 @@ and a tree built to the usual 300 ps would fail hold on every bit.
 
 The first clock tree (run r08) showed a data delay of only about 25 ps at
 SS, an input buffer and a few microns of wire, which lowers the bound to
-*c* ≤ 222 ps. Capture flops clocked later than that take hold buffers on
-their pin paths, and because the count differs from bit to bit, those
-buffers spread *d* − *c* within a lane.
+*c* ≤ 222 ps. Capture flops clocked later than that took hold buffers on
+their pin paths, and because the count differed from bit to bit and the
+buffers were placed outside the capture fences, they spread *d* − *c*
+within a lane to 86 to 101 ps.
+
+The flow therefore pads every pin path by the same delay: one HB3xp67
+cell beside the bit's two flops, inside its lane's fence, with the pin
+nets and both cells kept from repair. With the pad, *d* is 74 to 100 ps
+at SS (run r11). The library's hold time at SS is about 20 ps, so hold
+needs 230 + 0.95 × 74 − 1.05\ *c* − 20 − 10 ≥ 0, that is *c* ≤ 257 ps,
+and setup at the earliest clock (175 ps) and the latest data keeps
+230 + 0.95 × 175 − 1.05 × 100 − 15 − 45 = 231 ps. The trees' capture
+insertion of 175 to 217 ps at SS then closes hold with about 40 ps to
+spare. The aim of 190 ps stays in the clock report, and quad B's tree,
+one level deeper than quad A's, still exceeds it.
 
 The per-lane capture skew target (50 ps) bounds the spread of *d* − *c*
 over a lane's 160 capture flops, which is why each lane's flops sit in pin

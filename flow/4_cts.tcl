@@ -88,6 +88,75 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Pad every receive pin path by the same delay
+# The receive trees reach the capture flops 175 to 217 ps after the clock
+# pin at SS, and an unpadded pin path (an input buffer, about 27 ps) leaves
+# the later flops under the flow's hold margin. Hold repair then buffered
+# some bits and not others, outside the capture fences, and spread d - c
+# within a lane to 86 to 101 ps. One delay cell per bit, beside the bit's
+# two flops and inside its lane's fence, moves every bit of the window by
+# the same amount. The pin nets are then kept from repair.
+set rx_pad_cell HB3xp67_ASAP7_75t_L
+unset_dont_use [get_lib_cells */$rx_pad_cell]
+set pads 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx[ab]_data\[} [$bterm getName]]} continue
+  set drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  if {[llength $drivers] != 1} {
+    error "[$bterm getName] drives [llength $drivers] cells, not its one pin buffer"
+  }
+  set buffer [lindex $drivers 0]
+  set buffer_net [[$buffer findITerm Y] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads [$iterm getInst]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $loads] != 2} {
+    error "[$bterm getName] reaches [llength $loads] cells, not its two capture flops"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {double($sum_x) / 2 / $dbu}]
+  set y [expr {double($sum_y) / 2 / $dbu}]
+  set name "rx_pad_$pads"
+  insert_buffer -buffer_cell $rx_pad_cell -net [get_nets -of_objects [get_pins [$buffer getName]/Y]] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  # The new cell drives the flops; find it from a flop's data pin.
+  set pad ""
+  foreach iterm [[lindex $loads 0] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set pad [$other getInst] }
+      }
+    }
+  }
+  if {$pad eq "" || [[$pad getMaster] getName] ne $rx_pad_cell} {
+    error "no pad cell drives the capture flops of [$bterm getName]"
+  }
+  set region [$buffer getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $pad
+  }
+  foreach net [list [$bterm getNet] $buffer_net [[$pad findITerm Y] getNet]] {
+    $net setDoNotTouch 1
+  }
+  $buffer setDoNotTouch 1
+  $pad setDoNotTouch 1
+  incr pads
+}
+set_dont_use [get_lib_cells */$rx_pad_cell]
+note "$pads receive pin paths padded with $rx_pad_cell"
+connect_supplies
+estimate_parasitics -placement
+
 # Repair on the tree
 # The kit's hold cells are freed for hold repair only. Each gives about
 # three buffers' delay, and most hold misses are on scan links.

@@ -88,5 +88,14 @@ beside this file give the reports and what each run decided.
      - not yet routed in detail
      - 12,410 (87,391 cells), 57.3% utilization
 
+   * - r11_capture_pads
+     - clock tree synthesis (receive pin paths padded)
+     - -4.4 (core_clk; rx +217.5)
+     - -4.4
+     - +5.1
+     -
+     - not routed
+     - 12,277 (85,880 cells), 56.8% utilization
+
 ``r09_mutants`` records the mutant runs of the testbench, which are not
 flow runs and have no row above.
