@@ -6,10 +6,14 @@ load_stage 6_eco
 set block [ord::get_db_block]
 
 # Fill every free site
-# Filler and decap cells of the base flavour, largest first.
+# Filler and decap cells of each flavour, largest first. A gap between
+# cells of one flavour takes that flavour's fill, so that the threshold
+# implant stays continuous.
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_L
+foreach vt $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_[string map {VT ""} $vt]
+  }
 }
 filler_placement $fillers
 check_placement -verbose

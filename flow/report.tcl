@@ -36,9 +36,15 @@ proc report_stage {name} {
   set slvt 0
   set area 0.0
   set fixed 0.0
+  set fill 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    # Fill and decap count in neither cells nor utilization.
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      incr fill
+      continue
+    }
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
       set fixed [expr {$fixed + $size}]
       continue
@@ -53,6 +59,9 @@ proc report_stage {name} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   lappend lines [format "cells %d, area %.0f um2, SLVT %.1f%%, utilization %.1f%% with macros and taps" \
     $cells $area [expr {100.0 * $slvt / $cells}] [expr {100.0 * ($area + $fixed) / $core_area}]]
+  if {$fill > 0} {
+    lappend lines "fill and decap cells $fill, counted in neither"
+  }
 
   set out [open $file w]
   foreach line $lines {

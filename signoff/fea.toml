@@ -36,3 +36,10 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 [power]
 workload = "test=workload"
+
+# The outline frozen at RTL freeze: the synthesized cells and macros at 48%
+# utilization and 1.3:1, with 2.16 um between core and die on each side
+# (the specification, "Die size"). 200.394 x 154.980 um.
+[[goal]]
+figure = "die_area_um2"
+max = 31058
