@@ -87,7 +87,8 @@ $(eval $(call flow_stage,4_cts,$(BUILD)/3_dpl.odb,$(SDC)))
 $(eval $(call flow_stage,5_grt,$(BUILD)/4_cts.odb,$(SDC)))
 $(eval $(call flow_stage,5_drt,$(BUILD)/5_grt.odb,))
 $(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) flow/extract.tcl))
-$(eval $(call flow_stage,6_final,$(BUILD)/6_eco.odb,))
+$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) flow/extract.tcl flow/6_eco.tcl))
+$(eval $(call flow_stage,6_final,$(BUILD)/6_eco2.odb,))
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_drt.odb

@@ -99,6 +99,7 @@ estimate_parasitics -placement
 set rx_pad_cell HB3xp67_ASAP7_75t_L
 unset_dont_use [get_lib_cells */$rx_pad_cell]
 set pads 0
+set kept {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^rx[ab]_data\[} [$bterm getName]]} continue
   set drivers {}
@@ -145,16 +146,18 @@ foreach bterm [$block getBTerms] {
   if {$region ne "NULL"} {
     $region addInst $pad
   }
-  foreach net [list [$bterm getNet] $buffer_net [[$pad findITerm Y] getNet]] {
-    $net setDoNotTouch 1
-  }
-  $buffer setDoNotTouch 1
-  $pad setDoNotTouch 1
+  lappend kept [$bterm getNet] $buffer_net [[$pad findITerm Y] getNet] $buffer $pad
   incr pads
+}
+
+# Keep the pin paths from repair
+# The supplies are connected first, since global_connect skips do-not-touch cells.
+connect_supplies
+foreach object $kept {
+  $object setDoNotTouch 1
 }
 set_dont_use [get_lib_cells */$rx_pad_cell]
 note "$pads receive pin paths padded with $rx_pad_cell"
-connect_supplies
 estimate_parasitics -placement
 
 # Repair on the tree

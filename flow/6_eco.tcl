@@ -2,6 +2,12 @@
 
 source flow/fea.tcl
 
+# A second round reads the first round's database.
+if {![info exists eco_from]} {
+  set eco_from 5_drt
+  set eco_to 6_eco
+}
+
 # Evaluate only the procedure definitions of a Tcl file.
 proc source_procs {file} {
   set f [open $file]
@@ -44,7 +50,7 @@ puts -nonewline $out $text
 close $out
 
 read_libraries
-read_db $build/5_drt.odb
+read_db $build/$eco_from.odb
 set ::clock_tree_built 1
 set ::scan_free 1
 read_sdc $eco_sdc
@@ -66,11 +72,28 @@ foreach port [get_ports scan_in*] {
 }
 note "$scan_inputs scan inputs timed for hold from their chains' mean clock arrival"
 
-# Read the routed wires, extracted in a session of their own
 set block [ord::get_db_block]
-set spef $build/reports/5_drt.spef
+
+# Connect the supplies of do-not-touch cells
+# global_connect skips them, which left the receive pads of the clock tree
+# stage with open supply pins.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouched $inst
+    $inst setDoNotTouch 0
+  }
+}
+connect_supplies
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+note "[llength $untouched] do-not-touch cells connected to the supplies"
+
+# Read the routed wires, extracted in a session of their own
+set spef $build/reports/$eco_from.spef
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-exec env BUILD=$build STAGE=5_drt SPEF=$spef openroad -exit -no_init -threads $threads \
+exec env BUILD=$build STAGE=$eco_from SPEF=$spef openroad -exit -no_init -threads $threads \
   flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $::corner_names {
   read_spef -corner $corner $spef
@@ -87,6 +110,20 @@ proc misses {} {
 
 lassign [misses] setup hold
 note "before the ECO: $setup setup and $hold hold endpoints miss"
+
+# SRAM clock pins that share a leaf net with flops
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set shared_sram_clocks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[string match *clk [[$iterm getMTerm] getName]] && $net ne "NULL" && [llength [$net getITerms]] > 3} {
+      incr shared_sram_clocks
+    }
+  }
+}
+note "$shared_sram_clocks SRAM clock pins share a leaf net with flops"
 
 # Tie cells with more than one load
 # Synthesis left single tie cells with up to 156 loads, whose slow output
@@ -109,7 +146,7 @@ note "$tie_loads loads share a tie cell"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 note "$electrical pins over their slew or capacitance limit"
 
-if {$setup + $hold + $tie_loads + $electrical > 0} {
+if {$setup + $hold + $tie_loads + $electrical + $shared_sram_clocks > 0} {
   # Note every cell's master and place, to find what the repair touched.
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -123,6 +160,38 @@ if {$setup + $hold + $tie_loads + $electrical > 0} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # Give the SRAM clock pins a buffer of their own. Hung on a leaf net of
+  # 30 flops, their pin load and wire slowed that leaf's clock to 130 ps
+  # at TT, against the 60 ps limit.
+  set sram_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins_by_net [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        dict lappend pins_by_net [[$iterm getNet] getName] $iterm
+      }
+    }
+    dict for {net_name iterms} $pins_by_net {
+      set net [$block findNet $net_name]
+      if {[llength [$net getITerms]] <= [llength $iterms] + 1} continue
+      set pins {}
+      foreach iterm $iterms {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+      # Place it outside the pin's edge of the macro.
+      lassign [[lindex $iterms 0] getAvgXY] - x y
+      set box [$inst getBBox]
+      set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
+        -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock_buffer_$sram_buffers -net_name sram_clock_$sram_buffers
+      incr sram_buffers
+    }
+  }
+  note "$sram_buffers SRAM clock buffers inserted"
+
   foreach {cell port} {TIELOx1 L TIEHIx1 H} {
     foreach vt $vt_flavours {
       set name ${cell}_ASAP7_75t_[string map {VT ""} $vt]
@@ -178,18 +247,18 @@ if {$setup + $hold + $tie_loads + $electrical > 0} {
 
   # Route the changed nets.
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1
   connect_supplies
 } else {
   note "nothing to repair, the database passes unchanged"
 }
 
 # Save before extraction, which drops the router's patches.
-save_stage 6_eco
+save_stage $eco_to
 stage_parasitics
 lassign [misses] setup hold
 note "after the ECO: $setup setup and $hold hold endpoints miss"
 
 # Report
 source flow/report.tcl
-report_stage 6_eco
+report_stage $eco_to

@@ -97,5 +97,14 @@ beside this file give the reports and what each run decided.
      - not routed
      - 12,277 (85,880 cells), 56.8% utilization
 
+   * - r12_first_signoff
+     - GDS, whole sign-off run (FAIL)
+     - +12.5 (func, SS); shift hold -33.1
+     - 0
+     - +3.8 (func, FF)
+     - 0
+     - 0 router markers in the flow; 19,328 DRC markers at sign-off (patches lost)
+     - 12,410 (87,391 cells), 57.3% utilization
+
 ``r09_mutants`` records the mutant runs of the testbench, which are not
 flow runs and have no row above.
