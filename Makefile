@@ -25,7 +25,10 @@ endef
 # Synthesis (OpenROAD-flow-scripts)
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := $(sort $(wildcard constraints/*.sdc))
+# The flow reads the functional constraints; the ECO also reads the shift
+# mode's procedures.
+SDC := constraints/fea_common.sdc constraints/fea_func.sdc
+SHIFT_SDC := constraints/fea_shift.sdc
 
 # The platform's list comes first. The flow maps every flop to DFFHQx4 or
 # DFFLQx4 otherwise, and neither has a scan twin.
@@ -86,8 +89,8 @@ place: $(BUILD)/3_dpl.odb
 $(eval $(call flow_stage,4_cts,$(BUILD)/3_dpl.odb,$(SDC)))
 $(eval $(call flow_stage,5_grt,$(BUILD)/4_cts.odb,$(SDC)))
 $(eval $(call flow_stage,5_drt,$(BUILD)/5_grt.odb,))
-$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) flow/extract.tcl))
-$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) flow/extract.tcl flow/6_eco.tcl))
+$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl))
+$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/6_eco.tcl))
 $(eval $(call flow_stage,6_final,$(BUILD)/6_eco2.odb,))
 
 cts: $(BUILD)/4_cts.odb

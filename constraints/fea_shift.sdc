@@ -43,10 +43,11 @@ foreach {clock ports} {
 # Scan ports
 # Each chain stays in one clock domain, chosen when the chains are
 # stitched, so each scan port takes the clock of the flop at its end of
-# the chain, traced through buffers. Ports of an unstitched chain, on a
-# tie cell or nothing, get no delay.
+# the chain, traced through buffers and the hold buffers that repair puts
+# on scan paths. Ports of an unstitched chain, on a tie cell or nothing,
+# get no delay.
 proc chain_end {net direction} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set next ""
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
       set cell [get_full_name [get_cells -of_objects $pin]]
@@ -55,7 +56,7 @@ proc chain_end {net direction} {
         return $cell
       }
       set through [get_pins -quiet $cell/[expr {$name eq "A" ? "Y" : "A"}]]
-      if {[string match BUF* [get_property [get_cells $cell] ref_name]] && $through ne ""} {
+      if {[regexp {^(BUF|HB)} [get_property [get_cells $cell] ref_name]] && $through ne ""} {
         set next [get_nets -of_objects $through]
       }
     }
