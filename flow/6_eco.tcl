@@ -245,9 +245,34 @@ if {$setup + $hold + $tie_loads + $electrical + $shared_sram_clocks > 0} {
   note "$changed cells new, resized or moved"
   connect_supplies
 
-  # Route the changed nets.
+  # Route the changed nets
+  # The router can stop with DRT-1231 at a pin of an untouched cell whose
+  # old wires block its access. Those nets are then unrouted too, and the
+  # route starts again.
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "detailed routing failed: $message"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed routing failed at $pin, whose cell is not found"
+    }
+    note "no access point at $pin, unrouting the nets of [$inst getName] and routing again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   connect_supplies
 } else {
   note "nothing to repair, the database passes unchanged"
