@@ -403,6 +403,15 @@ stitched by location after global placement. No chain ends on the first
 stage of a synchronizer. The clock gates are ICG cells with the test
 enable.
 
+RTL freeze
+----------
+
+The RTL is frozen at the content it had in commit f580f48, which the
+first whole sign-off run of the routed design (run r12) was made on. An
+RTL change from now on needs a reason from a report, a review finding or
+a failing test, named in its commit message, and the layout is then
+rebuilt from synthesis.
+
 Derivations
 -----------
 
@@ -418,7 +427,9 @@ of cells (run r07), so cells and macros take 14,201 µm². At 48% the core is
 29,540 µm², and at 1.3:1 it is 196.1 × 150.7 µm. With a margin of 2.16 µm
 between core and die on each side, the die is 200.4 × 155.0 µm. The receive
 strip is 61.2 µm wide, sized from the area of the two quads' cells. This
-outline becomes final at RTL freeze.
+outline is frozen: die 200.394 × 154.980 µm (31,057 µm²), core
+196.074 × 150.660 µm (29,540 µm²). The sign-off configuration holds the
+die area to it as a goal.
 
 DDR capture window
 ~~~~~~~~~~~~~~~~~~

@@ -200,7 +200,7 @@ if {$setup + $hold + $tie_loads + $electrical + $shared_sram_clocks > 0} {
       repair_tie_fanout -separation 0.5 $library/$name/$port
     }
   }
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 15
   if {$setup > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   }

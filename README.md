@@ -12,39 +12,42 @@ streamed east. A trigger output flags codewords over a threshold, the
 pattern generator's 1,025-bit transmit bus passes through one rank of
 flops, and a 100 MHz register ring carries configuration and readout.
 
-![placed layout](runs/r07_placement.png)
+![routed layout](runs/r12_routed.png)
 
-The placed design (run r07): receive strip with the eight lane capture
+The routed design (run r12): receive strip with the eight lane capture
 regions on the west edge, the feedthrough rank along the north edge,
 the histogram banks north and south, and the trace and codeword SRAMs in
 the east column.
 
 ## Targets and results
 
-Figures come from the runs named, in `runs/`, on the RTL of commit `f580f48` (the RTL is unchanged since)
-with NUM_ORDERINGS = 4, and the flow scripts of commit `1b7d9c0`.
-Timing after global route uses estimated wire parasitics, not extracted
-ones, and every figure rests on typical-only SRAM views, so all are
-estimates until a whole sign-off run on the routed layout.
+The RTL is frozen at the content of commit `f580f48` (NUM_ORDERINGS = 4),
+unchanged since. The outline is frozen at 200.394 x 154.980 um
+(31,057 um2). The sign-off figures come from run r13, a whole
+`signoff run signoff/fea.toml` in both modes on the r12 database after the
+ECO stages of commit `a697a82`. Every figure rests on typical-only SRAM
+views, so paths through the SRAMs are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Codewords tallied at line rate | 100% | 100% | bench `test=workload` |
-| Trigger latency from the last bit at the pins | 24 ns (RTL 20 ns) | 14.5 ns | bench `test=workload` |
-| Setup at SS, placed, 5% OCV, scan in | within 5% of the period | core_clk +201 ps, rxclk_a +108 ps, rxclk_b +109 ps, ring_clk +4,325 ps | r07 |
-| Setup at SS after global route | 0 | core_clk +2 ps, rxclk_a +210 ps, rxclk_b +220 ps; the flow's own 1 ns bound on `scan_en` misses by 17 ps at 40 SE pins | r10 |
-| Hold at FF after global route | 0 | +6 ps | r10 |
-| core_clk skew and insertion, SS | 80 ps, 350 ps | 65 ps, 262 to 327 ps | r08 |
-| rxclk_a / rxclk_b skew and insertion, SS | 80 ps, 350 ps | 28 / 29 ps, up to 198 / 217 ps | r08 |
-| Receive capture insertion, SS | near 190 ps | 187 ps mean, 198 ps max (A); 204 ps mean, 217 ps max (B) | r08 |
-| Per-lane capture skew, SS and FF | 50 ps | missed: A0 to A3 86 to 101 ps and B1 51 ps at SS, A0 51 ps at FF | r08 |
-| Global route overflow | 0 | 0 | r10 |
-| Cells | about 50,000 (ceiling 150,000) | 71,113 synthesized, 87,391 after global route | r05, r10 |
-| SLVT share | 32% | 19.9% | r10 |
-| Static IR drop per rail | 2% (14 mV) | after the clock tree: VDD 0.70%, VSS 0.95% (flow's analysis, stated activity); placed before the tree: 2.24% and 2.76% at the clock port buffers | r06 |
-| Utilization at floorplan | 48% | 48.1%, die 200.4 x 155.0 um | r07 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r09 |
-| RTL coverage, lines and branches | 90% | 99.7%, 99.7% | signoff coverage |
+| Codewords tallied at line rate | 100% | 100% | r13 (bench) |
+| Trigger latency from the last bit at the pins | 24 ns | 14.5 ns | r13 (bench) |
+| Setup, func, SS, extracted, 5% OCV | 0 | -12.4 ps at 2 endpoints (`tx_in_data` into the rank) | r13 |
+| Hold, func, FF | 0 | -1.5 ps at 1 endpoint (bank 4 SRAM write data) | r13 |
+| Hold, shift | 0 | -19.3 ps at 131 quad A capture flops (tester timing from the mean arrival) | r13 |
+| Clock-pin slew at TT | 60 ps | to be read in r13; 130 ps in r12 before the SRAM clock buffers | r12 |
+| Port skew at port registers | 50 ps (core), 75 ps (rx) | 26.7 ps (core), 21.2 / 22.4 ps (rx), SS | r12 |
+| core_clk / rx skew and insertion, SS | 80 ps, 350 ps | 65 / 28 / 29 ps, up to 327 ps | r08 |
+| Receive capture insertion, SS | near 190 ps | 197.6 ps (A), 217.0 ps (B) max | r11 |
+| Per-lane capture skew, SS and FF | 50 ps | r12 tree: missed, 86 to 101 ps on A0 to A3 at SS; padded tree: 35 to 44 ps at SS, 17 to 20 ps at FF, not yet through sign-off | r08, r11 |
+| Routing, DRC, LVS | clean | router 0 markers; DRC clean beyond stock blocks' rules (68 of 336 windows); LVS clean | r13 |
+| Cells | about 50,000 (size check 1.5 x 100,000) | 72,031 synthesized, 88,931 placed | r13 |
+| SLVT share | 32% | 19.6% | r13 (flow report) |
+| Utilization | 48% at floorplan | 48.1% at floorplan, 57.7% routed with macros and taps | r13 |
+| Static IR drop per rail | 2% (14 mV) | not measured by signoff (no activity); flow analysis of the final layout with stated activity: VDD 0.70%, VSS 0.95% at 133 mW | r13 |
+| Gate-level simulation | every run passes | fails on both netlists from a fault of the command's simulator build | r13 |
+| Mutants caught | 85%, 70% | 93.3%, 95.0% | r13 |
+| RTL coverage, lines and branches | 90% | 99.7%, 99.7% | r13 |
 
 ## What is closed and open
 
@@ -53,20 +56,28 @@ Closed:
   integration notes and the review table (`doc/design_review.rst`).
 - Reference model and the full RTL; the top-level testbench passes all
   ten runs, and coverage and mutants run in CI.
-- Constraints for `func` and `shift`; synthesis and the project's own
-  stages through detailed placement, with the floorplan check, in CI.
+- RTL freeze. From now on an RTL change needs a reason from a report, a
+  review finding or a failing test.
 - Scan: 24 chains, each in one domain and on one edge, shifted clean by
   the project's own simulation (`make scan-shift`).
-- Clock trees within 80 ps of skew and 350 ps of insertion on every
-  clock at both corners; global route with no overflow.
+- Clock trees, detailed routing, two scripted ECO rounds on the routed
+  database, fill and GDS (`make final`).
+- A whole sign-off run in both modes at every corner (r13). Crossings,
+  equivalence, RTL match, structure, placement, grid, macros, routing,
+  DRC, LVS, parasitics, corners, constraints and exceptions pass.
 
-Open (the measured misses are also in `signoff/pending`):
-- Per-lane capture skew misses 50 ps on five lanes, from unequal hold
-  buffers on the pin paths of late capture flops.
-- Static IR drop: within 2% after the clock tree by the flow's own
-  analysis, but not yet measured by `signoff` on the routed layout.
-- Detailed routing, the ECO stage, GDS and a whole sign-off run in both
-  modes; gate-level simulation; RTL freeze.
+Open (each miss is also in `signoff/pending` with its figure):
+- Gate-level simulation, power and the signoff IR check fail from a fault
+  of the command's Verilator build, which evaluates the ring inputs'
+  logic only at time 0 (run r13). No own gate-level simulation stands in
+  yet.
+- Shift-mode hold at the quad A capture flops, func setup into the rank
+  (-12.4 ps), func hold at one SRAM write data pin (-1.5 ps), and slew at
+  up to 32 pins (r13).
+- Per-lane capture skew on the r12 tree. The padded tree of r11 meets it
+  at clock tree synthesis and removes the shift-mode hold misses by
+  design, but has not been through sign-off.
+- Receive capture insertion over the 190 ps aim.
 - The cell count is 42% over the planned 50,000 with `NUM_ORDERINGS` at
   the lower end of its range (`runs/r05_orderings.rst`).
 - Three surviving mutants are known weaknesses of the bench
@@ -89,8 +100,10 @@ This runs `signoff run signoff/fea.toml --only lock,design,bench,coverage,mutant
 synthesis and the flow through global placement with its checks,
 `signoff run --early` on the placed database, the floorplan check (and
 its failing case), and the four-state simulation (and its failing case).
-`make place` builds through detailed placement, and `make ir` runs the
-grid analysis. `build/` may be a link to a cache folder; every stage is
+`make place` builds through detailed placement, `make final` through
+GDS, and `make ir` runs the grid analysis. `make signoff` rebuilds the
+design from a clean checkout to GDS (several hours on 8 threads) and
+runs the whole sign-off and the project's own layout scripts. `build/` may be a link to a cache folder; every stage is
 rebuilt when the content of its inputs changes.
 
 ## Layout
