@@ -106,5 +106,23 @@ beside this file give the reports and what each run decided.
      - 0 router markers in the flow; 19,328 DRC markers at sign-off (patches lost)
      - 12,410 (87,391 cells), 57.3% utilization
 
+   * - r13_eco_signoff
+     - GDS, whole sign-off run (FAIL)
+     - -12.4 (func, SS, into the rank)
+     - -17.1
+     - -1.5 (func, FF); shift -19.3
+     - 0
+     - 0 router markers, 0 DRC markers beyond stock blocks'
+     - 12,525 (88,931 cells), 57.7% utilization
+
+   * - r14_padded_route
+     - GDS, partial sign-off (padded tree)
+     - -18.7 (func, SS, into the rank)
+     - -25.2
+     - -14.6 (func, FF); shift -14.6
+     - 0
+     - 0 router markers in the flow; drc not run
+     - 12,522 (88,967 cells), 57.7% utilization
+
 ``r09_mutants`` records the mutant runs of the testbench, which are not
 flow runs and have no row above.

@@ -3,10 +3,14 @@ include = "signoff/fea.limits.toml"
 design = "design.json"
 patience = 4
 
+# Another build folder of the same flow: -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

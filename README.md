@@ -24,8 +24,9 @@ the east column.
 The RTL is frozen at the content of commit `f580f48` (NUM_ORDERINGS = 4),
 unchanged since. The outline is frozen at 200.394 x 154.980 um
 (31,057 um2). The sign-off figures come from run r13, a whole
-`signoff run signoff/fea.toml` in both modes on the r12 database after the
-ECO stages of commit `a697a82`. Every figure rests on typical-only SRAM
+`signoff run signoff/fea.toml` in both modes on the r12 database after
+two ECO rounds (scripts of commits `c1c6dc7` and `5449743`), and from run
+r14, a partial run on the padded tree (scripts of commit `a697a82`). Every figure rests on typical-only SRAM
 views, so paths through the SRAMs are estimates.
 
 | Target | Limit | Result | Run |
@@ -34,12 +35,12 @@ views, so paths through the SRAMs are estimates.
 | Trigger latency from the last bit at the pins | 24 ns | 14.5 ns | r13 (bench) |
 | Setup, func, SS, extracted, 5% OCV | 0 | -12.4 ps at 2 endpoints (`tx_in_data` into the rank) | r13 |
 | Hold, func, FF | 0 | -1.5 ps at 1 endpoint (bank 4 SRAM write data) | r13 |
-| Hold, shift | 0 | -19.3 ps at 131 quad A capture flops (tester timing from the mean arrival) | r13 |
-| Clock-pin slew at TT | 60 ps | to be read in r13; 130 ps in r12 before the SRAM clock buffers | r12 |
+| Hold, shift | 0 | -19.3 ps at 131 quad A capture flops (tester timing from the mean arrival); padded tree -2.5 ps at 29 quad B flops | r13, r14 |
+| Clock-pin slew at TT | 60 ps | pass (130 ps in r12, before the SRAM clock buffers) | r13 |
 | Port skew at port registers | 50 ps (core), 75 ps (rx) | 26.7 ps (core), 21.2 / 22.4 ps (rx), SS | r12 |
-| core_clk / rx skew and insertion, SS | 80 ps, 350 ps | 65 / 28 / 29 ps, up to 327 ps | r08 |
-| Receive capture insertion, SS | near 190 ps | 197.6 ps (A), 217.0 ps (B) max | r11 |
-| Per-lane capture skew, SS and FF | 50 ps | r12 tree: missed, 86 to 101 ps on A0 to A3 at SS; padded tree: 35 to 44 ps at SS, 17 to 20 ps at FF, not yet through sign-off | r08, r11 |
+| core_clk / rx skew and insertion, SS | 80 ps, 350 ps | registers: 53.7 / 32.0 / 33.5 ps, up to 307 ps; bank 0's SRAM read clock 369.8 ps | r13 |
+| Receive capture insertion, SS | near 190 ps | 196.7 ps (A), 218.1 ps (B) max | r13 |
+| Per-lane capture skew, SS and FF | 50 ps | r08 tree: missed, 82.5 to 98.8 ps on A0 to A3 at SS; padded tree: 40.0 to 45.4 ps at SS, 17.2 to 25.0 ps at FF | r13, r14 |
 | Routing, DRC, LVS | clean | router 0 markers; DRC clean beyond stock blocks' rules (68 of 336 windows); LVS clean | r13 |
 | Cells | about 50,000 (size check 1.5 x 100,000) | 72,031 synthesized, 88,931 placed | r13 |
 | SLVT share | 32% | 19.6% | r13 (flow report) |
@@ -74,9 +75,12 @@ Open (each miss is also in `signoff/pending` with its figure):
 - Shift-mode hold at the quad A capture flops, func setup into the rank
   (-12.4 ps), func hold at one SRAM write data pin (-1.5 ps), and slew at
   up to 32 pins (r13).
-- Per-lane capture skew on the r12 tree. The padded tree of r11 meets it
-  at clock tree synthesis and removes the shift-mode hold misses by
-  design, but has not been through sign-off.
+- Per-lane capture skew on the r08 tree. The padded tree meets it after
+  routing and nearly closes shift-mode hold (run r14, the best routed
+  database), but has had only the timing, LVS and extraction checks of
+  sign-off, and a single ECO round.
+- core_clk insertion at bank 0's SRAM read clock (369.8 ps) after the
+  SRAM clock buffers.
 - Receive capture insertion over the 190 ps aim.
 - The cell count is 42% over the planned 50,000 with `NUM_ORDERINGS` at
   the lower end of its range (`runs/r05_orderings.rst`).
