@@ -121,7 +121,7 @@ beside this file give the reports and what each run decided.
      - -25.2
      - -14.6 (func, FF); shift -14.6
      - 0
-     - 0 router markers in the flow; drc not run
+     - 0 router markers at sign-off; drc not run
      - 12,522 (88,967 cells), 57.7% utilization
 
 ``r09_mutants`` records the mutant runs of the testbench, which are not

@@ -70,14 +70,12 @@ Results
    * - Slew over 0.32 ns
      - 19 to 32 pins, worst 0.364 ns
      - 5 to 13 pins, worst 0.357 ns
-   * - LVS, parasitics, corners
+   * - LVS, routing, parasitics, corners, sdc
      - pass
      - pass
 
 The checks not named in ``--only`` (among them drc, gatesim, crossings
-and the function checks) were not run on this database, and its
-``routing`` and ``clocks`` results were not in when this record was
-written.
+and the function checks) were not run on this database.
 
 The pads are about 3 ps short for shift mode on quad B, whose rising
 flops are clocked up to 22 ps after the clock's mean. The two hold misses
