@@ -70,7 +70,7 @@ Results
    * - Slew over 0.32 ns
      - 19 to 32 pins, worst 0.364 ns
      - 5 to 13 pins, worst 0.357 ns
-   * - LVS, routing, parasitics, corners, sdc
+   * - LVS, routing, parasitics, corners
      - pass
      - pass
 
