@@ -70,11 +70,12 @@ Results
    * - Slew over 0.32 ns
      - 19 to 32 pins, worst 0.364 ns
      - 5 to 13 pins, worst 0.357 ns
-   * - LVS, routing, parasitics, corners
+   * - LVS, routing, parasitics, corners, clocks
      - pass
      - pass
 
-The checks not named in ``--only`` (among them drc, gatesim, crossings
+The run ended ``SIGNOFF PARTIAL fea (not signed off): 5 passed; open:
+slack, electrical``. The checks not named in ``--only`` (among them drc, gatesim, crossings
 and the function checks) were not run on this database.
 
 The pads are about 3 ps short for shift mode on quad B, whose rising
