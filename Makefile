@@ -7,7 +7,7 @@ THREADS  := 8
 BUILD    ?= build/flow
 
 .PHONY: all synth floorplan place cts route final ir clocks early signoff \
-        floorplan-check floorplan-check-fails ci-flow flow-check-fails clean-flow
+        floorplan-check floorplan-check-fails fence-check-fails ci-flow flow-check-fails clean-flow
 all: final
 
 FORCE:
@@ -86,11 +86,11 @@ place: $(BUILD)/3_dpl.odb
 # ---------------------------------------------------------------------------
 # Clock trees, routing and the final database
 
-$(eval $(call flow_stage,4_cts,$(BUILD)/3_dpl.odb,$(SDC)))
+$(eval $(call flow_stage,4_cts,$(BUILD)/3_dpl.odb,$(SDC) $(SHIFT_SDC) flow/shift_hold.tcl))
 $(eval $(call flow_stage,5_grt,$(BUILD)/4_cts.odb,$(SDC)))
 $(eval $(call flow_stage,5_drt,$(BUILD)/5_grt.odb,))
-$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl))
-$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/6_eco.tcl))
+$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl))
+$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/6_eco.tcl))
 $(eval $(call flow_stage,6_final,$(BUILD)/6_eco2.odb,))
 
 cts: $(BUILD)/4_cts.odb
@@ -146,6 +146,15 @@ floorplan-check-fails: $(BUILD)/3_dpl.odb
 	  echo "floorplan check passed a rotated bank"; exit 1; fi
 	@grep "FAIL: .*orientation R0 or MY" $(BUILD)/logs/floorplan_check_fails.log
 	@echo "floorplan check rejected the rotated bank, as it must"
+
+# Show the floorplan check rejecting a rank flop outside its band.
+fence-check-fails: $(BUILD)/3_dpl.odb
+	@mkdir -p $(BUILD)/logs
+	@if CASE=tests/cases/fence_member_outside.tcl $(CHECK) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/fence_check_fails.log 2>&1; then \
+	  echo "floorplan check passed a flop outside its fence"; exit 1; fi
+	@grep "FAIL: feedthrough_band holds its members" $(BUILD)/logs/fence_check_fails.log
+	@echo "floorplan check rejected the flop outside its fence, as it must"
 
 # Synthesis and the flow through global placement, then the database's
 # constraints as the flow reads them, its macros and its supplies. The

@@ -383,7 +383,7 @@ logic.
 Each receive clock tree stays inside its quad's strip. At the capture flops
 its insertion must stay near 190 ps at the slow corner, as derived below.
 The SRAM clock pins hang on the register tree, not on a separate macro
-tree. The feedthrough rank is clocked at or a little before the core mean
+tree, each through a buffer of its own that sets its arrival. The feedthrough rank is clocked at or a little before the core mean
 arrival.
 
 Power, threshold voltage and test
@@ -465,8 +465,19 @@ needs 230 + 0.95 × 74 − 1.05\ *c* − 20 − 10 ≥ 0, that is *c* ≤ 257 ps
 and setup at the earliest clock (175 ps) and the latest data keeps
 230 + 0.95 × 175 − 1.05 × 100 − 15 − 45 = 231 ps. The trees' capture
 insertion of 175 to 217 ps at SS then closes hold with about 40 ps to
-spare. The aim of 190 ps stays in the clock report, and quad B's tree,
-one level deeper than quad A's, still exceeds it.
+spare. Insertion near 190 ps remains the design aim of the receive trees,
+but only the bound *c* ≤ 257 ps at SS follows from the window, and the
+clock report judges that bound.
+
+In shift mode the tester drives the pins from the mean clock arrival *m*
+at the registers with no hold budget, so hold at FF needs
+0.95\ *d* ≥ 1.05 (*c* − *m*) + *t*\ :sub:`hold` + 10. Quad B's rising
+flops are clocked up to 22 ps after the mean, and a single HB3xp67 left
+them 2.5 ps short after routing (run r14). The tree stage therefore
+measures each lane's shift-mode hold at FF. A lane short of 15 ps gets an
+HB4xp67 for every pad, or a second delay cell after every pad, so the
+lane's spread of *d* − *c* is unchanged. The extra delay, at most about
+60 ps at SS, comes out of the 231 ps of setup slack.
 
 The per-lane capture skew target (50 ps) bounds the spread of *d* − *c*
 over a lane's 160 capture flops, which is why each lane's flops sit in pin
@@ -483,6 +494,27 @@ forwarding select, a 56-bit increment (about eight levels of logic) and
 the write register, about 450 ps at SS. Its address compares use registered
 addresses. The write register drives the SRAM's write pins, whose setup is
 55 ps after derating.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+Every SRAM clock pin is driven by a buffer of its own beside the macro.
+The buffer is fed from the node of its gated clock's tree that puts the
+pin closest to the core registers' mean arrival at SS. A bank's gated tree
+has two levels below its clock gate, so the pins land between the mean and
+about 35 ps after it (289 to 323 ps against a mean of 289 ps on the first
+tree built this way).
+
+The read path has about 670 ps of slack and does not mind either way. The
+write and address pins have a hold time of 50 ps, plus 10 ps of
+uncertainty, against a clock-to-output of about 25 ps at FF for their
+registers. A pin clocked with its registers therefore needs about 35 ps of
+delay cells, which hold repair puts at the SRAM pins, off the increment
+path. The buffers added after routing in run r13 clocked the pins 63 ps
+after the latest flop instead, which cost about 100 ps of hold. With the
+core registers spread over about 55 ps at SS, the skew over every core_clk
+sink, SRAM pins included, stays within the 80 ps target and the insertion
+under 350 ps.
 
 Feedthrough and east port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

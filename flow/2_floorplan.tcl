@@ -254,8 +254,11 @@ proc fence {name x0 y0 x1 y1 members} {
     lappend box [expr {round(($core_margin + $value) * $dbu)}]
   }
   odb::dbBox_create $region {*}$box
+  # The placers keep only a group's members inside a region.
+  set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $region addInst $inst
+    $group addInst $inst
   }
   note [format "fence %s: %d cells in %.2f x %.2f um" $name [llength $members] \
     [expr {$x1 - $x0}] [expr {$y1 - $y0}]]

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
   # Keep the name, connections and fence of the old flop.
   set name [$inst getName]
   set region [$inst getRegion]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -34,6 +35,9 @@ foreach inst [$block getInsts] {
   }
   if {$region ne "NULL"} {
     $region addInst $inst
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
   }
   incr swapped
 }

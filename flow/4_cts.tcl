@@ -13,20 +13,14 @@ estimate_parasitics -placement
 
 # Take the SRAM clock pins off their nets
 # The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of their flops. Each pin is hung on the register tree after it
-# is built, so the flops that share its gated clock are recorded now.
+# well ahead of their flops. Each pin gets its own buffer on the register
+# tree once that is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set flops {}
-    foreach other [[$iterm getNet] getITerms] {
-      if {[[$other getMTerm] getName] eq "CLK" && [string match SDF* [[[$other getInst] getMaster] getName]]} {
-        lappend flops [$other getInst]
-      }
-    }
-    lappend sram_clocks [list $iterm [[$iterm getNet] getName] $flops]
+    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
@@ -56,28 +50,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
   -apply_ndr none
 
-# Hang each SRAM clock pin on the leaf net of the nearest flop that shared its gated clock.
-foreach entry $sram_clocks {
-  lassign $entry iterm net_name flops
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no flop shares the clock of [[$iterm getInst] getName]"
-  }
-  set leaf [[$best findITerm CLK] getNet]
-  $iterm connect $leaf
-  note [format "%s/%s on %s, beside %s" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf getName] [$best getName]]
-}
 connect_supplies
 
 # Read the constraints again with the tree built
@@ -87,6 +59,166 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock the SRAMs from the register tree
+# Each SRAM's clock pins get a buffer of their own beside the macro, fed
+# from the node of their gated clock's tree whose arrival puts the pins
+# closest to the core registers' mean at SS (the specification, "SRAM
+# clock arrival"). Hung on a leaf net, the pins slowed its flops' clock to
+# 130 ps of slew at TT, and buffers added after routing clocked them 63 ps
+# after the latest flop.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set core_mean [mean_clock_arrival core_clk slow]
+set sram_target $core_mean
+note [format "core_clk mean register arrival %.1f ps at SS, SRAM clock pins aimed at %.1f ps" \
+  $core_mean $sram_target]
+
+# Give the late arrival of a pin in ps, at its rising edge.
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Give every net of the tree below a root net, through its buffers.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[[$iterm getMTerm] getName] ne "A"} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Rank the tree nets by how close their nearest load, plus the buffer
+# and its wire, comes to the target arrival.
+proc ranked_tree_nets {nets x y buffer_delay target} {
+  set ranked {}
+  foreach net $nets {
+    set nearest ""
+    set nearest_distance 1e18
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} continue
+      lassign [$iterm getAvgXY] - load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} continue
+    set microns [expr {double($nearest_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$microns > 60} continue
+    set predicted [expr {[pin_arrival $nearest] + $buffer_delay + 0.1 * $microns}]
+    lappend ranked [list [expr {abs($predicted - $target)}] [$net getName] $net]
+  }
+  set nets {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    lappend nets [lindex $entry 2]
+  }
+  return $nets
+}
+
+# Give the latest arrival at the SRAM clock pins of a buffer's net.
+proc sram_arrival {net} {
+  set arrival 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set arrival [expr {max($arrival, [pin_arrival $iterm])}]
+    }
+  }
+  return $arrival
+}
+
+proc feed {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] eq $net} return
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+set master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers {}
+foreach entry $sram_clocks {
+  lassign $entry iterm net_name
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "the gated clock $net_name of [[$iterm getInst] getName] is gone after the tree"
+  }
+  set inst [$iterm getInst]
+  set key [list [$inst getName] $net_name]
+  if {![dict exists $sram_buffers $key]} {
+    # Place it outside the pin edge of the macro
+    lassign [$iterm getAvgXY] - x y
+    set box [$inst getBBox]
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3 * $dbu : 3 * $dbu}]
+    set index [dict size $sram_buffers]
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+    $buffer setLocation [expr {$x + $side}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set sram_buffers $key [list $buffer $net [tree_nets $root] [expr {$x + $side}] $y]
+  }
+  lassign [dict get $sram_buffers $key] buffer net
+  $iterm connect $net
+}
+connect_supplies
+
+# Feed each buffer from the best ranked nets in turn, measure, and keep
+# the net that came closest. The SRAMs are on separate gated clocks, so
+# their trials do not disturb each other.
+set sram_trials 4
+set candidates [dict create]
+set best [dict create]
+dict for {key entry} $sram_buffers {
+  lassign $entry buffer net nets x y
+  set ranked [ranked_tree_nets $nets $x $y 20.0 $sram_target]
+  if {![llength $ranked]} {
+    error "no node of the tree of [lindex $key 1] lies within 60 um of [$buffer getName]"
+  }
+  dict set candidates $key [lrange $ranked 0 [expr {$sram_trials - 1}]]
+}
+for {set trial 0} {$trial < $sram_trials} {incr trial} {
+  set tried 0
+  dict for {key entry} $sram_buffers {
+    set net [lindex [dict get $candidates $key] $trial]
+    if {$net ne ""} {
+      feed [lindex $entry 0] $net
+      incr tried
+    }
+  }
+  if {!$tried} break
+  estimate_parasitics -placement
+  dict for {key entry} $sram_buffers {
+    lassign $entry buffer net
+    set feed_net [lindex [dict get $candidates $key] $trial]
+    if {$feed_net eq ""} continue
+    set error [expr {abs([sram_arrival $net] - $sram_target)}]
+    if {![dict exists $best $key] || $error < [lindex [dict get $best $key] 0]} {
+      dict set best $key [list $error $feed_net]
+    }
+  }
+}
+dict for {key entry} $sram_buffers {
+  feed [lindex $entry 0] [lindex [dict get $best $key] 1]
+}
+estimate_parasitics -placement
+dict for {key entry} $sram_buffers {
+  lassign $entry buffer net
+  note [format "%s clock pins at %.1f ps at SS, fed from %s" [lindex $key 0] [sram_arrival $net] \
+    [[[$buffer findITerm A] getNet] getName]]
+}
 
 # Pad every receive pin path by the same delay
 # The receive trees reach the capture flops 175 to 217 ps after the clock
@@ -100,6 +232,7 @@ set rx_pad_cell HB3xp67_ASAP7_75t_L
 unset_dont_use [get_lib_cells */$rx_pad_cell]
 set pads 0
 set kept {}
+set lane_pads [dict create]
 foreach bterm [$block getBTerms] {
   if {![regexp {^rx[ab]_data\[} [$bterm getName]]} continue
   set drivers {}
@@ -145,9 +278,94 @@ foreach bterm [$block getBTerms] {
   set region [$buffer getRegion]
   if {$region ne "NULL"} {
     $region addInst $pad
+    [$buffer getGroup] addInst $pad
   }
   lappend kept [$bterm getNet] $buffer_net [[$pad findITerm Y] getNet] $buffer $pad
+  regexp {^rx([ab])_data\[(\d+)\]} [$bterm getName] -> quad bit
+  dict lappend lane_pads [string toupper $quad][expr {$bit / 80}] [list $pad [lindex $loads 0] $x $y]
   incr pads
+}
+
+# Size each lane's pads for shift-mode hold
+# Shift mode times the receive pins from the mean receive clock arrival
+# with no hold budget, so the flops clocked after the mean need more delay
+# than the DDR window asks for. Every bit of a lane gets the same cells, so
+# the lane's spread of d - c is kept. A lane short of rx_shift_margin at FF
+# takes HB4 for HB3, or a second delay cell after the pad.
+proc shift_hold_slacks {} {
+  global build
+  set db_file $build/4_cts_pads.odb
+  set out $build/reports/4_cts_shift_hold.txt
+  file mkdir $build/reports
+  save_stage 4_cts_pads
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+  exec env BUILD=$build DB=$db_file OUT=$out openroad -exit -no_init -threads $threads \
+    flow/shift_hold.tcl >@ stdout 2>@ stderr
+  file delete $db_file
+  set slacks [dict create]
+  set file [open $out]
+  foreach line [split [string trim [read $file]] \n] {
+    if {![regexp {^([AB][0-3]) (-?[0-9.]+)$} $line -> lane slack]} {
+      error "unreadable line in $out: $line"
+    }
+    dict set slacks $lane $slack
+  }
+  close $file
+  if {[dict size $slacks] != 8} {
+    error "$out gives [dict size $slacks] lanes, not 8"
+  }
+  return $slacks
+}
+
+set rx_shift_margin 15.0
+set extra_cells {HB1xp67 12.0 HB2xp67 17.5 HB3xp67 23.5 HB4xp67 30.5}
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set extra_pads 0
+set resized_lanes 0
+dict for {lane slack} [shift_hold_slacks] {
+  set short [expr {$rx_shift_margin - $slack}]
+  if {$short <= 0} continue
+  if {$short <= 6.0} {
+    foreach entry [dict get $lane_pads $lane] {
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    }
+    note [format "lane %s: %.1f ps short of shift hold, pads now HB4xp67" $lane $short]
+    incr resized_lanes
+    continue
+  }
+  set cell HB4xp67
+  foreach {name delay} $extra_cells {
+    if {$delay >= $short} {
+      set cell $name
+      break
+    }
+  }
+  foreach entry [dict get $lane_pads $lane] {
+    lassign $entry pad flop x y
+    set name [$pad getName]_extra
+    insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -net [get_nets [[[$pad findITerm Y] getNet] getName]] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set extra ""
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set extra [$iterm getInst] }
+    }
+    if {$extra eq "" || [[$extra getMaster] getName] ne "${cell}_ASAP7_75t_L"} {
+      error "no $cell drives [$flop getName] after padding lane $lane"
+    }
+    set region [$pad getRegion]
+    if {$region ne "NULL"} {
+      $region addInst $extra
+      [$pad getGroup] addInst $extra
+    }
+    lappend kept $extra [[$extra findITerm Y] getNet]
+    incr extra_pads
+  }
+  note [format "lane %s: %.1f ps short of shift hold, a %s after each pad" $lane $short $cell]
+}
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {$extra_pads + $resized_lanes > 0} {
+  estimate_parasitics -placement
+  shift_hold_slacks
 }
 
 # Keep the pin paths from repair

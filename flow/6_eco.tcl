@@ -111,19 +111,21 @@ proc misses {} {
 lassign [misses] setup hold
 note "before the ECO: $setup setup and $hold hold endpoints miss"
 
-# SRAM clock pins that share a leaf net with flops
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-set shared_sram_clocks 0
+# SRAM clock pins that share a net with flops
+# The tree stage gives each SRAM its own clock buffer, and the ECO adds no
+# clock buffers.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[string match *clk [[$iterm getMTerm] getName]] && $net ne "NULL" && [llength [$net getITerms]] > 3} {
-      incr shared_sram_clocks
+    if {![string match *clk [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock] && [$other isInputSignal]} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with [[$other getInst] getName]"
+      }
     }
   }
 }
-note "$shared_sram_clocks SRAM clock pins share a leaf net with flops"
 
 # Tie cells with more than one load
 # Synthesis left single tie cells with up to 156 loads, whose slow output
@@ -146,7 +148,7 @@ note "$tie_loads loads share a tie cell"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 note "$electrical pins over their slew or capacitance limit"
 
-if {$setup + $hold + $tie_loads + $electrical + $shared_sram_clocks > 0} {
+if {$setup + $hold + $tie_loads + $electrical > 0} {
   # Note every cell's master and place, to find what the repair touched.
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -160,38 +162,6 @@ if {$setup + $hold + $tie_loads + $electrical + $shared_sram_clocks > 0} {
       $inst setPlacementStatus LOCKED
     }
   }
-  # Give the SRAM clock pins a buffer of their own. Hung on a leaf net of
-  # 30 flops, their pin load and wire slowed that leaf's clock to 130 ps
-  # at TT, against the 60 ps limit.
-  set sram_buffers 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pins_by_net [dict create]
-    foreach iterm [$inst getITerms] {
-      if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        dict lappend pins_by_net [[$iterm getNet] getName] $iterm
-      }
-    }
-    dict for {net_name iterms} $pins_by_net {
-      set net [$block findNet $net_name]
-      if {[llength [$net getITerms]] <= [llength $iterms] + 1} continue
-      set pins {}
-      foreach iterm $iterms {
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-      # Place it outside the pin's edge of the macro.
-      lassign [[lindex $iterms 0] getAvgXY] - x y
-      set box [$inst getBBox]
-      set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
-      set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
-        -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
-        -buffer_name sram_clock_buffer_$sram_buffers -net_name sram_clock_$sram_buffers
-      incr sram_buffers
-    }
-  }
-  note "$sram_buffers SRAM clock buffers inserted"
-
   foreach {cell port} {TIELOx1 L TIEHIx1 H} {
     foreach vt $vt_flavours {
       set name ${cell}_ASAP7_75t_[string map {VT ""} $vt]
@@ -200,9 +170,12 @@ if {$setup + $hold + $tie_loads + $electrical + $shared_sram_clocks > 0} {
       repair_tie_fanout -separation 0.5 $library/$name/$port
     }
   }
-  repair_design -slew_margin 15 -cap_margin 15
+  # Leave room for the reroute, which lengthened some repaired wires by a
+  # quarter of their slew.
+  repair_design -slew_margin 25 -cap_margin 15
   if {$setup > 0} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    # Leave some slack for the reroute of the repaired nets
+    repair_timing -setup -setup_margin 10 -skip_last_gasp
   }
   set hold_cells [get_lib_cells */HB*_ASAP7_75t_L]
   unset_dont_use $hold_cells
@@ -283,6 +256,14 @@ save_stage $eco_to
 stage_parasitics
 lassign [misses] setup hold
 note "after the ECO: $setup setup and $hold hold endpoints miss"
+
+# Judge the receive pins in shift mode on the new wires
+set spef $build/reports/$eco_to.spef
+exec env BUILD=$build STAGE=$eco_to SPEF=$spef openroad -exit -no_init -threads $threads \
+  flow/extract.tcl >@ stdout 2>@ stderr
+exec env BUILD=$build DB=$build/$eco_to.odb SPEF=$spef OUT=$build/reports/${eco_to}_shift_hold.txt \
+  openroad -exit -no_init -threads $threads flow/shift_hold.tcl >@ stdout 2>@ stderr
+file delete $spef
 
 # Report
 source flow/report.tcl

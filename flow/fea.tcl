@@ -73,6 +73,17 @@ proc set_resistances {} {
   # them at zero, which stops the grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+
+  # Give the cut layers their resistance for extraction
+  # The technology LEF has none, so the extractor took every via as 0 ohm
+  # and timed long routed paths about 20 ps faster than sign-off, which
+  # sets these values. They are the platform's via figures in ohms, and V9
+  # takes V8's.
+  set tech [ord::get_db_tech]
+  set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  dict for {layer ohms} $cuts {
+    [$tech findLayer $layer] setResistance $ohms
+  }
 }
 
 proc read_constraints {} {

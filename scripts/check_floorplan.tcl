@@ -87,6 +87,27 @@ if {$stage eq "placed"} {
     }
   }
   check [expr {$intruders == 0}] "no cell inside a macro's $macro_halo um halo" "($intruders cells)"
+
+  # Fences: every member placed inside its region
+  # The placers honour a region only through its group, so a region whose
+  # members have no group is left unheld without any warning.
+  set regions [$block getRegions]
+  check [expr {[llength $regions] == 9}] "nine fences, eight capture lanes and the feedthrough band" \
+    "([llength $regions])"
+  foreach region $regions {
+    set box [lindex [$region getBoundaries] 0]
+    set members [$region getRegionInsts]
+    set outside 0
+    foreach inst $members {
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || \
+          [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+    check [expr {[llength $members] > 0 && $outside == 0}] "[$region getName] holds its members" \
+      "($outside of [llength $members] outside)"
+  }
 }
 
 # Macros apart by their halos

@@ -8,7 +8,7 @@ patience = 4
 build = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
@@ -40,13 +40,6 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 [power]
 workload = "test=workload,seed=1"
-
-# The outline frozen at RTL freeze: the synthesized cells and macros at 48%
-# utilization and 1.3:1, with 2.16 um between core and die on each side
-# (the specification, "Die size"). 200.394 x 154.980 um.
-[[goal]]
-figure = "die_area_um2"
-max = 31058
 
 # Clock-domain crossings (the specification, "Crossings")
 [[crossing]]
