@@ -10,6 +10,12 @@ package fea_bench_tests;
   localparam real RING_PERIOD = 10.0;
   localparam int LOG = 8192;
 
+  // clock domains, in the bit order of RING_STATUS, then the ring
+  localparam int QUAD_A = 0;
+  localparam int QUAD_B = 1;
+  localparam int CORE = 2;
+  localparam int RING = 3;
+
   class fea_bench;
     virtual fea_tb_pins pins;
     rng random;
@@ -79,7 +85,49 @@ package fea_bench_tests;
         thresholds.push(written_threshold, now, 1'b0);
     endfunction
 
+    // Wait for falling edges of a domain's clock
+    task wait_falls(int domain, int count);
+      longint target;
+      case (domain)
+        QUAD_A, QUAD_B: begin
+          target = pins.rx_falls[domain] + count;
+          wait (pins.rx_falls[domain] >= target);
+        end
+        CORE: begin
+          target = pins.core_falls + count;
+          wait (pins.core_falls >= target);
+        end
+        default: begin
+          target = pins.ring_falls + count;
+          wait (pins.ring_falls >= target);
+        end
+      endcase
+    endtask
+
+    // Ask for a reset level, which the pin takes at the domain's next falling edge
+    task set_reset(int domain, bit asserted);
+      case (domain)
+        QUAD_A, QUAD_B: pins.rx_reset[domain] = asserted;
+        CORE: pins.core_reset = asserted;
+        default: pins.ring_reset = asserted;
+      endcase
+      wait_falls(domain, 1);
+    endtask
+
+    task wait_core_edge();
+      longint target = pins.core_edges + 1;
+      wait (pins.core_edges >= target);
+    endtask
+
+    task pulse_reset(int domain, int cycles);
+      set_reset(domain, 1'b1);
+      wait_falls(domain, cycles - 1);
+      set_reset(domain, 1'b0);
+    endtask
+
+    // Queue a frame, whose header is driven at the next falling edge, and return when its last byte ends
     task ring_send(input logic [7:0] frame[11], input longint start_edge, output longint first_edge);
+      longint falls;
       if (start_edge < 0 && pins.ring_acting)
         wait (!pins.ring_acting);
       if (start_edge >= 0) begin
@@ -87,13 +135,12 @@ package fea_bench_tests;
         if (pins.ring_edges != start_edge - 1)
           fail("ring: header edge already passed");
       end
-      @(negedge pins.ring_clk);
+      falls = pins.ring_falls;
+      for (int i = 0; i < 11; i++)
+        pins.ring_queue.push_back(frame[i]);
+      wait (pins.ring_falls > falls);
       first_edge = pins.ring_edges + 1;
-      for (int i = 0; i < 11; i++) begin
-        pins.ring_in = frame[i];
-        @(negedge pins.ring_clk);
-      end
-      pins.ring_in = 8'h00;
+      wait (pins.ring_falls > falls + 11);
     endtask
 
     // Send one request and collect its response
@@ -246,31 +293,15 @@ package fea_bench_tests;
     endfunction
 
     task pulse_core_reset(int cycles);
-      @(negedge pins.core_clk);
-      pins.core_rst_n = 1'b0;
-      repeat (cycles) @(negedge pins.core_clk);
-      pins.core_rst_n = 1'b1;
+      pulse_reset(CORE, cycles);
     endtask
 
     task pulse_rx_reset(int q, int cycles);
-      if (q == 0) begin
-        @(negedge pins.rxclk_a);
-        pins.rxa_rst_n = 1'b0;
-        repeat (cycles) @(negedge pins.rxclk_a);
-        pins.rxa_rst_n = 1'b1;
-      end else begin
-        @(negedge pins.rxclk_b);
-        pins.rxb_rst_n = 1'b0;
-        repeat (cycles) @(negedge pins.rxclk_b);
-        pins.rxb_rst_n = 1'b1;
-      end
+      pulse_reset(q, cycles);
     endtask
 
     task pulse_ring_reset(int cycles);
-      @(negedge pins.ring_clk);
-      pins.ring_rst_n = 1'b0;
-      repeat (cycles) @(negedge pins.ring_clk);
-      pins.ring_rst_n = 1'b1;
+      pulse_reset(RING, cycles);
       ring_reset_model();
     endtask
 
@@ -293,34 +324,24 @@ package fea_bench_tests;
 
     // Reset every domain, then load the configuration of the run
     task power_on(quad_cfg_t cfg_a, quad_cfg_t cfg_b, int threshold);
-      pins.core_rst_n = 1'b0;
-      pins.rxa_rst_n = 1'b0;
-      pins.rxb_rst_n = 1'b0;
-      pins.ring_rst_n = 1'b0;
+      longint ring_start;
+      pins.core_reset = 1'b1;
+      pins.rx_reset[0] = 1'b1;
+      pins.rx_reset[1] = 1'b1;
+      pins.ring_reset = 1'b1;
       for (int q = 0; q < 2; q++)
         for (int lane = 0; lane < LANES; lane++)
           sources[q].set_pattern(lane, q == 0 ? cfg_a.prbs31[lane] : cfg_b.prbs31[lane]);
       #(60.0);
       fork
-        begin
-          @(negedge pins.ring_clk);
-          pins.ring_rst_n = 1'b1;
-        end
-        begin
-          @(negedge pins.rxclk_a);
-          pins.rxa_rst_n = 1'b1;
-        end
-        begin
-          @(negedge pins.rxclk_b);
-          pins.rxb_rst_n = 1'b1;
-        end
-        begin
-          @(negedge pins.core_clk);
-          pins.core_rst_n = 1'b1;
-        end
+        set_reset(RING, 1'b0);
+        set_reset(QUAD_A, 1'b0);
+        set_reset(QUAD_B, 1'b0);
+        set_reset(CORE, 1'b0);
       join
       wait (!pins.ring_acting);
-      repeat (2) @(posedge pins.ring_clk);
+      ring_start = pins.ring_edges;
+      wait (pins.ring_edges >= ring_start + 2);
       if (cfg_a != QUAD_CFG_RESET)
         write_quad_cfg(0, cfg_a);
       if (cfg_b != QUAD_CFG_RESET)
@@ -584,10 +605,8 @@ package fea_bench_tests;
     endtask
 
     task rx_edge(int q);
-      if (q == 0)
-        @(posedge pins.rxclk_a);
-      else
-        @(posedge pins.rxclk_b);
+      longint target = pins.rx_rises[q] + 1;
+      wait (pins.rx_rises[q] >= target);
       #(0.01);
     endtask
 
@@ -1005,13 +1024,11 @@ package fea_bench_tests;
       pairs(10);
 
       // swap while quad B is in reset
-      @(negedge pins.rxclk_b);
-      pins.rxb_rst_n = 1'b0;
+      set_reset(QUAD_B, 1'b1);
       #(40.0);
       swap_pages();
       check_pages(1);
-      @(negedge pins.rxclk_b);
-      pins.rxb_rst_n = 1'b1;
+      set_reset(QUAD_B, 1'b0);
       wait_loaded();
       pairs(10);
       note("swap completed with quad B in reset");
@@ -1094,7 +1111,7 @@ package fea_bench_tests;
       // hold the stream past 256 records
       held = $realtime;
       pins.ready_hold = 1'b1;
-      @(negedge pins.core_clk);
+      wait_falls(CORE, 1);
       pins.keep_stream = 1'b1;
       pairs(80);
       quiesce(1'b0);
@@ -1121,12 +1138,11 @@ package fea_bench_tests;
       if (pins.rec_valid !== 1'b1)
         fail("rec_valid is low after holding the stream for three pairs");
       triggers.excuse(held, $realtime + 40.0);
-      @(negedge pins.core_clk);
-      pins.core_rst_n = 1'b0;
+      set_reset(CORE, 1'b1);
       wait (pins.core_acting);
       pins.ready_hold = 1'b0;
-      repeat (16) @(negedge pins.core_clk);
-      pins.core_rst_n = 1'b1;
+      wait_falls(CORE, 15);
+      set_reset(CORE, 1'b0);
       note("core reset with the stream held");
       pairs(20);
       full_check(1'b0);
@@ -1215,11 +1231,8 @@ package fea_bench_tests;
       fork
         ring_access(1'b0, ADDR_ID, '0, answered, error, value, cycles, -1, 100, 1'b0);
         begin
-          repeat (5) @(negedge pins.ring_clk);
-          pins.ring_rst_n = 1'b0;
-          repeat (4) @(negedge pins.ring_clk);
-          pins.ring_rst_n = 1'b1;
-          ring_reset_model();
+          wait_falls(RING, 4);
+          pulse_ring_reset(4);
           follow_patterns(0);
           follow_patterns(1);
         end
@@ -1230,19 +1243,16 @@ package fea_bench_tests;
       note("a request cut by the ring reset gets no response");
 
       // send requests to domains in reset
-      @(negedge pins.rxclk_a);
-      pins.rxa_rst_n = 1'b0;
+      set_reset(QUAD_A, 1'b1);
       #(40.0);
       ring_read(ADDR_RING_STATUS, value);
       if (value[2:0] != status_field(1'b1, 1'b0, 1'b0))
         fail($sformatf("RING_STATUS reads 0x%0x with quad A in reset", value));
       ring_expect_error(1'b0, ADDR_RXA_BASE + 16'(RX_STATUS_OFFSET), "a read of a quad in reset", cycles);
       ring_expect_error(1'b0, ADDR_RXA_BASE, "a read of a quad in reset", cycles);
-      @(negedge pins.rxclk_a);
-      pins.rxa_rst_n = 1'b1;
+      set_reset(QUAD_A, 1'b0);
       wait_loaded();
-      @(negedge pins.core_clk);
-      pins.core_rst_n = 1'b0;
+      set_reset(CORE, 1'b1);
       #(40.0);
       ring_read(ADDR_RING_STATUS, value);
       if (value[2:0] != status_field(1'b0, 1'b0, 1'b1))
@@ -1250,8 +1260,7 @@ package fea_bench_tests;
       ring_expect_error(1'b0, ADDR_TALLIED_0, "a read of the core in reset", cycles);
       ring_expect_error(1'b1, ADDR_SWAP, "a swap with the core in reset", cycles);
       ring_expect_error(1'b0, ADDR_CW_HIST, "a histogram read with the core in reset", cycles);
-      @(negedge pins.core_clk);
-      pins.core_rst_n = 1'b1;
+      set_reset(CORE, 1'b0);
       wait_loaded();
       pairs(10);
       note("requests to a domain in reset answer with the error flag");
@@ -1308,7 +1317,7 @@ package fea_bench_tests;
       for (int i = 1; i < 11; i++)
         passing[i] = 8'(random.next()) & 8'h3F;
       ring_send(request, -1, first_edge);
-      repeat (gap) @(negedge pins.ring_clk);
+      wait_falls(RING, gap);
       ring_send(passing, -1, second_edge);
       wait (pins.ring_edges >= second_edge + 150);
 
@@ -1417,12 +1426,8 @@ package fea_bench_tests;
       full_check();
 
       // reset the ring alone, and send a header at the first edge after it
-      @(negedge pins.ring_clk);
-      pins.ring_rst_n = 1'b0;
-      repeat (4) @(negedge pins.ring_clk);
-      pins.ring_rst_n = 1'b1;
+      pulse_ring_reset(4);
       header_edge = pins.ring_edges + 4;
-      ring_reset_model();
       follow_patterns(0);
       follow_patterns(1);
       ring_access(1'b0, ADDR_ID, '0, answered, error, value, cycles, header_edge);
@@ -1441,39 +1446,35 @@ package fea_bench_tests;
       full_check(1'b0);
     endtask
 
-    // Assert all four resets at random times and lengths
+    // Assert all four resets at random times and lengths. The order of the random draws fixes the stimulus of
+    // a seed. The core reset's length is drawn before its falling edge, because the feedthrough draws at that
+    // edge before a waiting class resumes.
     task all_resets();
       fork
         begin
           #(random.below(20000) / 1000.0);
-          @(negedge pins.core_clk);
-          pins.core_rst_n = 1'b0;
-          repeat (16 + random.below(20)) @(negedge pins.core_clk);
-          pins.core_rst_n = 1'b1;
+          pulse_core_reset(16 + random.below(20));
         end
         begin
           #(random.below(20000) / 1000.0);
-          @(negedge pins.rxclk_a);
-          pins.rxa_rst_n = 1'b0;
-          repeat (16 + random.below(20)) @(negedge pins.rxclk_a);
-          pins.rxa_rst_n = 1'b1;
+          set_reset(QUAD_A, 1'b1);
+          wait_falls(QUAD_A, 15 + random.below(20));
+          set_reset(QUAD_A, 1'b0);
         end
         begin
           #(random.below(20000) / 1000.0);
-          @(negedge pins.rxclk_b);
-          pins.rxb_rst_n = 1'b0;
-          repeat (16 + random.below(20)) @(negedge pins.rxclk_b);
-          pins.rxb_rst_n = 1'b1;
+          set_reset(QUAD_B, 1'b1);
+          wait_falls(QUAD_B, 15 + random.below(20));
+          set_reset(QUAD_B, 1'b0);
         end
         begin
           #(random.below(20000) / 1000.0);
-          @(negedge pins.ring_clk);
-          pins.ring_rst_n = 1'b0;
+          set_reset(RING, 1'b1);
           ring_reset_model();
           follow_patterns(0);
           follow_patterns(1);
-          repeat (4 + random.below(3)) @(negedge pins.ring_clk);
-          pins.ring_rst_n = 1'b1;
+          wait_falls(RING, 3 + random.below(3));
+          set_reset(RING, 1'b0);
         end
       join
     endtask
@@ -1501,12 +1502,7 @@ package fea_bench_tests;
           case (domain)
             0: pulse_core_reset(16);
             1: pulse_rx_reset(0, 16);
-            default: begin
-              @(negedge pins.ring_clk);
-              pins.ring_rst_n = 1'b0;
-              repeat (4) @(negedge pins.ring_clk);
-              pins.ring_rst_n = 1'b1;
-            end
+            default: pulse_reset(RING, 4);
           endcase
         end
       join
@@ -1590,7 +1586,7 @@ package fea_bench_tests;
         pairs(3);
       end
       for (int step = 0; step < 10; step++) begin
-        @(posedge pins.core_clk);
+        wait_core_edge();
         #(0.1 * step);
         pulse_rx_reset(1, 16);
         wait_loaded();
@@ -1613,7 +1609,7 @@ package fea_bench_tests;
       pairs(12);
 
       // stop the core clock for a while
-      @(negedge pins.core_clk);
+      wait_falls(CORE, 1);
       pins.core_run = 1'b0;
       stop = $realtime;
       for (int flow = 0; flow < 2; flow++)

@@ -150,6 +150,7 @@ module fea_tb;
       end
       bench.stores[q].add_word(g, pins.rx_number[q], $realtime, lane_data, lane_truth);
       pins.rx_g[q] = g;
+      pins.rx_rises[q]++;
 
       // drive the second half
       wait_until(rise + RX_PERIOD / 4.0);
@@ -160,12 +161,16 @@ module fea_tb;
       else
         pins.rxb_data = pin_values;
 
-      // fall
+      // fall, and apply the reset that the test asks for
       wait_until(rise + RX_PERIOD / 2.0);
-      if (q == 0)
+      if (q == 0) begin
         pins.rxclk_a = 1'b0;
-      else
+        pins.rxa_rst_n = !pins.rx_reset[0];
+      end else begin
         pins.rxclk_b = 1'b0;
+        pins.rxb_rst_n = !pins.rx_reset[1];
+      end
+      pins.rx_falls[q]++;
       bench.stores[q].set_fall(g, $realtime);
       g++;
       rise += RX_PERIOD;
