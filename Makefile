@@ -181,6 +181,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory scan-shift LAYOUT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory clock-report LAYOUT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory capture-skew LAYOUT_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory layout-report LAYOUT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory ir IR_STAGE=6_final || status=1; \
 	exit $$status
 

@@ -24,24 +24,34 @@ fourstate-fails:
 	@grep "^FOURSTATE FAIL" build/fourstate_broken.log
 	@echo "four-state check rejected the broken copy, as it must"
 
-ci: ci-function ci-flow early floorplan-check floorplan-check-fails fourstate fourstate-fails
+ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails fourstate fourstate-fails
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------------
-# Scan shift, clock trees and capture skew of a saved stage
+# Scan shift, clock trees, capture skew and layout figures
 
 LAYOUT_STAGE ?= 6_final
+DB ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift clock-report capture-skew scan-shift-fails clock-report-fails capture-skew-fails
+.PHONY: scan-shift clock-report capture-skew capture-table layout-report scan-shift-fails \
+        clock-report-fails capture-skew-fails layout-report-fails
 
 scan-shift: $(BUILD)/$(LAYOUT_STAGE).odb
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/scan_shift.sh $<
 
-clock-report: $(BUILD)/$(LAYOUT_STAGE).odb
+clock-report: $(DB)
 	DB=$< $(CHECK) scripts/clock_report.tcl
 
-capture-skew: $(BUILD)/$(LAYOUT_STAGE).odb
+capture-skew: $(DB)
 	DB=$< $(CHECK) scripts/capture_skew.tcl
+
+# Write the lane table of doc/capture_table.rst, naming the database's run
+capture-table: $(DB)
+	@test -n "$(RUN)" || { echo "capture-table: name the run of $<, as in RUN=r14"; exit 1; }
+	DB=$< RUN=$(RUN) TABLE=doc/capture_table.rst $(CHECK) scripts/capture_skew.tcl
+
+layout-report: $(DB)
+	DB=$< $(CHECK) scripts/layout_report.tcl
 
 # Show each of them rejecting its bad input
 scan-shift-fails: $(BUILD)/4_cts.odb
@@ -51,18 +61,27 @@ scan-shift-fails: $(BUILD)/4_cts.odb
 	@grep -E "FAIL: chain [0-9]+ broken|never reaches" build/reports/scan_shift_fails.log
 	@echo "scan shift rejected the open scan input, as it must"
 
-clock-report-fails: $(BUILD)/4_cts.odb
-	@mkdir -p build/reports
+clock-report-fails: $(DB)
+	@mkdir -p $(BUILD)/reports
 	@if CASE=tests/cases/clock_late_capture_flop.tcl DB=$< $(CHECK) scripts/clock_report.tcl \
-	    > build/reports/clock_report_fails.log 2>&1; then \
+	    > $(BUILD)/reports/clock_report_fails.log 2>&1; then \
 	  echo "clock report passed a late capture flop"; exit 1; fi
-	@grep "FAIL: rxclk_a skew" build/reports/clock_report_fails.log
+	@grep "^FAIL: rxclk_a skew .* at SS" $(BUILD)/reports/clock_report_fails.log
+	@grep "^FAIL: rxclk_a capture insertion .* at SS" $(BUILD)/reports/clock_report_fails.log
 	@echo "clock report rejected the late capture flop, as it must"
 
-capture-skew-fails: $(BUILD)/3_dpl.odb
-	@mkdir -p build/reports
+capture-skew-fails: $(DB)
+	@mkdir -p $(BUILD)/reports
 	@if CASE=tests/cases/capture_slow_bit.tcl DB=$< $(CHECK) scripts/capture_skew.tcl \
-	    > build/reports/capture_skew_fails.log 2>&1; then \
+	    > $(BUILD)/reports/capture_skew_fails.log 2>&1; then \
 	  echo "capture skew passed a slow bit"; exit 1; fi
-	@grep -E "^A2 .*FAIL" build/reports/capture_skew_fails.log
+	@grep "^FAIL: lane A2 spread" $(BUILD)/reports/capture_skew_fails.log
 	@echo "capture skew rejected the slow bit, as it must"
+
+layout-report-fails: $(DB)
+	@mkdir -p $(BUILD)/reports
+	@if CASE=tests/cases/layout_many_slvt.tcl DB=$< $(CHECK) scripts/layout_report.tcl \
+	    > $(BUILD)/reports/layout_report_fails.log 2>&1; then \
+	  echo "layout report passed cells swapped to SLVT"; exit 1; fi
+	@grep "^FAIL: SLVT share" $(BUILD)/reports/layout_report_fails.log
+	@echo "layout report rejected the cells swapped to SLVT, as it must"

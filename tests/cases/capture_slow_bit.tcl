@@ -1,7 +1,8 @@
 # One capture bit behind a chain of buffers
 
-# Put six buffers between the input buffer and D of one capture flop of
-# lane A2, which adds about 100 ps to that bit's data delay at SS.
+# Put six buffers between the pad and D of one capture flop of lane A2,
+# which adds about 100 ps to that bit's data delay at SS. The flow marks
+# the padded pin nets do-not-touch, so the mark is cleared first.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set victim ""
@@ -15,6 +16,7 @@ if {$victim eq ""} {
 }
 set pin [$victim findITerm D]
 set net [$pin getNet]
+$net setDoNotTouch 0
 $pin disconnect
 lassign [$victim getLocation] x y
 for {set i 0} {$i < 6} {incr i} {

@@ -1,7 +1,8 @@
 # One capture flop clocked late
 
 # Put eight buffers between the clock leaf and CLK of one capture flop of
-# lane A2, which delays its clock by about 140 ps at SS.
+# lane A2, which delays its clock by about 140 ps at SS. That puts rxclk_a
+# over both its skew limit and the capture insertion bound.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set victim ""
