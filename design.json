@@ -95,7 +95,8 @@
       "+test=reset_alone +seed=1",
       "+test=reset_together +seed=1",
       "+test=core_stop +seed=1",
-      "+test=config_change +seed=1"
+      "+test=config_change +seed=1",
+      "+test=quad_flush +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began,
 and again later by reading the plan alone. Each finding below gives the
 case that fails, its severity, what the design does about it, and the test
 or run that shows it. Test names are the runs of the top-level testbench
-(``test=...``) and the project's own scripts.
+(``test=...``) and the project's own scripts. Flow and sign-off runs are
+cited by the number of their run record (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -50,14 +51,17 @@ or run that shows it. Test names are the runs of the top-level testbench
      - serious
      - Each rail is fed along its M9 straps as block pins, and the drop is
        derived from the power density in the specification.
-     - the flow's grid analysis on the placed design, then the ir check
+     - the flow's grid analysis on the placed design (run r06), then the ir
+       check (run r15)
    * - R5
      - The feedthrough rank, clocked after the core mean, fails hold on
        every ``tx_in`` bit at the fast corner.
      - minor
      - The rank is clocked at or before the mean, with a hold cell per bit
        reserved in the size estimate.
-     - fast-corner hold on ``tx_in`` after the clock tree
+     - fast-corner hold on ``tx_in`` after the clock tree (run r08), and at
+       sign-off, where the worst functional hold path at FF runs from
+       ``tx_in_data[784]`` into the rank with 3.8 ps to spare (run r12)
    * - R6
      - A and B of one flow often close in the same codeword bin, and
        overlapping read-modify-writes lose an increment.
@@ -80,7 +84,8 @@ or run that shows it. Test names are the runs of the top-level testbench
      - The FIFO reset is a handshake that zeroes each pointer only after
        the other side is held. A request to a domain in reset is answered
        with an error.
-     - ``test=reset_alone``, ``test=ring``
+     - ``test=reset_alone``, ``test=ring``, ``test=quad_flush`` (each quad
+       reset 4 to 13 words after the end of a pair)
    * - R9
      - Records held in the output stage could be overwritten by new ones.
      - minor
@@ -92,19 +97,20 @@ or run that shows it. Test names are the runs of the top-level testbench
        domain and edge.
      - minor
      - 24 chains, the count following the flop census.
-     - the scan shift simulation through every chain
+     - the scan shift simulation through every chain (run r13, 24 chains)
    * - R11
      - 2% of 0.63 V would be 12.6 mV, but power and IR are judged at the
        typical corner.
      - minor
      - The budget is 14 mV at 0.7 V.
-     - none needed
+     - the ir check, which judges the drop against 2% of 0.7 V (run r15:
+       3.53 mV on VDD and 4.51 mV on VSS)
    * - R12
      - The locked size check allows twice the planned 50,000 cells.
      - left as is
      - Synthesis settings alone move the count by half, so the limit stays
        a ceiling. ``NUM_ORDERINGS`` brings the count nearest 50,000.
-     - the cell count recorded in ``runs/``
+     - the cell count of each flow run (run r12: 72,031 synthesized cells)
    * - R13
      - One lane could carry PCS lanes of both flows.
      - left as is

@@ -478,6 +478,15 @@ is applied. The other domains continue.
        then loaded into every domain. ``ring_out`` is idle during the reset,
        and a request in progress is lost without a response.
 
+The flush of a receive reset has an exact edge. The last word that the
+quad writes into its flag FIFO is the one that reached the pins six words
+before the reset acts, and the core discards it with the rest of the
+FIFO. A pair whose last word reached the pins six or fewer words before
+the reset acts therefore gives no record, and a pair that ended seven or
+more words before it gives its record and is tallied as usual. Apart from
+these, the flow gives no record until the first pair after the reset
+reaches its last word.
+
 No port accepts a transfer while the logic behind it is in reset. The first
 rising edge at which a domain's reset no longer acts already accepts
 traffic: the first word of a quad is numbered from it, and a ring header

@@ -87,6 +87,15 @@ package fea_model_pkg;
     return ((word_number - frame_start) % PAIR + PAIR) % PAIR;
   endfunction
 
+  // Flush of a receive reset. The flag FIFO's last word reached the pins six words before the reset acts, and the
+  // core discards it with the reset.
+  localparam int RX_FLUSH_WORDS = 6;
+
+  // Tell whether a pair that ended some words before its quad's reset acts still gives its record
+  function automatic bit survives_rx_reset(int words_before);
+    return words_before > RX_FLUSH_WORDS;
+  endfunction
+
   // Locate bit j of symbol m of a slot, from bit 0 of its word
   function automatic int symbol_bit_offset(int ordering, int lane, int slot, int symbol, int bit_index);
     return -lane_slip(ordering, lane) + 40 * symbol + 4 * bit_index + slot;

@@ -10,6 +10,9 @@ package fea_bench_tests;
   localparam real RING_PERIOD = 10.0;
   localparam int LOG = 8192;
 
+  // Last word of pair 8 after a quad reset under frame start 0, written to slot 0 of the flag FIFO
+  localparam int FLUSH_WORD = 152;
+
   // clock domains, in the bit order of RING_STATUS, then the ring
   localparam int QUAD_A = 0;
   localparam int QUAD_B = 1;
@@ -49,10 +52,13 @@ package fea_bench_tests;
         flows[flow] = new(flow, stores[flow], cfgs[flow], thresholds, events, triggers);
     endfunction
 
+    // Forbid a tally of the pairs that the reset flushes, up to six words before this edge
     function void rx_reset_acts(int q);
       real now = $realtime;
+      int first_flushed = stores[q].newest + 1 - RX_FLUSH_WORDS;
       triggers.new_epoch(now);
-      events.add_either(1 << q, now - 20.0, now);
+      if (first_flushed >= 0)
+        events.add_lost(1 << q, stores[q].rise[stores[q].slot(first_flushed)], now);
       flows[q].rx_reset(now);
       cfgs[q].push(QUAD_CFG_RESET, now, 1'b1);
       cfgs[q].push(written_cfg[q], now, 1'b0);
@@ -1679,6 +1685,51 @@ package fea_bench_tests;
       full_check(1'b0);
     endtask
 
+    // Reset quad q a number of words after the last word of pair 8, then follow the records up to the second
+    // pair after the reset
+    task flush_trial(int q, int distance);
+      int g_close;
+      longint unlocked;
+      longint extra;
+      bit survives = survives_rx_reset(distance);
+
+      // assert the reset at the falling edge four words before it is to act
+      do
+        rx_edge(q);
+      while (pins.rx_number[q] != FLUSH_WORD + distance - 4);
+      g_close = pins.rx_g[q] - (distance - 4);
+      unlocked = flows[q].unlocked_cw;
+      pulse_rx_reset(q, 16);
+
+      // check that only the first pair after the reset closed untallied
+      do
+        rx_edge(q);
+      while (pins.rx_number[q] != 3 * PAIR - 3);
+      expect_tallied(q, g_close, survives, $sformatf("ending %0d words before the reset", distance));
+      extra = flows[q].unlocked_cw - unlocked;
+      if (extra != 2)
+        fail($sformatf("flow %0d: %0d codewords not tallied across a reset %0d words after a pair, expected 2",
+                       q, extra, distance));
+      note($sformatf("quad %s reset %0d words after the last word of a pair: %s", q == 0 ? "A" : "B", distance,
+                     survives ? "pair tallied" : "pair flushed"));
+    endtask
+
+    // Sweep a reset of each quad across the end of a pair. FLUSH_WORD also sits in slot 0 of the flag FIFO, where
+    // the read pointer rests while the FIFO is reset.
+    task run_quad_flush();
+      set_errors(ERRORS_SIGNATURE);
+      power_on(QUAD_CFG_RESET, QUAD_CFG_RESET, 15);
+      pairs(4);
+      for (int q = 0; q < 2; q++) begin
+        pulse_rx_reset(q, 16);
+        for (int distance = 4; distance <= 13; distance++)
+          flush_trial(q, distance);
+      end
+      wait_loaded();
+      pairs(10);
+      full_check(1'b0);
+    endtask
+
     task run_config_change();
       quad_cfg_t cfg;
       set_errors(ERRORS_SIGNATURE);
@@ -1747,6 +1798,7 @@ package fea_bench_tests;
         "reset_together": run_reset_together();
         "core_stop": run_core_stop();
         "config_change": run_config_change();
+        "quad_flush": run_quad_flush();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
