@@ -475,8 +475,10 @@ at the registers with no hold budget, so hold at FF needs
 flops are clocked up to 22 ps after the mean, and a single HB3xp67 left
 them 2.5 ps short after routing (run r14). The tree stage therefore
 measures each lane's shift-mode hold at FF. A lane short of 15 ps gets an
-HB4xp67 for every pad, or a second delay cell after every pad, so the
-lane's spread of *d* − *c* is unchanged. The extra delay, at most about
+HB4xp67 for every pad, or a second delay cell after every pad, and then
+HB4xp67 first pads if it is still short. The ECO makes the last change
+on the routed wires for a lane short of 8 ps. Every bit of a lane takes
+the same cells, so the lane's spread of *d* − *c* is unchanged. The extra delay, at most about
 60 ps at SS, comes out of the 231 ps of setup slack.
 
 The per-lane capture skew target (50 ps) bounds the spread of *d* − *c*

@@ -278,7 +278,10 @@ foreach bterm [$block getBTerms] {
   set region [$buffer getRegion]
   if {$region ne "NULL"} {
     $region addInst $pad
-    [$buffer getGroup] addInst $pad
+  }
+  set group [$buffer getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $pad
   }
   lappend kept [$bterm getNet] $buffer_net [[$pad findITerm Y] getNet] $buffer $pad
   regexp {^rx([ab])_data\[(\d+)\]} [$bterm getName] -> quad bit
@@ -355,7 +358,10 @@ dict for {lane slack} [shift_hold_slacks] {
     set region [$pad getRegion]
     if {$region ne "NULL"} {
       $region addInst $extra
-      [$pad getGroup] addInst $extra
+    }
+    set group [$pad getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $extra
     }
     lappend kept $extra [[$extra findITerm Y] getNet]
     incr extra_pads
@@ -365,7 +371,24 @@ dict for {lane slack} [shift_hold_slacks] {
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 if {$extra_pads + $resized_lanes > 0} {
   estimate_parasitics -placement
-  shift_hold_slacks
+
+  # Give a lane still short HB4xp67 for its first pads too
+  set swapped 0
+  dict for {lane slack} [shift_hold_slacks] {
+    if {$slack >= $rx_shift_margin} continue
+    foreach entry [dict get $lane_pads $lane] {
+      set pad [lindex $entry 0]
+      if {[[$pad getMaster] getName] eq "HB3xp67_ASAP7_75t_L"} {
+        $pad swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+        incr swapped
+      }
+    }
+    note [format "lane %s: %.1f ps of shift hold after the second cell, first pads now HB4xp67" $lane $slack]
+  }
+  if {$swapped > 0} {
+    estimate_parasitics -placement
+    shift_hold_slacks
+  }
 }
 
 # Keep the pin paths from repair

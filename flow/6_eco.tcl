@@ -148,7 +148,46 @@ note "$tie_loads loads share a tie cell"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 note "$electrical pins over their slew or capacitance limit"
 
-if {$setup + $hold + $tie_loads + $electrical > 0} {
+# Receive lanes short of shift-mode hold on the routed wires
+# The tree stage sized each lane's delay cells on estimated wires. A lane
+# that the routed wires leave short of rx_shift_margin at FF gets HB4xp67
+# for every HB3xp67 pad of the lane, the same change on all 80 bits, so
+# the lane's spread of d - c is kept.
+set rx_shift_margin 8.0
+exec env BUILD=$build DB=$build/$eco_from.odb SPEF=$spef OUT=$build/reports/${eco_from}_shift_hold.txt \
+  openroad -exit -no_init -threads $threads flow/shift_hold.tcl >@ stdout 2>@ stderr
+set file [open $build/reports/${eco_from}_shift_hold.txt]
+set lane_slacks [string trim [read $file]]
+close $file
+set short_lanes {}
+foreach line [split $lane_slacks \n] {
+  if {![regexp {^([AB][0-3]) (-?[0-9.]+)$} $line -> lane slack]} {
+    error "unreadable shift hold line: $line"
+  }
+  if {$slack < $rx_shift_margin} {
+    lappend short_lanes $lane
+  }
+}
+if {[llength [split $lane_slacks \n]] != 8} {
+  error "shift hold found for [llength [split $lane_slacks \n]] lanes, not 8"
+}
+set small_pads {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx([ab])_data\[(\d+)\]$} [$bterm getName] -> quad bit]} continue
+  set lane [string toupper $quad][expr {$bit / 80}]
+  if {$lane ni $short_lanes} continue
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$pad getMaster] getName] eq "HB3xp67_ASAP7_75t_L"} {
+      lappend small_pads $pad
+    }
+  }
+}
+set larger_pads [llength $small_pads]
+note "lanes short of $rx_shift_margin ps of shift hold: [expr {[llength $short_lanes] ? $short_lanes : "none"}]; $larger_pads pads to take HB4xp67"
+
+if {$setup + $hold + $tie_loads + $electrical + $larger_pads > 0} {
   # Note every cell's master and place, to find what the repair touched.
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -157,6 +196,11 @@ if {$setup + $hold + $tie_loads + $electrical > 0} {
 
   # Repair on the extracted wires, with only new and resized cells free to move.
   global_route -start_incremental
+  foreach pad $small_pads {
+    $pad setDoNotTouch 0
+    $pad swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    $pad setDoNotTouch 1
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED

@@ -19,8 +19,11 @@ set core_margin 2.16
 set macro_halo 2.0
 set sram_pin_halo 4.0
 set rx_density 0.55
-set capture_density 0.5
-set feedthrough_density 0.45
+# The fences are sized from their flops and pin buffers at the floorplan.
+# Scan flops, pin pads and repair add about half again, and a lane held
+# at 0.5 ended 77% full, which global routing could not clear.
+set capture_density 0.36
+set feedthrough_density 0.35
 set channel_density 0.8
 
 # Power grid
