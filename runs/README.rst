@@ -124,5 +124,15 @@ beside this file give the reports and what each run decided.
      - 0 router markers at sign-off; drc not run
      - 12,522 (88,967 cells), 57.7% utilization
 
-``r09_mutants`` records the mutant runs of the testbench, which are not
-flow runs and have no row above.
+   * - r17_held_fences
+     - global route, stopped (congestion)
+     - +21.9 (core_clk at the tree stage; rx +150.1)
+     - 0
+     - +4.2
+     - not cleared after 27 congestion iterations
+     - not routed
+     - 12,433 (87,858 cells), 57.4% utilization
+
+``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
+testbench (mutants, and gate-level simulation, power and IR through
+sign-off), which are not flow runs and have no row above.
