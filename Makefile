@@ -182,6 +182,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory clock-report LAYOUT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory capture-skew LAYOUT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory layout-report LAYOUT_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory views views-check RUN="$(or $(RUN),make signoff)" || status=1; \
 	$(MAKE) --no-print-directory ir IR_STAGE=6_final || status=1; \
 	exit $$status
 
@@ -192,3 +193,4 @@ clean-flow:
 # Verification and CI
 
 include verify.mk
+include flow/views.mk
