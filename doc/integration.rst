@@ -1,11 +1,12 @@
 Integration notes for the FEA block
 ===================================
 
-You place one ``fea`` block beside each 800G test port, with its west
-edge against the two SerDes quads and its north and south edges on the
-pattern generator's transmit bus. This note lists what the chip must
-provide and what it can rely on. Ports, registers and behaviour are
-specified in *Interface of the FEA block*.
+``fea`` is a flat ASAP7 hard block of 200.394 × 154.980 µm. You place one
+beside each 800G test port, with its west edge against the two SerDes quads
+and its north and south edges on the pattern generator's transmit bus. Every
+other port is on the east edge, towards the chip core. What the ports and
+registers do is specified in *Interface of the FEA block*, and the sizes and
+margins quoted here are derived in the *FEA design specification*.
 
 Pins and neighbours
 -------------------
@@ -15,81 +16,263 @@ Pins and neighbours
 
    * - Edge
      - Pins
+     - Layer
      - Neighbour
    * - West, north half
      - ``rxclk_a``, ``rxa_data[319:0]``, lane 0 northmost
+     - M4
      - SerDes quad A
    * - West, south half
      - ``rxclk_b``, ``rxb_data[319:0]``
+     - M4
      - SerDes quad B
    * - North
      - ``tx_in_data[1023:0]`` in bit order west to east, ``tx_in_valid``
+     - M5
      - pattern generator
    * - South
      - ``tx_out_data[1023:0]``, each bit under its north pin, ``tx_out_valid``
+     - M5
      - TX SerDes
    * - East
-     - record stream, ``trigger``, ring, ``core_clk``, ``ring_clk``, resets,
-       test pins
+     - north to south: ``ring_clk``, ``ring_in``, ``ring_out``, the four
+       resets, ``test_mode``, ``scan_en``, ``rec_valid``, ``rec_ready``,
+       ``trigger``, ``rec_data`` with ``core_clk`` at mid-height among
+       them, ``scan_in``, ``scan_out``
+     - M4
      - chip core
 
-Each quad must keep its lanes' 80 data pins within the band beside its
-forwarded clock, since the capture flops sit in pin order next to their
-pins and the capture skew budget (50 ps a lane) assumes equal routes.
-The PHY trims delay per lane, not per bit.
+Each quad's forwarded clock is at the centre of its band, and the 80 pins
+of a lane lie together on every fourth M4 track. You must keep each lane's
+80 data routes equal, because the capture flops sit in pin order beside
+their pins and the per-lane capture skew budget (50 ps) is spent inside
+the block. The PHY trims delay per lane, not per bit. Exact pin positions
+are in the LEF view.
 
-Clocks and budgets
-------------------
+Clocks
+------
 
-The block's own constraints are in ``constraints/``, one file per mode.
-Port budgets count from the mean arrival of the block's clock at its
-registers, so the chip balances its clock to that mean and the block's
-insertion cancels. The receive ports are timed against the forwarded
-clock at its pin, with data valid 230 ps either side of every edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period, func
+     - Period, shift
+     - Setup uncertainty, func
+     - Insertion at SS
+   * - ``core_clk``
+     - chip core, east pin
+     - 1.000 ns
+     - 10 ns
+     - 30 ps
+     - 237 to 382 ps
+   * - ``rxclk_a``
+     - forwarded by quad A, west pin
+     - 1.50588 ns
+     - 10 ns
+     - 45.2 ps
+     - 153 to 196 ps
+   * - ``rxclk_b``
+     - forwarded by quad B, west pin
+     - 1.50588 ns
+     - 10 ns
+     - 45.2 ps
+     - 175 to 219 ps
+   * - ``ring_clk``
+     - register ring, east pin
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 130 to 157 ps
+
+Setup uncertainty is 3% of the functional period. In shift mode it is
+300 ps for every clock, and hold uncertainty is 10 ps for every clock in
+both modes. The four clocks are asynchronous to each other. The receive
+clocks share a reference, so they have one frequency and an unknown phase.
+Every crossing inside the block is bounded at 1 ns with its hold check cut,
+and needs nothing from your constraints.
+
+The insertion runs from the shortest to the longest clock tree path of the
+models built from the database of run r14, over both edges of the clock
+pin. Each model carries it as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its clock pins.
+
+Port budgets
+------------
+
+The budgets of the core and ring ports count from the mean arrival of the
+block's clock at its registers. A budget of 550 ps at ``tx_in_data`` means
+that the data reaches the pin at most 550 ps after the mean arrival of the
+clock edge at the block's ``core_clk`` registers. You balance your clock
+to that mean, and the block's insertion then cancels. The minimum of 0
+means that an input may change as soon as the edge reaches the mean, and
+that an output changes no earlier than that. Any hold margin beyond this
+is on your side.
+
+The receive ports are timed against the forwarded clock at its pin
+instead. Data must be centre aligned and valid 230 ps either side of every
+edge of the quad clock, which is an input delay of 230 ps minimum and
+523 ps maximum from both edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
-   * - ``tx_in_*``
-     - core_clk
-     - input 550 ps max, 0 ps min
-   * - ``tx_out_*``, ``rec_data``, ``rec_valid``, ``trigger``
-     - core_clk
-     - output 450 ps max, 0 ps min
+     - Budget outside the block, max and min
+     - Left inside the block
+   * - ``rxa_data``, ``rxb_data``
+     - ``rxclk_a``, ``rxclk_b`` at the pin, both edges
+     - valid ±230 ps about every edge
+     - capture insertion at most 257 ps at SS, 50 ps capture skew a lane
+   * - ``tx_in_data``, ``tx_in_valid``
+     - ``core_clk``
+     - input 550 ps, 0 ps
+     - about 390 ps for the input buffer and wire into the rank
+   * - ``tx_out_data``, ``tx_out_valid``
+     - ``core_clk``
+     - output 450 ps, 0 ps
+     - 520 ps for clock-to-output and about 140 µm of wire
+   * - ``rec_data``, ``rec_valid``, ``trigger``
+     - ``core_clk``
+     - output 450 ps, 0 ps
+     - 520 ps for clock-to-output and wire
    * - ``rec_ready``
-     - core_clk
-     - input 400 ps max
+     - ``core_clk``
+     - input 400 ps, 0 ps
+     - about 540 ps for the input buffer and a few gates
    * - ``ring_in``, ``ring_out``
-     - ring_clk
-     - 5 ns each way
-   * - every port in ``shift``
-     - its chain's clock at 100 MHz
-     - 3 ns
+     - ``ring_clk``
+     - 5 ns, 0 ns each way
+     - 5 ns
+   * - every port in shift mode
+     - its own clock or its chain's clock
+     - 3 ns, 0 ns
+     - the rest of the 10 ns cycle
 
-Every input is driven through a BUFx4 and every output sees 10 fF in the
-block's analysis. The four clocks are asynchronous to each other, and the
-resets are asynchronous inputs with the minimum low times of the
-interface specification.
+The inside figures are the design budgets of the *FEA design
+specification* (sections "DDR capture window" and "Feedthrough and east
+port budgets"). In the block's own analysis every input is driven through
+a BUFx4_ASAP7_75t_L and every output drives 10 fF.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. The pins are asynchronous.
+Each is sampled by three flops of its own domain, and the reset acts three
+rising edges after the pin is sampled low and ends three rising edges
+after it is sampled high. Each clock must run while its reset is applied.
+Inside the block only the delay from the pin to the first flop is bounded
+(1 ns), and hold is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Sampled by
+     - Minimum low time
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 16 ``core_clk`` cycles
+   * - ``rxa_rst_n``, ``rxb_rst_n``
+     - ``rxclk_a``, ``rxclk_b``
+     - 16 cycles of the quad clock
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles
+
+What each reset clears is given in *Interface of the FEA block*, section
+"Resets".
+
+Test and scan
+-------------
+
+Hold ``scan_en`` and ``test_mode`` low in functional operation. The
+functional constraints then treat ``scan_in`` as a static input and
+``scan_out`` as a static output. Note that ``scan_out`` follows the last
+flop of its chain in functional operation too.
+
+In shift mode both test pins are high and every clock runs at 100 MHz. The
+clock gates pass the clock while either pin is high, so every register
+shifts. The block has 24 chains, each on one clock and one clock edge from
+``scan_in[i]`` to ``scan_out[i]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Edge
+   * - 0 to 8
+     - ``core_clk``
+     - rising
+   * - 9 to 14
+     - ``rxclk_a``
+     - rising
+   * - 15
+     - ``rxclk_a``
+     - falling, the 320 falling-edge capture flops of quad A
+   * - 16 to 21
+     - ``rxclk_b``
+     - rising
+   * - 22
+     - ``rxclk_b``
+     - falling, the 320 falling-edge capture flops of quad B
+   * - 23
+     - ``ring_clk``
+     - rising
+
+The ASAP7 scan flops (SDFH for the rising edge, SDFL for the falling edge)
+have only an inverting output, QN, and each flop's scan input takes the QN
+of the one before it. Every stage therefore inverts, and the value at
+``scan_out`` is the one shifted in *n* cycles earlier, inverted when the
+chain length *n* is odd. The flow's scan stitch stage lists each chain's
+length. Chains 15 and 22 shift on the falling edge, so their ``scan_out``
+changes half a cycle after the others.
+
+The shift-mode constraints hold ``scan_en`` and ``test_mode`` at 1 and
+give every port the tester's 3 ns maximum and 0 ns minimum from the mean
+arrival of its clock at the registers. A scan port takes the clock of the
+flop at its end of the chain. The receive pins are the tightest for hold
+in this mode, because their capture flops are clocked after the mean (up
+to 22 ps later on quad B in run r14). Capture uses the functional clocks
+and is timed in functional mode.
 
 Power
 -----
 
-VDD and VSS are fed along the block's M9 straps, which are its supply
-pins. The chip's grid must contact them along their length, because the
-2% static drop of the block is its own share of the budget, derived for
-that feed.
+VDD and VSS are the block's supply pins. In the LEF each pin covers every
+M9 and every M8 strap of its net (32 and 33 M9 straps, 25 M8 straps each,
+on the database of run r14). Your grid must contact the M9 straps along
+their length, because the block's IR share was derived for that feed.
 
-Test
-----
+The block takes 2% of the supply per rail as its own share of the static
+IR drop, which is 14 mV at 0.7 V, the typical power corner. The rest of the
+budget is the chip's.
 
-``scan_en`` and ``test_mode`` are low in functional operation. In shift
-mode both are high, and each of the 24 chains runs on one clock and one
-edge from ``scan_in[i]`` to ``scan_out[i]``. Chains built from ASAP7 scan
-flops invert at every stage, so the tester's patterns account for the
-parity of each chain's length.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Static IR drop, VDD
+     - 0.50% (3.53 mV)
+     - run r15, ir check of sign-off on the database of run r14
+   * - Static IR drop, VSS
+     - 0.64% (4.51 mV)
+     - run r15, as above
+   * - Power at TT, workload run
+     - 86.78 mW, of which 70.09 mW in the SRAMs
+     - run r15, as above
+   * - Estimated drop per rail
+     - 6.7 mV (about 1.0%) at about 100 mW
+     - *FEA design specification*, section "IR drop"
+
+On the layout, run r15 ran only the gate-level simulation, power and ir
+checks. Its power counts no glitches, because the activity comes from a
+simulation without cell delays.
 
 Views
 -----
@@ -97,45 +280,65 @@ Views
 You build the hand-off views from the final database with ``make views``.
 They are written to ``views/`` in the build folder (``BUILD``, by default
 ``build/flow``) and are not committed. The target first regenerates the
-per-lane capture table, so name the database's run as that target asks
-(``RUN=r14``).
+page *Per-lane capture skew* from the same database, so name the
+database's run as that target asks (``RUN=r14``). ``make signoff`` builds
+and checks the views at its end.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Session that writes it
    * - ``fea.gds``
-     - the layout as sign-off reads it, a copy of ``6_final.gds``
-   * - ``fea.lef``
-     - abstract with the die size, every signal pin on its edge and layer,
-       VDD and VSS on every M8 and M9 strap, and obstructions on M1 to M7
-       over the core
-   * - ``fea_SS.lib``, ``fea_TT.lib``, ``fea_FF.lib``
-     - timing models of the cell ``fea``
+     - the layout as sign-off reads it
+     - copy of ``6_final.gds``
    * - ``fea.v``
      - final netlist, without fill, decap and tap cells
+     - copy of ``6_final.v``
+   * - ``fea.lef``
+     - abstract with the die size, every signal pin on its edge and layer,
+       VDD and VSS on every M8 and M9 strap, obstructions on M1 to M7 over
+       the whole die
+     - SS libraries and the final database
    * - ``fea_SS.spef``, ``fea_TT.spef``, ``fea_FF.spef``
-     - extracted wires, the same extraction in all three, since the kit has
-       one set of rules
+     - extracted wires with the sign-off via resistances
+     - one session a corner
    * - ``fea_func.sdc``, ``fea_shift.sdc``
-     - the modes' constraints with every value resolved
+     - the modes' constraints with every value resolved and the clocks
+       propagated
+     - all three corners with their SPEFs
+   * - ``fea_SS.lib``, ``fea_TT.lib``, ``fea_FF.lib``
+     - timing models of the cell ``fea``, functional mode
+     - one session a corner, with its SPEF
 
-The constraints need no file of this project. Each port budget that the
-sources count from the mean clock arrival names the register nearest that
-mean at all three corners as its ``-reference_pin``. Sign-off picks that
+The SPEFs are written first, because the constraints and the models are
+resolved on them. The three are the same extraction, because the kit has
+one set of extraction rules. Each session's log is in ``views/logs/``.
+
+The constraints need no file of this project. Each port budget that counts
+from the mean clock arrival names, as its ``-reference_pin``, the register
+nearest that mean at all three corners together. Sign-off picks that
 register for each corner alone, so its port slacks can differ slightly.
+The constraints name internal pins, so they time the flat netlist with its
+SPEF, not the model. Shift mode has no model.
 
 Each model is written in a session that loads only its own corner (the
-kit's SS, TT or FF NLDM libraries, with the SRAMs' typical views), reads
-that corner's SPEF, and takes the func constraints without their port
-drivers (``fea_model.sdc``). A driver on a port is counted into every arc
-of the model, and your top then counts its own driver again. The receive
-inputs have setup and hold arcs to their forwarded clock on both edges,
-the core ports to ``core_clk`` and the ring ports to ``ring_clk``.
+kit's SS, TT or FF NLDM libraries, with the SRAMs' typical views). With
+several corners loaded, the fast model took the slow corner's
+clock-to-output. The session reads the functional constraints without
+their port drivers (``fea_model.sdc``) and then that corner's SPEF. A
+driver on a port is counted into every arc of the model, and your top then
+counts its own driver again. The receive inputs have setup and hold arcs
+to their forwarded clock on both edges, the core ports to ``core_clk`` and
+the ring ports to ``ring_clk``.
 
-When you time the models at the top, note the following:
+Note the following when you use the views at the top:
 
+* The LEF obstructs the whole die on M1 to M7, because the block's wires
+  from each pin to the core cross the 2.16 µm margin between the die edge
+  and the core on M2 to M7. Reach each signal pin at the die edge, and the
+  supply pins on M8 and M9 from above.
 * Propagate the clocks. With an ideal clock, OpenSTA takes the model's
   insertion out of every check, which moved the receive checks by 165 ps.
 * The models carry no OCV derate, because ``write_timing_model`` ignores
@@ -182,23 +385,79 @@ r14, in ps, as the largest loss of a port group.
      - 15.6
      - 17.4
 
-``make views-check`` reads the views back against the final database. It
-compares the GDS and netlist with the build's own files, and the LEF's
-size, pins and obstructions with the database. It reads each SDC on
-``fea.v`` and fails on any warning. At each corner it times the flat block
-on freshly extracted wires without derates, times the model in a top of
-its own under the same port budgets, and compares the slack of every
-receive, transmit, record, trigger and ring port for each clock edge and
-data transition. An input's setup and hold must agree within 1 ps,
-because the model's arcs are the flat block's own margins (they agreed to
-0.01 ps). An output may be up to 20 ps early and 1 ps late, because of
-the wire left out of its clock-to-output. The longest such wire runs
-100 µm from its buffer to ``rec_data[126]``. A LEF pin must lie within
-5 nm of the database's, well under the 48 nm track pitch.
-``make views-check-fails`` shows the check rejecting a LEF with
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back against the final database, in
+four parts. The layout part compares the GDS and netlist with the build's
+own files, and the LEF's size, pins and obstructions with the database.
+It also reads each SDC on ``fea.v`` and fails on any warning. Each corner
+part times the flat block on freshly extracted wires without derates,
+times the model in a top of its own under the same port budgets, and
+compares the slack of every receive, transmit, record, trigger and ring
+port for each clock edge and data transition. A part that prints no result
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Tolerance
+     - Reason
+   * - LEF pin against the database
+     - 5 nm
+     - positions are written to the nanometre, tracks are 48 nm apart
+   * - LEF size against the die
+     - 1 nm
+     -
+   * - Input setup and hold, model against flat block
+     - 1 ps
+     - the model's arcs are the flat block's own margins
+   * - Output slack, model against flat block
+     - 20 ps early, 1 ps late
+     - the wire from buffer to pin is left out, at most 17.4 ps (100 µm to
+       ``rec_data[126]`` at FF)
+
+On the database of run r14 every rule passed. The LEF matched all 2,895
+signal pins, and at each corner the model agreed with the flat block at
+2,314 input and 1,163 output port edges, its setup and hold within
+0.01 ps. ``make views-check-fails`` shows the check rejecting a LEF with
 ``tx_in_data[512]`` moved 0.5 µm and an SS model with one setup arc of
-``rxa_data[100]`` 20 ps longer.
+``rxa_data[100]`` 20 ps longer, and it did so on the same views.
+
+The views have been built and checked on the database of run r14 alone.
+That database had one ECO round, not the two that ``make final`` runs. The
+check compares no arc of the reset, test or scan ports, and does not time
+the shift-mode constraints.
 
 On a build folder that has no stamps of the flow, mark the final files as
-old so that make does not rebuild the flow, for example
-``make views BUILD=build/flow_cap RUN=r14 -o build/flow_cap/6_final.odb -o build/flow_cap/6_final.gds``.
+old so that make does not rebuild the flow, for example:
+
+.. code-block:: text
+
+   make views BUILD=build/flow_cap RUN=r14 -o build/flow_cap/6_final.odb -o build/flow_cap/6_final.gds
+
+Estimates from typical-only SRAM views
+--------------------------------------
+
+The kit's SRAM macros (``fakeregfile_128x64``, ``fakeram_256x64`` and
+``fakeram_256x128``) have a typical view only. The flow, sign-off and the
+views use it at every corner, and the flow and sign-off derate the SRAMs'
+own delays by 10% instead of 5%. The following figures rest on it and are
+estimates:
+
+* the slack of every path into or out of an SRAM, at every corner
+* the arrival at the SRAM clock pins
+* power and static IR drop (run r15), where the SRAMs take 70.09 of
+  86.78 mW
+* the SRAM power that the sign-off limits assume (6 mW for each bank and
+  for the codeword histogram, 10 mW for the trace buffer)
+
+No port path of the block passes through an SRAM (``rec_ready`` stays off
+the memory inputs), so the port arcs of the models do not rest on these
+views.
+
+Sign-off status
+---------------
+
+The sign-off status of this release is given in the README.

@@ -254,15 +254,15 @@ if {$part eq "layout"} {
         "LEF $name pin on every M8 and M9 strap" "(LEF [lmap layer $found {string cat $layer: [dict get $layers $layer]}], database M8: $straps(M8), M9: $straps(M9))"
     }
 
-    # Check the obstructions cover the core on M1 to M7 alone
-    set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+    # Check the obstructions cover the die on M1 to M7 alone
+    set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
     set covered {}
     set other {}
     foreach box [$master getObstructions] {
       set layer [[$box getTechLayer] getName]
       set shape [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $lef_dbu}}]
       set same 1
-      foreach a $shape b $core_box {
+      foreach a $shape b $die_box {
         if {abs($a - $b) > 0.001} {
           set same 0
         }
@@ -274,8 +274,8 @@ if {$part eq "layout"} {
       }
     }
     check [expr {[lsort $covered] eq {M1 M2 M3 M4 M5 M6 M7} && [llength $other] == 0}] \
-      "LEF obstructions are the core on M1 to M7" \
-      "(core on [lsort $covered], [llength $other] other shapes [lsort -unique $other])"
+      "LEF obstructions are the die on M1 to M7" \
+      "(die on [lsort $covered], [llength $other] other shapes [lsort -unique $other])"
   }
 
   # Check the constraints are plain SDC

@@ -29,13 +29,14 @@ foreach name {VDD VSS} {
 # Write the abstract
 write_abstract_lef -bloat_occupied_layers $views/fea.lef.raw
 
-# Replace its obstructions by the core on M1 to M7
-# The bloated abstract covers the whole die on every layer, over the edge
-# pins and the M8 and M9 pins too. Signal routing stays on M1 to M7 and
-# inside the core, so that is all the top must avoid.
-set core [$block getCoreArea]
+# Replace its obstructions by the whole outline on M1 to M7
+# The bloated abstract covers the whole die on every layer, the M8 and M9
+# supply pins too. The block's port wires cross the margin between core
+# and die on M2 to M7, so the top must keep out of the outline on M1 to
+# M7 and reach each pin at the die edge, as with the stock abstract.
+set die [$block getDieArea]
 set rect [format "%.3f %.3f %.3f %.3f" {*}[lmap value \
-  [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]]
+  [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]]
 set obstructions [list "  OBS"]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   lappend obstructions "    LAYER $layer ;" "      RECT  $rect ;"
@@ -54,4 +55,4 @@ set out [open $views/fea.lef w]
 puts -nonewline $out [join [lreplace $lines $first $last {*}$obstructions] "\n"]
 close $out
 file delete $views/fea.lef.raw
-note "wrote $views/fea.lef, obstructions on M1 to M7 over the core ($rect)"
+note "wrote $views/fea.lef, obstructions on M1 to M7 over the die ($rect)"
