@@ -527,7 +527,9 @@ rank's insertion cancels.
 * ``tx_in`` to the rank: 1,000 − 550 − 30 (uncertainty) − setup leaves about
   390 ps for an input buffer and the short wire into the band along the
   north edge. With a minimum input delay of 0, hold needs the rank to be
-  clocked at or before the mean, with a hold cell where it is not.
+  clocked at or before the mean, with a hold cell where it is not. The
+  hold cells join the band beside their flops, so each bit crosses the
+  band's south edge once.
 * Rank to ``tx_out``: 1,000 − 450 − 30 leaves 520 ps for clock-to-output and
   about 140 µm of wire straight down on M5 and M7, with repeaters.
 * ``rec_data``, ``rec_valid`` and ``trigger`` leave flops on the east side,

@@ -12,9 +12,10 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
+# Repair setup
+# Hold waits for the clock trees. Repaired here against ideal clocks, it
+# gave every rank flop two buffers, placed up to 20 um outside the band.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Clock tree synthesis
 
 source flow/fea.tcl
+source flow/band.tcl
 load_stage 3_dpl
 
 set block [ord::get_db_block]
@@ -410,6 +411,7 @@ set hold_cells [get_lib_cells */HB*_ASAP7_75t_L]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+keep_feedthrough_in_band
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Global routing
 
 source flow/fea.tcl
+source flow/band.tcl
 load_stage 4_cts
 
 # Run a routing command and print the overflow it ends with.
@@ -36,6 +37,7 @@ route_and_count "after design repair" global_route -end_incremental \
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+keep_feedthrough_in_band
 global_route -start_incremental
 detailed_placement
 route_and_count "after timing repair" global_route -end_incremental \

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/fea.tcl
+source flow/band.tcl
 
 # A second round reads the first round's database.
 if {![info exists eco_from]} {
@@ -225,6 +226,7 @@ if {$setup + $hold + $tie_loads + $electrical + $larger_pads > 0} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
+  keep_feedthrough_in_band
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && \
