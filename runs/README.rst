@@ -133,6 +133,15 @@ beside this file give the reports and what each run decided.
      - not routed
      - 12,433 (87,858 cells), 57.4% utilization
 
+   * - r18_band_congestion
+     - global route, stopped (congestion under the band)
+     - +22.4 (core_clk at the tree stage; rx +153.9)
+     - 0
+     - +11.7
+     - 10,745 after five congestion iterations of a trial route
+     - not routed
+     - 12,406 (87,730 cells), 57.3% utilization
+
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
 sign-off), which are not flow runs and have no row above.
