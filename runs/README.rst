@@ -142,6 +142,15 @@ beside this file give the reports and what each run decided.
      - not routed
      - 12,406 (87,730 cells), 57.3% utilization
 
+   * - r19_recorded_signoff
+     - whole recorded sign-off of the r14 database (FAIL: record; open: slack, electrical)
+     - -18.7 (func, SS, into the rank)
+     - -25.2
+     - -14.6 (func and shift, FF)
+     - 0
+     - 0 router markers; DRC clean beyond stock blocks' rules
+     - 12,522 (88,967 cells), 57.7% utilization
+
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
 sign-off), which are not flow runs and have no row above.
