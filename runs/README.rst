@@ -151,6 +151,15 @@ beside this file give the reports and what each run decided.
      - 0 router markers; DRC clean beyond stock blocks' rules
      - 12,522 (88,967 cells), 57.7% utilization
 
+   * - r20_band_route
+     - detailed route; slack, electrical and clocks of sign-off before the ECO
+     - met in func at every corner; the flow's scan-enable bound -39.1
+     - 0 (func)
+     - met in func; shift -30.4 at the first flops of scan chains
+     - 0
+     - 0 router markers
+     - 12,416 (86,481 cells), 57.3% utilization
+
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
 sign-off), which are not flow runs and have no row above.
