@@ -12,14 +12,15 @@ streamed east. A trigger output flags codewords over a threshold, the
 pattern generator's 1,025-bit transmit bus passes through one rank of
 flops, and a 100 MHz register ring carries configuration and readout.
 
-![routed layout](runs/r14_routed.png)
+![routed layout](runs/r20_routed.png)
 
-The best routed design so far (run r14, recorded sign-off in run r19):
+The routed design of the current flow (run r20, before its ECO rounds):
 receive strip with the eight lane capture regions on the west edge, the
-histogram banks north and south, and the trace and codeword SRAMs in the
-east column. In this database the feedthrough rank lies in the south
-half, outside the band along the north edge that the floorplan gives it
-(see "What is closed and open").
+feedthrough rank in its band along the north edge with each bit running
+straight down on M5 and M7, the histogram banks north and south, and the
+trace and codeword SRAMs in the east column. The sign-off figures below
+are from the earlier r14 database (run r19), the last to have had a
+whole sign-off run.
 
 ## Targets and results
 
@@ -79,8 +80,15 @@ Open (each sign-off miss is also in `signoff/pending` with its figure):
   signed off): 26 passed; failed: record; open: slack, electrical`; the
   record check failed only on a stale pending row, which is now removed.
 - The remaining misses of r19 trace to two causes, found in runs r17 and
-  r18 and fixed in the flow of commit `c3f40db`, whose first `make
-  signoff` from a clean checkout (run r20) had not reached sign-off:
+  r18 and fixed in the flow of commit `c3f40db`. Its first `make
+  signoff` from a clean checkout (run r20) routed with no overflow and
+  no markers. Sign-off's slack on that routed database, before the ECO
+  rounds, meets every func setup and hold check at SS, TT and FF, and
+  shift-mode hold at every capture flop; what is left there is
+  shift-mode hold at the first flops of scan chains (-30.4 ps) and slew
+  at tie-cell loads, both of which the ECO repairs. The session ended
+  during the run's first ECO round, so no whole sign-off of the current
+  flow exists yet:
   - No placer honoured the fences, which had no groups: the rank was
     placed 144 um from its pins, and its hold cell drove that wire, which
     gives the setup miss and the slew at its pins. The fences now have
