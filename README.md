@@ -104,8 +104,9 @@ Open (each sign-off miss is also in `signoff/pending` with its figure):
 - The flow's extraction had no via resistance, so the ECO timed routed
   paths about 20 ps better than sign-off; it now uses sign-off's values.
 - Shift-mode hold at the capture flops is now sized per lane at the tree
-  stage and, on routed wires, in the ECO; the run that shows it after
-  routing has not finished.
+  stage and, on routed wires, in the ECO. On r20's routed database every
+  capture flop meets it before the ECO; the per-lane capture skew of
+  those fences has not been measured yet.
 - Release 1.0 is not declared: no closing run of the current flow exists
   yet.
 - The cell count is 42% over the planned 50,000 with `NUM_ORDERINGS` at
