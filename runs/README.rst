@@ -152,7 +152,7 @@ beside this file give the reports and what each run decided.
      - 12,522 (88,967 cells), 57.7% utilization
 
    * - r20_band_route
-     - detailed route; slack, electrical and clocks of sign-off before the ECO
+     - detailed route; slack and electrical of sign-off before the ECO
      - met in func at every corner; the flow's scan-enable bound -39.1
      - 0 (func)
      - met in func; shift -30.4 at the first flops of scan chains

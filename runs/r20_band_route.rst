@@ -8,7 +8,9 @@ routed clean. The session ended before its ECO rounds, fill and sign-off
 were done, so part of sign-off was run on the routed database in a
 scratch folder (fill and the final views by ``flow/6_final.tcl`` on
 ``5_drt.odb``, then ``signoff run signoff/fea.toml -D build=... --only
-slack,electrical,clocks``). That database has not had the ECO, which
+slack,electrical,clocks``). Slack and electrical finished; the clocks
+check had not finished when the session ended, and the run's first ECO
+round was still routing. That database has not had the ECO, which
 repairs the tie cells' fanout, slew and the scan inputs' shift-mode
 hold.
 
@@ -86,6 +88,6 @@ Before and after
      - 0 markers
      - 0 markers
 
-Not run on this database: the ECO rounds' result, the rest of sign-off
-(drc, lvs, gatesim, power, ir and the function checks), the scan shift
-simulation and the views.
+Not run on this database: the ECO rounds' result, the clocks check (not
+finished), the rest of sign-off (drc, lvs, gatesim, power, ir and the
+function checks), the project's own layout scripts and the views.
