@@ -39,6 +39,12 @@ Stages
            [stage] detailed routing left 0 markers
    6_eco   [stage] before the ECO: 326 setup and 6 hold endpoints miss
            [stage] lanes short of 8.0 ps of shift hold: none; 0 pads to take HB4xp67
+           [stage] 1571 cells new, resized or moved
+           [stage] no access point at u_quad_a/g_lane\[2\].u_rev/previous\[43\]$_DFF_P_/SE, unrouting ... and routing again
+           [stage] no access point at u_ft/out_data\[84\]$_DFF_P_/SE, unrouting ... and routing again
+
+The ECO's detailed route stopped twice with DRT-1231, and its third
+attempt (of four) was still routing when the session ended.
 
 The 326 setup misses that the ECO counts are the flow's own 1 ns bound on
 the scan enable (``path delay``, -39.1 ps on the routed wires), which
