@@ -89,8 +89,8 @@ place: $(BUILD)/3_dpl.odb
 $(eval $(call flow_stage,4_cts,$(BUILD)/3_dpl.odb,$(SDC) $(SHIFT_SDC) flow/shift_hold.tcl flow/band.tcl))
 $(eval $(call flow_stage,5_grt,$(BUILD)/4_cts.odb,$(SDC) flow/band.tcl))
 $(eval $(call flow_stage,5_drt,$(BUILD)/5_grt.odb,))
-$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl))
-$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/6_eco.tcl))
+$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl))
+$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl flow/6_eco.tcl))
 $(eval $(call flow_stage,6_final,$(BUILD)/6_eco2.odb,))
 
 cts: $(BUILD)/4_cts.odb
