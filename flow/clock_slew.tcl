@@ -37,7 +37,8 @@ foreach pin $sinks {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} continue
   set cell [get_cells -of_objects $driver]
-  set name [get_full_name $cell]
+  # The database's own name, which keeps a tree buffer's escapes
+  set name [[sta::sta_to_db_inst $cell] getName]
   if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 1]} {
     dict set worst $name [list [get_property $cell ref_name] $slew]
   }
