@@ -246,38 +246,6 @@ foreach line $slow_clock_lines {
 }
 set larger_clock_buffers [llength $slow_clock_buffers]
 
-# Take off the wires of every signal net of a cell; give the cell's name.
-proc unroute_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return [$inst getName]
-}
-
-# A cell with the cells of its row that abut it or stand within half a
-# micron of it, from the row lists in ::rows (xMin xMax inst, sorted).
-proc with_row_neighbours {inst} {
-  set box [$inst getBBox]
-  set result [list $inst]
-  if {![dict exists $::rows [$box yMin]]} {
-    return $result
-  }
-  set gap [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
-  set low [expr {[$box xMin] - $gap}]
-  set high [expr {[$box xMax] + $gap}]
-  foreach entry [dict get $::rows [$box yMin]] {
-    lassign $entry xmin xmax other
-    if {$xmin > $high} break
-    if {$xmax >= $low && $other ne $inst} {
-      lappend result $other
-    }
-  }
-  return $result
-}
-
 if {$setup + $hold + $tie_loads + $electrical + $larger_pads + $larger_clock_buffers > 0} {
   # Note every cell's master and place, to find what the repair touched.
   set before [dict create]
@@ -338,76 +306,41 @@ if {$setup + $hold + $tie_loads + $electrical + $larger_pads + $larger_clock_buf
     }
   }
 
-  # Unroute every net of a new, resized or moved cell, and of the cells
-  # that abut it in its row. The router picks the access points of abutting
-  # cells together (its pin-access groups), so an inserted or resized cell
-  # may leave an untouched neighbour's routed pin without one: run r20's
-  # ECO stopped so twice (DRT-1231).
-  set ::rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  dict for {y cells} $::rows {
-    dict set ::rows $y [lsort -integer -index 0 $cells]
-  }
-  set changed {}
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && \
         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
-    lappend changed $inst
-  }
-  set unrouted [dict create]
-  foreach inst $changed {
-    foreach cell [with_row_neighbours $inst] {
-      dict incr unrouted [unroute_cell $cell] 0
-    }
+    incr changed
   }
   global_route -end_incremental
-  note "[llength $changed] cells new, resized or moved; [dict size $unrouted] cells with their neighbours unrouted"
+  note "$changed cells new, resized or moved"
   connect_supplies
 
-  # Route the changed nets
-  # If the router still stops with DRT-1231, the failing cell and its
-  # neighbours are unrouted too and the route starts again. After three
-  # such stops every signal wire is taken off and the whole block is routed
-  # on the global route's guides, as the routing stage does.
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-      error "detailed routing failed: $message"
-    }
-    if {$attempt >= 3} {
-      set count 0
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr count
-        }
-      }
-      note "no access point at $pin, the third stop: $count nets unrouted, routing the whole block again"
-      continue
-    }
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed routing failed at $pin, whose cell is not found"
-    }
-    note "no access point at $pin, unrouting the nets of [$inst getName] and its neighbours and routing again"
-    foreach cell [with_row_neighbours $inst] {
-      unroute_cell $cell
+  # Route the whole block again on the global route's guides
+  # Routing only the changed nets stopped with DRT-1231 (a pin without an
+  # access point) at the same untouched scan flop in runs r20 and r21, and
+  # again at another after its nets were unrouted, so every signal wire is
+  # taken off and the block is routed as the routing stage routes it.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
   }
+  note "$unrouted nets unrouted, routing the whole block on its guides"
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set markers 0
+  if {[file exists $build/reports/${eco_to}_drc.rpt]} {
+    set file [open $build/reports/${eco_to}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  note "detailed routing left $markers markers"
   connect_supplies
 } else {
   note "nothing to repair, the database passes unchanged"
