@@ -173,10 +173,12 @@ flow-check-fails: $(BUILD)/3_gpl.odb
 
 # The whole sign-off on the final database, then the project's own
 # checks of the layout. From a clean checkout this builds everything.
+# SIGNOFF_FLAGS passes --record (write runs/signoff.csv) or --release.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/fea.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/fea.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory scan-shift LAYOUT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory clock-report LAYOUT_STAGE=6_final || status=1; \

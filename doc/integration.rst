@@ -193,6 +193,14 @@ functional constraints then treat ``scan_in`` as a static input and
 ``scan_out`` as a static output. Note that ``scan_out`` follows the last
 flop of its chain in functional operation too.
 
+Neither sign-off mode times a change of ``scan_en`` or ``test_mode``:
+each mode holds both at a constant. The flow bounds them at 1 ns from the
+pin to every scan-enable and clock-gate pin until routing, and its ECO
+then bounds them by the shift period (10 ns) and reports when the last
+pin settles at SS (see the closing run in the README). Change either pin
+at least one shift period before the next clock edge that must see the
+new value.
+
 In shift mode both test pins are high and every clock runs at 100 MHz. The
 clock gates pass the clock while either pin is high, so every register
 shifts. The block has 24 chains, each on one clock and one clock edge from
