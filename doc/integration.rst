@@ -197,7 +197,7 @@ Neither sign-off mode times a change of ``scan_en`` or ``test_mode``:
 each mode holds both at a constant. The flow bounds them at 1 ns from the
 pin to every scan-enable and clock-gate pin until routing, and its ECO
 then bounds them by the shift period (10 ns) and reports when the last
-pin settles at SS (see the closing run in the README). Change either pin
+pin settles at SS: 1,026.7 ps on the released database (run r21). Change either pin
 at least one shift period before the next clock edge that must see the
 new value.
 
@@ -266,21 +266,21 @@ budget is the chip's.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 0.50% (3.53 mV)
-     - run r15, ir check of sign-off on the database of run r14
+     - 0.81% (5.64 mV)
+     - run r21, ir check of sign-off on the released database
    * - Static IR drop, VSS
-     - 0.64% (4.51 mV)
-     - run r15, as above
+     - 0.60% (4.23 mV)
+     - run r21, as above
    * - Power at TT, workload run
-     - 86.78 mW, of which 70.09 mW in the SRAMs
-     - run r15, as above
+     - 88.24 mW
+     - run r21, as above
    * - Estimated drop per rail
      - 6.7 mV (about 1.0%) at about 100 mW
      - *FEA design specification*, section "IR drop"
 
-On the layout, run r15 ran only the gate-level simulation, power and ir
-checks. Its power counts no glitches, because the activity comes from a
-simulation without cell delays.
+Sign-off's power counts no glitches, because the activity comes from a
+simulation without cell delays, and the SRAMs' power is only what their
+typical views state.
 
 Views
 -----
@@ -433,10 +433,20 @@ signal pins, and at each corner the model agreed with the flat block at
 ``tx_in_data[512]`` moved 0.5 µm and an SS model with one setup arc of
 ``rxa_data[100]`` 20 ps longer, and it did so on the same views.
 
-The views have been built and checked on the database of run r14 alone.
-That database had one ECO round, not the two that ``make final`` runs. The
-check compares no arc of the reset, test or scan ports, and does not time
-the shift-mode constraints.
+On the released database of run r21 the LEF passes every rule, and the
+models' input setup and hold arcs agree with the flat block within
+0.01 ps at each corner, but **the output check fails**: the models read
+the clock-to-output of ``tx_out_data`` up to 31.4 ps (SS), 34.0 ps (TT)
+and 35.7 ps (FF) early. In that floorplan the feedthrough rank and its
+output buffers sit in the band along the north edge, and 1,024 of the
+block's 1,187 output buffers drive over 100 µm of wire (up to 153 µm,
+the longest all ``tx_out_data``) to their pins, which the model leaves
+out. Until the models carry that wire, add up to 36 ps to the
+clock-to-output of ``tx_out_data`` from these models, or time the block
+flat from its netlist and SPEF. This is an open item of the release.
+
+The check compares no arc of the reset, test or scan ports, and does not
+time the shift-mode constraints.
 
 On a build folder that has no stamps of the flow, mark the final files as
 old so that make does not rebuild the flow, for example:

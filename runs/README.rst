@@ -160,6 +160,15 @@ beside this file give the reports and what each run decided.
      - 0 router markers
      - 12,416 (86,481 cells), 57.3% utilization
 
+   * - r21_closing_eco
+     - two ECO rounds with full reroutes on r20's routed database; whole recorded sign-off (OPEN: slack)
+     - +45.2 (func, SS)
+     - 0
+     - -7.3 (func and shift, FF, bank 7's SRAM write data, 3 endpoints)
+     - 0
+     - 0 router markers in each round
+     - 12,526 (87,934 cells), 57.7% utilization
+
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
 sign-off), which are not flow runs and have no row above.

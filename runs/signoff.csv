@@ -1,16 +1,16 @@
 name,figure,value
 fea,bench_codewords_tallied_pct,100
 fea,bench_trigger_latency_ns,14.514
-fea,cell_area_um2,12522.3
+fea,cell_area_um2,12525.9
 fea,core_area_um2,29540.5
 fea,die_area_um2,31057.1
 fea,excepted_endpoints,1980
 fea,exceptions,28
-fea,hold_slack_ns,-0.014551
+fea,hold_slack_ns,-0.007348
 fea,max_delays_ns,1
 fea,period_ns,1
-fea,power_mw,86.7847
-fea,setup_slack_ns,-0.018728
+fea,power_mw,88.2423
+fea,setup_slack_ns,0.045167
 fea,synth_cells,72031
 fea,timed_endpoints,59166
-fea,wire_length_um,595120
+fea,wire_length_um,621580
