@@ -74,8 +74,8 @@ Closed:
   finding or a failing test.
 - Scan: 24 chains, each in one domain and on one edge, shifted clean by
   the project's own simulation on the final netlist (`make scan-shift`).
-- Every sign-off check but slack (26 passed in run r21): setup at every corner (the rank's
-  -18.7 ps of r19 is gone since the fences hold their cells), slew and
+- Every sign-off check but slack (26 passed in run r21): setup at every
+  corner (the rank's -18.7 ps of r19 is gone since the fences hold their cells), slew and
   capacitance, the clock trees, gate-level simulation, power and IR,
   DRC and LVS (run r21).
 - The clock report (SRAM clock pins built into the tree at the tree
@@ -85,18 +85,21 @@ Closed:
   netlist, LEF, SPEF and Liberty models at SS, TT and FF, and
   self-contained SDC for both modes, built from the final database
   (run r21). The views check passes the LEF and the models' input arcs
-  but fails their outputs, see Open).
+  but fails their outputs (see Open).
 - Mutant 31 is caught by a new test, after the interface settled FIFO A's
   flush at a quad reset (run r16).
 
 Open (each sign-off miss is also in `signoff/pending` with its figure):
-- The design is not signed off. Run r21's whole `signoff run --record` ends `SIGNOFF OPEN fea (not
-  signed off): 26 passed; open: slack`, and wrote `runs/signoff.csv`.
+- The design is not signed off. Run r21's whole `signoff run --record`
+  ends `SIGNOFF OPEN fea (not signed off): 26 passed; open: slack`, and
+  wrote `runs/signoff.csv`.
 - Hold at FF into bank 7's SRAM write data, -7.3 ps at 3 endpoints in
-  both modes. Three attempts are recorded at this path (r13, r19, r21).
-  The ECO repairs hold to a 15 ps margin and then routes the whole block
-  again, which moved these paths by more than the margin. A third ECO
-  round, or a larger margin on the SRAM data pins, has not been run.
+  both modes. Three runs show the SRAM write-data hold missing under two
+  SRAM clock schemes (r13 and r19: clock buffers added in the ECO; r21:
+  SRAM clock pins built into the tree at the tree stage). In r21 the ECO
+  repairs hold to a 15 ps margin and then routes the whole block again,
+  which moved these paths by more than the margin. A third ECO round, or
+  a larger margin on the SRAM data pins, has not been run.
 - No single `make signoff` from an empty build folder has run the
   current flow to the end: r21 went on from r20's routed database, and a
   clean run (r22) was stopped during its detailed route to give r21 the
@@ -119,8 +122,7 @@ Open (each sign-off miss is also in `signoff/pending` with its figure):
   The integration notes ask for one shift period between a change and
   the next clock edge.
 - The cell count (87,934 routed, 72,031 synthesized) is 76% over the
-  planned 50,000 with `NUM_ORDERINGS` at
-  the lower end of its range (`runs/r05_orderings.rst`).
+  planned 50,000 with `NUM_ORDERINGS` at the lower end of its range (`runs/r05_orderings.rst`).
 - Mutants 17 and 104 survive; the argument why no pin tells them apart is
   in `runs/r16_mutants.rst`. That run also notes a risk in silicon: the
   word pointer and the quad reset cross by separate synchronizers, which
