@@ -161,7 +161,7 @@ beside this file give the reports and what each run decided.
      - 12,416 (86,481 cells), 57.3% utilization
 
    * - r21_closing_eco
-     - two ECO rounds with full reroutes on r20's routed database; whole recorded sign-off (OPEN: slack)
+     - two ECO rounds with full reroutes on r20's routed database; whole recorded sign-off (OPEN: slack) and release run (FAIL: slack)
      - +45.2 (func, SS)
      - 0
      - -7.3 (func and shift, FF, bank 7's SRAM write data, 3 endpoints)

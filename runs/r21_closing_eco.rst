@@ -117,7 +117,15 @@ release run was made after it):
    SIGNOFF OPEN fea (not signed off): 26 passed; open: slack; not applicable: lock, frozen,
             antenna, rebuilt, levels, faults, record
 
-The release run, ``signoff run signoff/fea.toml -j 14 --release``, was started on the same database after the recorded run.
+The release run, ``signoff run signoff/fea.toml -j 14 --release``, on the
+same database after the recorded run (40 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed      (the same three endpoints; open items fail under --release)
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL fea (not signed off): 27 passed; failed: slack; not applicable: lock, frozen,
+            antenna, rebuilt, levels, faults
 
 Worst paths (sign-off's reports, both modes)
 --------------------------------------------

@@ -105,7 +105,10 @@ Open (each sign-off miss is also in `signoff/pending` with its figure):
   clean run (r22) was stopped during its detailed route to give r21 the
   cores. Up to there r22's databases matched r20's byte for byte through
   the clock tree stage.
-- The release run (`signoff run --release`): started on the r21 database after the recorded run; its verdict is in `runs/r21_closing_eco.rst` once it ends. With slack open it cannot pass.
+- The release run on the r21 database, `signoff run signoff/fea.toml
+  --release`, ends `SIGNOFF FAIL fea (not signed off): 27 passed; failed:
+  slack` (record passed against the recorded figures). The slack miss above
+  is the one item that stops release 1.0 from being signed off.
 - The hand-off models read the clock-to-output of `tx_out_data` up to
   35.7 ps early (FF; 31.4 ps at SS, 34.0 ps at TT) against the flat block,
   over the 20 ps that `make views-check` allows, so that check fails. The
