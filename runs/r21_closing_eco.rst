@@ -239,3 +239,17 @@ land within the registers' spread). What limits it is the ECO's full
 reroute after its repair, which moved hold by more than the 15 ps
 margin; a third round or a larger margin on the SRAM data pins is the
 next step, and neither was run.
+
+README commands as a new user
+-----------------------------
+
+- ``.ci/run`` (the test command ``make ci``) on a clean clone of
+  ``f332a70`` with an empty HOME ended ``ci: every check passed``; the
+  later commits change documents, records and ``signoff/pending`` only.
+- ``make views`` and ``make views-check`` ran in the r21 checkout on its
+  built database, as above (views built; the check fails on the models'
+  outputs).
+- The documents' references were read: each cited title and section
+  exists, except that ``flow/6_eco.tcl`` cites the interface's pins as
+  "Pins", where the section is "Ports". That file was left as it is, since
+  a change would make the ECO stages' inputs differ from r21's.
