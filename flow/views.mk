@@ -68,7 +68,8 @@ views-check: $(VIEW_FILES)
 	done; \
 	exit $$status
 
-# Show the views check rejecting a moved pin and an edited arc
+# Show the views check rejecting a moved pin, an edited arc and a late
+# clock-to-output
 views-check-fails: $(VIEW_FILES)
 	@mkdir -p $(VIEWS)/logs
 	@if PART=layout CASE=tests/cases/views_moved_pin.tcl OPENROAD=$(OPENROAD) $(CHECK) \
@@ -81,3 +82,8 @@ views-check-fails: $(VIEW_FILES)
 	  echo "views check passed an edited arc"; exit 1; fi
 	@grep "^FAIL: SS model" $(VIEWS)/logs/check_edited_arc.log
 	@echo "views check rejected the edited arc, as it must"
+	@if PART=FF CASE=tests/cases/views_late_output.tcl OPENROAD=$(OPENROAD) $(CHECK) \
+	    scripts/check_views.tcl > $(VIEWS)/logs/check_late_output.log 2>&1; then \
+	  echo "views check passed a late clock-to-output"; exit 1; fi
+	@grep "^FAIL: FF model" $(VIEWS)/logs/check_late_output.log
+	@echo "views check rejected the late clock-to-output, as it must"

@@ -12,14 +12,14 @@ if {$part ni {layout netlist model SS TT FF}} {
 # Limits
 # Pin positions are written to the nanometre and the tracks are 48 nm
 # apart. The model's setup and hold arcs are the flat block's margins,
-# so they must agree to rounding. Its clock-to-output is the arrival at
-# the pin without a load, extended by the output buffer's own table. That
-# leaves out the wire from buffer to pin into the load, so the model may
-# be early by the wire's delay, and never late. The longest such wire
-# runs 100 um to rec_data[126] and costs 17.4 ps into 10 fF at FF.
+# so they must agree to rounding. Its clocked output arcs are the flat
+# block's clock-to-output and pin slew at each load of their tables,
+# wire included (flow/views/liberty.tcl), and a top looks them up between
+# two loads: at the constraints' 10 fF, between 5.76 and 11.52 fF, which
+# was at most 0.7 ps from the flat block on run r21's database.
 set pin_tolerance 0.005
 set arc_tolerance 1.0
-set output_early_tolerance 20.0
+set output_tolerance 2.0
 
 # Print one rule's outcome and count the failures.
 proc check {ok rule {detail ""}} {
@@ -464,7 +464,7 @@ if {$part in {SS TT FF}} {
       }
       if {$output} {
         set worst_output [expr {max($worst_output, abs($difference))}]
-        set ok [expr {$difference >= -$arc_tolerance && $difference <= $output_early_tolerance}]
+        set ok [expr {abs($difference) <= $output_tolerance}]
       } else {
         set worst_input [expr {max($worst_input, abs($difference))}]
         set ok [expr {abs($difference) <= $arc_tolerance}]
@@ -478,8 +478,8 @@ if {$part in {SS TT FF}} {
   set unconstrained [expr {[llength [get_ports $checked_ports]] - [llength [lsort -unique [lmap key [dict keys $flat] {lindex $key 0}]]]}]
   check [expr {$unconstrained == 0}] "$corner every checked port timed in the flat block" "($unconstrained without a path)"
   check [expr {[llength $wrong] == 0}] "$corner model agrees with the flat block" \
-    [format "(%d input and %d output port edges; setup and hold within %.1f ps, largest %.2f ps; clock-to-output early by at most %.1f ps, largest %.2f ps)" \
-      $inputs $outputs $arc_tolerance $worst_input $output_early_tolerance $worst_output]
+    [format "(%d input and %d output port edges; setup and hold within %.1f ps, largest %.2f ps; clock-to-output within %.1f ps, largest %.2f ps)" \
+      $inputs $outputs $arc_tolerance $worst_input $output_tolerance $worst_output]
   foreach line [lrange $wrong 0 9] {
     puts "FAIL: $corner model $line"
   }
