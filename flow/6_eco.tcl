@@ -42,7 +42,7 @@ set cut "\nset_false_path -hold -from \[get_ports scan_in*\]\n"
 if {[string first $cut $text] < 0} {
   error "the functional constraints no longer cut hold from scan_in as this stage expects"
 }
-# The test inputs are static (interface specification, "Pins"), and no
+# The test inputs are static (Interface of the FEA block, "Ports"), and no
 # sign-off mode times them. The earlier stages bound them at 1 ns, so that
 # the scan-enable trees are built to a purpose; the ECO bounds them by the
 # shift period of 10 ns, leaves those trees as routed, and reports how late
@@ -145,17 +145,41 @@ note "test inputs settle at SS after [test_settle]"
 # SRAM clock pins that share a net with flops
 # The tree stage gives each SRAM its own clock buffer, and the ECO adds no
 # clock buffers.
+set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![string match *clk [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     foreach other [$net getITerms] {
       if {![[[$other getInst] getMaster] isBlock] && [$other isInputSignal]} {
         error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with [[$other getInst] getName]"
       }
     }
   }
+}
+
+# Hold margin at the SRAM clock pins
+# The ECO routes the whole block again after its repair, and in run r21
+# that moved the hold slack at SRAM write data by up to 24.4 ps: bank 7's
+# wdata_in[30] had +17.0 ps after the second round's repair and -7.3 ps on
+# its new wires, where the inverter ahead of its XNOR lost a 17.0 fF
+# detour of the first round's route (3.0 fF after). The seven misses after
+# the first round were SRAM write data too, and no other endpoint lost the
+# 15 ps margin. The repair therefore sees 20 ps more hold uncertainty at
+# the SRAM clock pins, a 35 ps margin there; the endpoints are counted
+# without it.
+set sram_hold_extra 20.0
+if {![regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} $text -> base_hold_uncertainty]} {
+  error "the functional constraints no longer set one hold uncertainty for all clocks"
+}
+if {[llength $sram_clock_pins] == 0} {
+  error "found no SRAM clock pins"
+}
+proc sram_hold_margin {extra} {
+  global sram_clock_pins base_hold_uncertainty
+  set_clock_uncertainty -hold [expr {$base_hold_uncertainty + $extra}] $sram_clock_pins
 }
 
 # Tie cells with more than one load
@@ -286,7 +310,13 @@ if {$setup + $hold + $tie_loads + $electrical + $larger_pads + $larger_clock_buf
   }
   set hold_cells [get_lib_cells */HB*_ASAP7_75t_L]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  # The hold repair keeps 15 ps of setup for the reroute. On round 1's
+  # wires of run r21 it then left every SRAM write-data endpoint at 35.2 ps
+  # or more and the worst setup at 35.7 ps (49.1 ps before it), with 595
+  # hold buffers.
+  sram_hold_margin $sram_hold_extra
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 15
+  sram_hold_margin 0.0
   set_dont_use $hold_cells
   keep_feedthrough_in_band
   foreach inst [$block getInsts] {
