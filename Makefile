@@ -171,21 +171,40 @@ flow-check-fails: $(BUILD)/3_gpl.odb
 	@grep "FAIL: every supply pin connected" $(BUILD)/logs/flow_check_fails.log
 	@echo "flow check rejected the open supply pin, as it must"
 
-# The whole sign-off on the final database, then the project's own
-# checks of the layout. From a clean checkout this builds everything.
+# The whole sign-off on the final database, and beside it the project's
+# own checks of the layout and the views, each into a log of its own that
+# is printed once the sign-off run ends. From a clean checkout this builds
+# everything.
 # SIGNOFF_FLAGS passes --record (write runs/signoff.csv) or --release.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF ?= signoff
+SIGNOFF_LOGS = $(BUILD)/logs/signoff
+OWN_CHECKS := floorplan-check scan-shift clock-report capture-skew layout-report views ir
+# The checks' makes take the built databases as they are: side by side,
+# each would otherwise rewrite the same stage stamps at once.
+OWN_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/2_floorplan.odb -o $(BUILD)/3_dpl.odb \
+           -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.gds
 signoff: $(BUILD)/6_final.gds
-	@status=0; \
-	signoff run signoff/fea.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) --no-print-directory floorplan-check || status=1; \
-	$(MAKE) --no-print-directory scan-shift LAYOUT_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory clock-report LAYOUT_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory capture-skew LAYOUT_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory layout-report LAYOUT_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory views views-check RUN="$(or $(RUN),make signoff)" || status=1; \
-	$(MAKE) --no-print-directory ir IR_STAGE=6_final || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.rc
+	@own() { name=$$1; shift; "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.rc; }; \
+	own floorplan-check $(OWN_MAKE) floorplan-check & \
+	own scan-shift $(OWN_MAKE) scan-shift LAYOUT_STAGE=6_final & \
+	own clock-report $(OWN_MAKE) clock-report LAYOUT_STAGE=6_final & \
+	own capture-skew $(OWN_MAKE) capture-skew LAYOUT_STAGE=6_final & \
+	own layout-report $(OWN_MAKE) layout-report LAYOUT_STAGE=6_final & \
+	own views $(OWN_MAKE) -j 3 views views-check RUN="$(or $(RUN),make signoff)" & \
+	own ir $(OWN_MAKE) ir IR_STAGE=6_final & \
+	status=0; \
+	$(SIGNOFF) run signoff/fea.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	wait; \
+	for name in $(OWN_CHECKS); do \
+	  echo "== $$name ($(SIGNOFF_LOGS)/$$name.log)"; \
+	  grep -v -E "^\[(INFO|WARNING) |^OpenROAD |^Features included|^This program is licensed|^Components of this program" \
+	    $(SIGNOFF_LOGS)/$$name.log | tail -40; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
+	done; \
 	exit $$status
 
 clean-flow:

@@ -355,8 +355,19 @@ Note the following when you use the views at the top:
   uncertainty at those ports.
 * Each output has one clock-to-output, the late one. Hold at a receiver of
   a ``fea`` output is therefore optimistic by the figure below.
-* The clock-to-output leaves out the wire from the output buffer to the
-  pin. Into 10 fF that makes it early by up to the figure below.
+* Each clocked output arc is the flat block's own clock-to-output and pin
+  slew at every load of its table, with the wire from the output buffer
+  to the pin. ``write_timing_model`` gives an output the table of its
+  output buffer alone, so ``flow/views/liberty.tcl`` times each of these
+  arcs again on the flat block (no derate) and writes the timed tables in
+  place. The pin's ``capacitance`` is the capacitance of that wire, which
+  your top adds to the load of the net; the tables' loads include it.
+* The ``tx_out_data`` pins are driven over long wires: the rank and its
+  output buffers sit in the feedthrough band along the north edge and
+  the pins on the south edge, up to 153 µm away. Their pin slew is slow
+  (the models give it; about 290 ps at SS into 1.44 fF at the farthest
+  pins on the database of run r21), so size the receivers at the top for
+  it.
 
 The figures were measured by ``make views-check`` on the database of run
 r14, in ps, as the largest loss of a port group.
@@ -388,10 +399,6 @@ r14, in ps, as the largest loss of a port group.
      - 22.9
      - 16.1
      - 12.1
-   * - Clock-to-output early, wire to the pin
-     - 13.1
-     - 15.6
-     - 17.4
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -422,9 +429,10 @@ fails.
      - 1 ps
      - the model's arcs are the flat block's own margins
    * - Output slack, model against flat block
-     - 20 ps early, 1 ps late
-     - the wire from buffer to pin is left out, at most 17.4 ps (100 µm to
-       ``rec_data[126]`` at FF)
+     - 2 ps
+     - the output arcs are the flat block's clock-to-output at the loads of
+       their tables; at the constraints' 10 fF a top interpolates between
+       5.76 and 11.52 fF, at most 0.70 ps off on the database of run r21
 
 On the database of run r14 every rule passed. The LEF matched all 2,895
 signal pins, and at each corner the model agreed with the flat block at
@@ -433,17 +441,17 @@ signal pins, and at each corner the model agreed with the flat block at
 ``tx_in_data[512]`` moved 0.5 µm and an SS model with one setup arc of
 ``rxa_data[100]`` 20 ps longer, and it did so on the same views.
 
-On the released database of run r21 the LEF passes every rule, and the
-models' input setup and hold arcs agree with the flat block within
-0.01 ps at each corner, but **the output check fails**: the models read
-the clock-to-output of ``tx_out_data`` up to 31.4 ps (SS), 34.0 ps (TT)
-and 35.7 ps (FF) early. In that floorplan the feedthrough rank and its
-output buffers sit in the band along the north edge, and 1,024 of the
-block's 1,187 output buffers drive over 100 µm of wire (up to 153 µm,
-the longest all ``tx_out_data``) to their pins, which the model leaves
-out. Until the models carry that wire, add up to 36 ps to the
-clock-to-output of ``tx_out_data`` from these models, or time the block
-flat from its netlist and SPEF. This is an open item of the release.
+On the database of run r21, the models that ``write_timing_model`` wrote
+read the clock-to-output of ``tx_out_data`` up to 31.4 ps (SS), 34.0 ps
+(TT) and 35.7 ps (FF) early, because they left out the wire from each
+output buffer to its pin (1,024 of the block's 1,187 output buffers drive
+over 100 µm), and the check failed. With each clocked output arc timed
+on the flat block, the models of the same database agree with it at
+every output within 0.70 ps (SS), 0.42 ps (TT) and 0.20 ps (FF), and the
+inputs within 0.01 ps. ``make views-check-fails`` also shows the check
+rejecting an FF model whose rising clock-to-output of
+``tx_out_data[858]`` was made 5 ps later at every load (4.99 ps off), on
+the same database.
 
 The check compares no arc of the reset, test or scan ports, and does not
 time the shift-mode constraints.

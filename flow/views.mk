@@ -59,10 +59,15 @@ $(VIEWS)/fea_%.lib: $(VIEWS)/fea_%.spef $(VIEWS)/fea_model.sdc flow/views/libert
 # times the model against the flat block.
 views-check: $(VIEW_FILES)
 	@mkdir -p $(VIEWS)/logs
-	@status=0; \
+	@rm -f $(VIEWS)/logs/check_*.rc
+	@for part in layout $(VIEW_CORNERS); do \
+	  { PART=$$part OPENROAD=$(OPENROAD) $(CHECK) scripts/check_views.tcl \
+	      > $(VIEWS)/logs/check_$$part.log 2>&1; echo $$? > $(VIEWS)/logs/check_$$part.rc; } & \
+	done; \
+	wait; \
+	status=0; \
 	for part in layout $(VIEW_CORNERS); do \
-	  PART=$$part OPENROAD=$(OPENROAD) $(CHECK) scripts/check_views.tcl \
-	    > $(VIEWS)/logs/check_$$part.log 2>&1 || status=1; \
+	  test "$$(cat $(VIEWS)/logs/check_$$part.rc 2>/dev/null)" = 0 || status=1; \
 	  grep -E "^(pass|FAIL|note):|^views check" $(VIEWS)/logs/check_$$part.log || \
 	    { echo "FAIL: views check ($$part) printed no result"; tail -5 $(VIEWS)/logs/check_$$part.log; status=1; }; \
 	done; \
