@@ -168,6 +168,14 @@ beside this file give the reports and what each run decided.
      - 0
      - 0 router markers in each round
      - 12,526 (87,934 cells), 57.7% utilization
+   * - r23_clean_signoff
+     - clean make signoff of the current flow: two ECO rounds with a 35 ps hold margin at the SRAM clock pins; recorded sign-off (FAIL: electrical, and slack only on its stale pending row) and release run
+     - +9.8 (core_clk, SS)
+     - 0
+     - +13.5 (core_clk, FF)
+     - 0
+     - 0 router markers in each round
+     - 12,595 (88,599 cells), 57.9% utilization
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
