@@ -197,7 +197,7 @@ Neither sign-off mode times a change of ``scan_en`` or ``test_mode``:
 each mode holds both at a constant. The flow bounds them at 1 ns from the
 pin to every scan-enable and clock-gate pin until routing, and its ECO
 then bounds them by the shift period (10 ns) and reports when the last
-pin settles at SS: 1,026.7 ps on the released database (run r21). Change either pin
+pin settles at SS: 1,034.4 ps on the released database (run r23). Change either pin
 at least one shift period before the next clock edge that must see the
 new value.
 
@@ -266,14 +266,14 @@ budget is the chip's.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 0.81% (5.64 mV)
-     - run r21, ir check of sign-off on the released database
+     - 0.71% (5.00 mV)
+     - run r23, ir check of sign-off on the released database
    * - Static IR drop, VSS
-     - 0.60% (4.23 mV)
-     - run r21, as above
+     - 0.61% (4.24 mV)
+     - run r23, as above
    * - Power at TT, workload run
      - 88.24 mW
-     - run r21, as above
+     - run r23, as above
    * - Estimated drop per rail
      - 6.7 mV (about 1.0%) at about 100 mW
      - *FEA design specification*, section "IR drop"
@@ -364,13 +364,16 @@ Note the following when you use the views at the top:
   your top adds to the load of the net; the tables' loads include it.
 * The ``tx_out_data`` pins are driven over long wires: the rank and its
   output buffers sit in the feedthrough band along the north edge and
-  the pins on the south edge, up to 153 µm away. Their pin slew is slow
-  (the models give it; about 290 ps at SS into 1.44 fF at the farthest
-  pins on the database of run r21), so size the receivers at the top for
-  it.
+  the pins on the south edge, up to 153 µm away. Their pin slew is slow:
+  in the models of run r23, up to 447.6 ps at SS and 376.5 ps at FF into
+  10 fF (``tx_out_data[858]``), and up to 335.2 ps at SS into the
+  table's smallest load. That is over the 0.32 ns that sign-off holds at
+  every cell pin of the block; sign-off sets no limit at the block's
+  ports, and no check of the project judges it. Time the receivers at
+  the top with the models' slew. This is an open item of the release.
 
-The figures were measured by ``make views-check`` on the database of run
-r14, in ps, as the largest loss of a port group.
+The figures were measured by ``make views-check`` on the released
+database of run r23, in ps, as the largest loss of a port group.
 
 .. list-table::
    :header-rows: 1
@@ -380,25 +383,25 @@ r14, in ps, as the largest loss of a port group.
      - TT
      - FF
    * - OCV, setup and hold, ``rxa_data``, ``rxb_data``
-     - 15.2, 15.5
-     - 11.1, 11.4
-     - 8.9, 9.1
+     - 17.1, 17.3
+     - 12.3, 12.5
+     - 9.7, 9.9
    * - OCV, setup and hold, ``tx_in_*``
-     - 31.4, 31.9
-     - 23.1, 23.4
-     - 18.3, 18.6
+     - 24.9, 25.2
+     - 18.1, 18.4
+     - 14.4, 14.7
    * - OCV, setup and hold, ``rec_ready``, ``ring_in``
-     - 22.3, 20.5
-     - 16.9, 14.8
-     - 13.9, 11.6
+     - 21.0, 22.1
+     - 15.8, 15.9
+     - 12.9, 12.5
    * - OCV, setup and hold, ``tx_out_*``, ``rec_*``, ``trigger``, ``ring_out``
-     - 27.4, 26.6
-     - 19.9, 19.4
-     - 15.7, 15.3
+     - 30.2, 29.3
+     - 22.9, 22.3
+     - 19.2, 18.7
    * - Output hold, late clock-to-output alone
-     - 22.9
-     - 16.1
-     - 12.1
+     - 25.7
+     - 18.4
+     - 14.0
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -432,7 +435,7 @@ fails.
      - 2 ps
      - the output arcs are the flat block's clock-to-output at the loads of
        their tables; at the constraints' 10 fF a top interpolates between
-       5.76 and 11.52 fF, at most 0.70 ps off on the database of run r21
+       5.76 and 11.52 fF, at most 0.71 ps off on the database of run r23
 
 On the database of run r14 every rule passed. The LEF matched all 2,895
 signal pins, and at each corner the model agreed with the flat block at
@@ -446,12 +449,18 @@ read the clock-to-output of ``tx_out_data`` up to 31.4 ps (SS), 34.0 ps
 (TT) and 35.7 ps (FF) early, because they left out the wire from each
 output buffer to its pin (1,024 of the block's 1,187 output buffers drive
 over 100 µm), and the check failed. With each clocked output arc timed
-on the flat block, the models of the same database agree with it at
-every output within 0.70 ps (SS), 0.42 ps (TT) and 0.20 ps (FF), and the
-inputs within 0.01 ps. ``make views-check-fails`` also shows the check
-rejecting an FF model whose rising clock-to-output of
-``tx_out_data[858]`` was made 5 ps later at every load (4.99 ps off), on
-the same database.
+on the flat block, the models of that database agreed with it at every
+output within 0.70 ps (SS), 0.42 ps (TT) and 0.20 ps (FF).
+
+On the released database of run r23 every rule passes: the LEF matches
+all 2,895 signal pins, and at each corner the model agrees with the flat
+block at 2,314 input and 1,163 output port edges, the inputs within
+0.01 ps and the outputs within 0.71 ps (SS), 0.49 ps (TT) and 0.20 ps
+(FF). ``make views-check-fails`` shows the check rejecting a LEF with
+``tx_in_data[512]`` moved 0.5 µm, an SS model with one setup arc of
+``rxa_data[100]`` 20 ps longer, and an FF model whose rising
+clock-to-output of ``tx_out_data[858]`` was made 5 ps later at every
+load (4.99 ps off), on the same views.
 
 The check compares no arc of the reset, test or scan ports, and does not
 time the shift-mode constraints.
