@@ -4,12 +4,13 @@ r23: a clean make signoff, SRAM hold margin in the ECO, models with the output w
 A clean checkout of ``75870bd`` with an empty build folder (a link to a
 folder under /var/cache) ran ``make route`` (8 threads) from 23:57 to
 01:28. The checkout was then brought to ``367d2b7``, which changes the
-ECO stage only (flow/6_eco.tcl), and ran ``make final`` and, once the
-GDS was written, ``make signoff SIGNOFF_FLAGS=--record`` at ``HEAD``.
-Every stage up to ``5_drt`` has the same inputs by content in both
-commits, so this is the result of one ``make signoff`` of the final
-head from an empty build folder, run in three steps; the last step found
-every flow stage up to date.
+ECO stage only (flow/6_eco.tcl), and ran ``make final`` (01:28 to
+03:49), then ``make signoff SIGNOFF_FLAGS=--record`` at ``f6d6e66``
+(03:49 to 04:35) and ``make signoff SIGNOFF_FLAGS=--release RUN=r23`` at
+``eb66418`` (04:35 to 05:22). Every stage up to ``5_drt`` has the same
+inputs by content in these commits, and each later make found every
+stage before it up to date, so this is one ``make signoff`` of the
+current flow from an empty build folder, run in steps.
 
 .. image:: r23_routed.png
 
@@ -126,6 +127,27 @@ buffers), 76 fF of pins and wire at SS and 92 fF at FF; its slew is
 found 8 pins over a limit before its repair and repaired slew with a 25%
 margin at SS and FF on round 1's wires; the net's slew passed the limit
 on round 2's own reroute.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release RUN=r23`` at ``eb66418`` on the
+same database (8 cores, 04:35 to 05:22, every stage found up to date):
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, grid, equiv, bench (17 of 17), crossings, coverage,
+         lvs, parasitics, slack (36 of 36), corners, macros, power, ir, gatesim (22 of 22), routing,
+         drc, mutants, rtl, exceptions, clocks (28 of 28), constrained, sdc, goals
+   FAIL  electrical   9 of 13 items passed      (the pins above; open items fail under --release)
+   PASS  record       17 of 17 items passed
+   N/A   lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fea (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen,
+            antenna, rebuilt, levels, faults
+
+Its own checks, views and views check beside it passed again, each with
+the figures below. Sign-off's ir check gave VDD 5.00 mV (0.71%) and VSS
+4.24 mV (0.61%) of 0.7 V at 88.2 mW (TT, workload activity).
 
 Project's own scripts on the final database
 -------------------------------------------
