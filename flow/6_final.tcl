@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/fea.tcl
-load_stage 6_eco2
+load_stage 6_slew
 
 set block [ord::get_db_block]
 

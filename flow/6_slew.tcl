@@ -1,0 +1,212 @@
+# Slew repair on the routed and extracted wires
+
+# The timing ECO repairs slew before its reroute, with the wire load
+# models that repair_design falls back on (EST-0027), so that it sees no
+# routed wire. In run r23 one scan-enable net of quad A's lane 0, a
+# BUFx24 driving 59 pins over a 25 x 17 um spread, came out of round 2's
+# full reroute with 0.342 ns at FF and 0.322 ns at TT against the 0.32 ns
+# limit: its 13 fF of wire had 2 to 3 kOhm of lower-metal resistance to
+# the far pins, so the slew grew along the wire while the driver's own
+# output slew was 12 ps. This stage reads the extracted wires at SS, TT
+# and FF, and gives each net whose slew at a load pin is over
+# slew_threshold at any corner a second buffer for the loads furthest from
+# its driver, placed among them, and routes the block again.
+
+source flow/fea.tcl
+
+# 12.5% under the libraries' limit of 0.32 ns (ps, as the libraries state it)
+set slew_limit 320.0
+set slew_threshold 280.0
+set split_cell BUFx16f_ASAP7_75t_L
+set corners {slow SS typ TT fast FF}
+
+read_libraries $corners
+read_db $build/6_eco2.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_resistances
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Extract the saved database in a session of its own (extraction drops the
+# router's patches) and read its wires at each corner.
+proc read_extracted {stage} {
+  global build threads
+  set spef $build/reports/${stage}_slew.spef
+  exec env BUILD=$build STAGE=$stage SPEF=$spef openroad -exit -no_init -threads $threads \
+    flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+# Signal nets with a load pin over the threshold at any corner, as
+# {net worst-slew} pairs. Clock nets are the clock stage's and the clock
+# report's, and any of them over the threshold stops the stage.
+proc slow_nets {threshold} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $threshold} {
+      if {[$net getSigType] eq "CLOCK"} {
+        error "clock net [$net getName] has [format %.1f $worst] ps at a sink, over $threshold"
+      }
+      lappend found [list $net $worst]
+    }
+  }
+  return $found
+}
+
+proc count_electrical {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+read_extracted 6_eco2
+set before_electrical [count_electrical]
+set nets [slow_nets $slew_threshold]
+note "on the routed wires: $before_electrical pins over their slew or capacitance limit, [llength $nets] nets over $slew_threshold ps at a load pin at SS, TT or FF"
+
+# The region whose box holds a point, or NULL
+proc region_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
+# Split each listed net, place the new buffers and route the changed nets.
+proc split_nets {nets} {
+  global block dbu split_cell build signal_layers clock_layers
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set split 0
+  foreach entry $nets {
+    lassign $entry net worst
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      error "net [$net getName] ([format %.1f $worst] ps) has no cell driver or a single load, which a split cannot mend"
+    }
+    lassign [$driver getAvgXY] - dx dy
+    # The half of the loads furthest from the driver moves to the new buffer.
+    set ranked {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach item $far {
+      lassign $item - x y iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set cx [expr {round($sx / [llength $far])}]
+    set cy [expr {round($sy / [llength $far])}]
+    incr split
+    # insert_buffer appends a number to the names that it is given.
+    set made [insert_buffer -buffer_cell $split_cell -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+      -buffer_name slew_split_ -net_name slew_split_net_]
+    set name [get_full_name $made]
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      error "insert_buffer made no cell that the database knows ($name)"
+    }
+    # A buffer among the flops of a fenced region joins the region, whose
+    # members alone may stand there.
+    set region [region_at $cx $cy]
+    if {$region ne "NULL"} {
+      $region addInst $buffer
+      [$block findGroup [$region getName]] addInst $buffer
+    }
+    note [format "%s: %.1f ps at a load pin; %s takes %d of its %d loads at (%.1f, %.1f) um%s" \
+      [$net getName] $worst $name [llength $far] [llength $loads] \
+      [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+      [expr {$region ne "NULL" ? " in [$region getName]" : ""}]]
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  connect_supplies
+
+  # Route the whole block again on the global route's guides
+  # With only the changed nets unrouted, detailed routing of r23's database
+  # stopped 10 minutes in with DRT-1231 (no access point) at the scan
+  # enable pin of an untouched flop, u_quad_a/g_lane[2].u_rev/previous[43],
+  # the same pin at which the ECO's partial routes of runs r20 and r21
+  # stopped. So every signal wire is taken off, as the ECO does.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  note "$unrouted nets unrouted, routing the whole block on its guides"
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $build/reports/6_slew_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set markers 0
+  if {[file exists $build/reports/6_slew_drc.rpt]} {
+    set file [open $build/reports/6_slew_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  note "$split nets split; detailed routing left $markers markers"
+  connect_supplies
+  save_stage 6_slew
+}
+
+if {[llength $nets] == 0} {
+  note "nothing to repair, the database passes unchanged"
+  save_stage 6_slew
+} else {
+  split_nets $nets
+}
+
+# Judge the new wires
+read_extracted 6_slew
+set nets [slow_nets $slew_threshold]
+note "after the repair: [count_electrical] pins over their slew or capacitance limit, [llength $nets] nets over $slew_threshold ps at a load pin"
+foreach entry $nets {
+  lassign $entry net worst
+  note [format "  %s: %.1f ps" [$net getName] $worst]
+}
