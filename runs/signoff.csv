@@ -1,16 +1,16 @@
 name,figure,value
 fea,bench_codewords_tallied_pct,100
 fea,bench_trigger_latency_ns,14.514
-fea,cell_area_um2,12594.7
+fea,cell_area_um2,12595.4
 fea,core_area_um2,29540.5
 fea,die_area_um2,31057.1
 fea,excepted_endpoints,1980
 fea,exceptions,28
-fea,hold_slack_ns,0.013481
+fea,hold_slack_ns,0.011911
 fea,max_delays_ns,1
 fea,period_ns,1
-fea,power_mw,88.2361
-fea,setup_slack_ns,0.009837
+fea,power_mw,88.2354
+fea,setup_slack_ns,0.009019
 fea,synth_cells,72031
 fea,timed_endpoints,59166
-fea,wire_length_um,622344
+fea,wire_length_um,622300
