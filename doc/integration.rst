@@ -197,7 +197,9 @@ Neither sign-off mode times a change of ``scan_en`` or ``test_mode``:
 each mode holds both at a constant. The flow bounds them at 1 ns from the
 pin to every scan-enable and clock-gate pin until routing, and its ECO
 then bounds them by the shift period (10 ns) and reports when the last
-pin settles at SS: 1,034.4 ps on the released database (run r23). Change either pin
+pin settles at SS: 1,034.4 ps after the second ECO round of run r23, and
+1,009.6 ps on the released database of run r24, read with the ECO's SDC
+and settle procedure in a session of its own. Change either pin
 at least one shift period before the next clock edge that must see the
 new value.
 
@@ -266,14 +268,14 @@ budget is the chip's.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 0.71% (5.00 mV)
-     - run r23, ir check of sign-off on the released database
+     - 0.71% (4.99 mV)
+     - run r24, ir check of sign-off on the released database
    * - Static IR drop, VSS
      - 0.61% (4.24 mV)
-     - run r23, as above
+     - run r24, as above
    * - Power at TT, workload run
      - 88.24 mW
-     - run r23, as above
+     - run r24, as above
    * - Estimated drop per rail
      - 6.7 mV (about 1.0%) at about 100 mW
      - *FEA design specification*, section "IR drop"
@@ -365,15 +367,17 @@ Note the following when you use the views at the top:
 * The ``tx_out_data`` pins are driven over long wires: the rank and its
   output buffers sit in the feedthrough band along the north edge and
   the pins on the south edge, up to 153 µm away. Their pin slew is slow:
-  in the models of run r23, up to 447.6 ps at SS and 376.5 ps at FF into
-  10 fF (``tx_out_data[858]``), and up to 335.2 ps at SS into the
-  table's smallest load. That is over the 0.32 ns that sign-off holds at
+  in the models of run r24, up to 439.1 ps at SS and 360.8 ps at FF into
+  10 fF (``tx_out_data[407]``, rising; each transition table read at the
+  pin's capacitance plus 10 fF), and up to 334.1 ps at SS at the table's
+  smallest load.  Flat timing of run r23 with the constraints' 10 fF
+  gave up to 447.6 ps at SS and 376.5 ps at FF (``tx_out_data[858]``). That is over the 0.32 ns that sign-off holds at
   every cell pin of the block; sign-off sets no limit at the block's
   ports, and no check of the project judges it. Time the receivers at
   the top with the models' slew. This is an open item of the release.
 
 The figures were measured by ``make views-check`` on the released
-database of run r23, in ps, as the largest loss of a port group.
+database of run r24, in ps, as the largest loss of a port group.
 
 .. list-table::
    :header-rows: 1
@@ -383,21 +387,21 @@ database of run r23, in ps, as the largest loss of a port group.
      - TT
      - FF
    * - OCV, setup and hold, ``rxa_data``, ``rxb_data``
-     - 17.1, 17.3
+     - 17.2, 17.3
      - 12.3, 12.5
      - 9.7, 9.9
    * - OCV, setup and hold, ``tx_in_*``
-     - 24.9, 25.2
-     - 18.1, 18.4
-     - 14.4, 14.7
+     - 24.9, 25.1
+     - 18.1, 18.3
+     - 14.4, 14.6
    * - OCV, setup and hold, ``rec_ready``, ``ring_in``
-     - 21.0, 22.1
-     - 15.8, 15.9
-     - 12.9, 12.5
+     - 21.1, 21.9
+     - 15.9, 15.8
+     - 13.0, 12.4
    * - OCV, setup and hold, ``tx_out_*``, ``rec_*``, ``trigger``, ``ring_out``
      - 30.2, 29.3
      - 22.9, 22.3
-     - 19.2, 18.7
+     - 19.0, 18.6
    * - Output hold, late clock-to-output alone
      - 25.7
      - 18.4
@@ -435,7 +439,7 @@ fails.
      - 2 ps
      - the output arcs are the flat block's clock-to-output at the loads of
        their tables; at the constraints' 10 fF a top interpolates between
-       5.76 and 11.52 fF, at most 0.71 ps off on the database of run r23
+       5.76 and 11.52 fF, at most 0.69 ps off on the database of run r24
 
 On the database of run r14 every rule passed. The LEF matched all 2,895
 signal pins, and at each corner the model agreed with the flat block at
@@ -452,15 +456,21 @@ over 100 µm), and the check failed. With each clocked output arc timed
 on the flat block, the models of that database agreed with it at every
 output within 0.70 ps (SS), 0.42 ps (TT) and 0.20 ps (FF).
 
-On the released database of run r23 every rule passes: the LEF matches
-all 2,895 signal pins, and at each corner the model agrees with the flat
+On the database of run r23 every rule passed: the LEF matched
+all 2,895 signal pins, and at each corner the model agreed with the flat
 block at 2,314 input and 1,163 output port edges, the inputs within
 0.01 ps and the outputs within 0.71 ps (SS), 0.49 ps (TT) and 0.20 ps
-(FF). ``make views-check-fails`` shows the check rejecting a LEF with
+(FF). ``make views-check-fails`` showed the check rejecting a LEF with
 ``tx_in_data[512]`` moved 0.5 µm, an SS model with one setup arc of
 ``rxa_data[100]`` 20 ps longer, and an FF model whose rising
 clock-to-output of ``tx_out_data[858]`` was made 5 ps later at every
 load (4.99 ps off), on the same views.
+
+On the released database of run r24 every rule passes: the LEF matches
+all 2,895 signal pins, and at each corner the model agrees with the flat
+block at 2,314 input and 1,163 output port edges, the inputs within
+0.00 ps and the outputs within 0.69 ps (SS), 0.50 ps (TT) and 0.20 ps
+(FF). ``make views-check-fails`` was not run again on these views.
 
 The check compares no arc of the reset, test or scan ports, and does not
 time the shift-mode constraints.
@@ -495,4 +505,8 @@ views.
 Sign-off status
 ---------------
 
-The sign-off status of this release is given in the README.
+Release 1.1 is the database of run r24. ``make signoff
+SIGNOFF_FLAGS=--release`` on it ends ``SIGNOFF PASS fea: 28 passed``, and
+every own layout script and the views check pass beside it. The README
+gives each target with its figure and what remains open, none of it a
+sign-off item.

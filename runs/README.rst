@@ -176,6 +176,14 @@ beside this file give the reports and what each run decided.
      - 0
      - 0 router markers in each round
      - 12,595 (88,599 cells), 57.9% utilization
+   * - r24_slew_stage
+     - slew stage on the routed wires after r23's second ECO round (2 nets split, whole block routed again); recorded sign-off and release run, both SIGNOFF PASS; release 1.1
+     - +9.0 (core_clk, SS)
+     - 0
+     - +11.9 (rxclk_a, FF)
+     - 0
+     - 0 router markers
+     - 12,595 (88,601 cells), 57.9% utilization
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
