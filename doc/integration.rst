@@ -470,7 +470,10 @@ On the released database of run r24 every rule passes: the LEF matches
 all 2,895 signal pins, and at each corner the model agrees with the flat
 block at 2,314 input and 1,163 output port edges, the inputs within
 0.00 ps and the outputs within 0.69 ps (SS), 0.50 ps (TT) and 0.20 ps
-(FF). ``make views-check-fails`` was not run again on these views.
+(FF). On these views ``make views-check-fails`` rejects the LEF with
+``tx_in_data[512]`` moved 0.5 µm, the SS model with the longer setup arc
+of ``rxa_data[100]`` (20.00 ps off) and the FF model with the later
+clock-to-output of ``tx_out_data[858]`` (4.98 ps off).
 
 The check compares no arc of the reset, test or scan ports, and does not
 time the shift-mode constraints.

@@ -148,7 +148,9 @@ same database (8 cores, 08:16 to 08:57, every stage found up to date):
    SIGNOFF PASS fea: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Its own checks, views and views check beside it passed again with the
-figures above. Sign-off's ir check gave VDD 4.99 mV (0.71%) at
+figures above. ``make views-check-fails`` on the same views (09:00 to
+09:05) rejected all three bad inputs: a LEF pin moved 0.5 um, an SS setup
+arc 20.00 ps longer, and an FF clock-to-output 4.98 ps later. Sign-off's ir check gave VDD 4.99 mV (0.71%) at
 ``output2473`` and VSS 4.24 mV (0.61%) at bank 0's SRAM, at 88.2 mW (TT,
 workload activity).
 
