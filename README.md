@@ -107,7 +107,12 @@ Open (none of these is a sign-off item):
   the north band, up to 153 um from their pins. The models of run r23
   give up to 447.6 ps at SS into 10 fF. Sign-off limits slew at cell
   pins only, and no check judges the ports. The integration notes state
-  it.
+  it. A probe on run r24's database read the worst port at 403.2 ps
+  (flat timing, SS and FF loaded). Swapping the 1,024 BUFx2/BUFx3
+  drivers in place, on the same extracted wires, gave 353.4 ps with
+  BUFx4f, 334.5 ps with BUFx6f and 318.9 ps with BUFx12f. The 150 um
+  wire sets the slew, so a fix needs a repeater on the way or a
+  lower-resistance route. Neither has been tried.
 - The test inputs settle 1,009.6 ps after a change at SS (run r24, read
   with the ECO's settle procedure on the final database). The flow's own
   1 ns bound, which no sign-off mode times, is missed there. The
