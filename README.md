@@ -25,8 +25,8 @@ Later commits change `signoff/pending`, records and documents, none of a
 stage's inputs. **The block is signed off:** `make signoff
 SIGNOFF_FLAGS=--release` on it ends `SIGNOFF PASS fea: 28 passed`, with
 every own layout script and the views check passing beside it
-(`runs/r24_slew_stage.rst`). Release 1.0 (run r23, commit `ec3eb6a`) was
-not signed off: one scan-enable net had slew over 0.32 ns. Release 1.1
+(`runs/r24_slew_stage.rst`). Release 1.0 (run r23's database, flow of commit
+`367d2b7`, declared at `ec3eb6a`) was not signed off: one scan-enable net had slew over 0.32 ns. Release 1.1
 replaces it.
 
 ## Targets and results
