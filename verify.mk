@@ -46,9 +46,10 @@ capture-skew: $(DB)
 	DB=$< $(CHECK) scripts/capture_skew.tcl
 
 # Write the lane table of doc/capture_table.rst, naming the database's run
+CAPTURE_TABLE ?= doc/capture_table.rst
 capture-table: $(DB)
 	@test -n "$(RUN)" || { echo "capture-table: name the run of $<, as in RUN=r14"; exit 1; }
-	DB=$< RUN="$(RUN)" TABLE=doc/capture_table.rst $(CHECK) scripts/capture_skew.tcl
+	DB=$< RUN="$(RUN)" TABLE=$(CAPTURE_TABLE) $(CHECK) scripts/capture_skew.tcl
 
 layout-report: $(DB)
 	DB=$< $(CHECK) scripts/layout_report.tcl
