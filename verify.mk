@@ -24,7 +24,8 @@ fourstate-fails:
 	@grep "^FOURSTATE FAIL" build/fourstate_broken.log
 	@echo "four-state check rejected the broken copy, as it must"
 
-ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails fourstate fourstate-fails
+ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails fourstate fourstate-fails \
+    port-slew-config port-slew-edges-fails
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------------

@@ -17,7 +17,7 @@ ECO_RUN_STEP = @mkdir -p $(ECO_BUILD)/logs; \
         { tail -20 $(ECO_BUILD)/logs/$(1).out; exit 1; }; \
         grep -E "^\[stage\]" $(ECO_BUILD)/logs/$(1).log || true
 
-.PHONY: eco-port-slew port-slew-views port-slew-edges port-slew-edges-fails signoff-port-slew
+.PHONY: eco-port-slew port-slew-views port-slew-edges port-slew-edges-fails port-slew-config signoff-port-slew
 
 ifneq ($(BUILD),$(ECO_BUILD))
 
@@ -98,3 +98,7 @@ port-slew-edges-fails:
 	  echo "the edge reader passed a model without transition tables"; exit 1; fi
 	@eco/port_slew/lib_edges.py tests/cases/lib_no_transition.lib 2>&1 | grep "^FAIL: no output transition table"
 	@echo "the edge reader rejected the model without transition tables, as it must"
+
+# The ECO's configuration reads, without a build
+port-slew-config:
+	$(SIGNOFF) validate signoff/fea_port_slew.toml
