@@ -11,25 +11,37 @@
 # an edge within 100 ps at SS needs the last buffer within about 40 um.
 #
 # This step gives every output whose driver lies more than far_um from
-# its pin a new last buffer near the pin. The port keeps its net, which
-# the new buffer drives; the old driver gets a new net to the buffer's
-# input. Only the new buffers are placed: every other cell is locked
-# around detailed placement. Fill is taken out, to be placed again after
-# routing. The changed nets are routed globally and incrementally, for
-# the detailed route of step 2.
+# its pin a new last buffer at the pin. The port keeps its net, which the
+# new buffer drives; the old driver gets a new net to the buffer's input.
+# The transmit bits also get a repeater midway, since their buffers at
+# the pin lie up to 150 um from the rank. Only the new buffers are
+# placed: every other cell is locked around detailed placement. Fill is
+# taken out, to be placed again after routing. The changed nets are
+# routed globally and incrementally, for the detailed route of step 2.
+#
+# Run r25's first trial put each transmit bit's last buffer (BUFx6f) in
+# the rows just north of flow 1's banks, 35 to 45 um from its pin, and
+# no repeater. After the full reroute the bits' edges at SS were 62 to
+# 67 ps on average but up to 100.7 ps (tx_out_data[839], over bank 7),
+# where the wire took a longer or lower route; the buffers' inputs read
+# up to 253 ps. So the last buffer now stands at the pin: in the logic
+# rows beside its pin, or, for a pin over a bank and its halo, in the
+# rows beside the nearer side of the bank, along the south edge. The
+# 100 to 150 um from the rank to there would give its input about
+# 400 ps, so a repeater halves that wire.
 
 source flow/fea.tcl
 
 set base $::env(BASE)
 set far_um 10.0
-# South edge: the transmit pins cross flow 1's banks, so their buffers go
-# in the logic rows just north of the banks' halo, where the wide region
-# between the bank rows begins. That leaves at most 40 um of M5 or M7 to
-# the pin.
+# Last buffers: a BUFx6f drives the pin's wire and the 10 fF load. At the
+# east edge logic rows reach the core's edge, so a BUFx4f stands at its
+# pin.
 set south_cell BUFx6f_ASAP7_75t_L
-# East edge: logic rows reach the core's edge, so the buffer stands at
-# its pin.
 set east_cell BUFx4f_ASAP7_75t_L
+# Repeaters of the transmit bits, in the wide logic region between the
+# bank rows, halfway between the rank's buffer and the last buffer
+set repeater_cell BUFx4f_ASAP7_75t_L
 
 read_libraries {slow SS fast FF}
 read_db $base/6_final.odb
@@ -83,17 +95,37 @@ proc pin_edge {px py} {
   return $nearest
 }
 
-# The top of the south banks' halo, as the floorplan placed them
+# The south banks' extent with their halo, and the free band between the
+# bank rows, as the floorplan placed them
 set halo [expr {round($macro_halo * $dbu)}]
 set south_top [$core yMin]
+set north_bottom [$core yMax]
+set south_spans {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || ![string match {g_bank*} [$inst getName]]} continue
   set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin] && [string match {g_bank*} [$inst getName]]} {
+  if {[$box yMin] == [$core yMin]} {
     set south_top [expr {max($south_top, [$box yMax] + $halo)}]
+    lappend south_spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin] - $halo)}]
   }
 }
-note [format "south banks' halo ends at y %.3f um" [um $south_top]]
+note [format "south banks' halo ends at y %.3f um, north banks' halo starts at y %.3f um; %d south banks" \
+  [um $south_top] [um $north_bottom] [llength $south_spans]]
+
+# The x of a cell of width w beside a south pin: at the pin, or beside
+# the nearer side of the bank and halo over which the pin lies
+proc beside_pin {px w} {
+  global south_spans
+  foreach span $south_spans {
+    lassign $span x0 x1
+    if {$px > $x0 - $w / 2 && $px < $x1 + $w / 2} {
+      return [expr {$px - $x0 < $x1 - $px ? $x0 - $w : $x1}]
+    }
+  }
+  return [expr {$px - $w / 2}]
+}
 
 # A point outside every fenced region: the new buffers belong to none.
 proc clear_of_regions {x y} {
@@ -119,18 +151,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Put a new buffer on a net: the net's driver moves to a new net into the
+# buffer, which then drives the net.
+proc buffer_ahead {net driver master name x y} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set input [odb::dbNet_create $block ${name}_net]
+  if {$buffer eq "NULL" || $input eq "NULL"} {
+    error "could not create $name or its net"
+  }
+  $driver disconnect
+  $driver connect $input
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $input]
+}
+
 set added {}
+set repeaters {}
 set changed_nets {}
 foreach entry $chosen {
   lassign $entry bterm driver px py distance
   set port [$bterm getName]
   set net [$bterm getNet]
   set edge [pin_edge $px $py]
+  regsub -all {[^A-Za-z0-9_]} $port _ tag
   switch $edge {
     south {
       set master [[ord::get_db] findMaster $south_cell]
-      set x [expr {$px - [$master getWidth] / 2}]
-      set y $south_top
+      set x [beside_pin $px [$master getWidth]]
+      set y [$core yMin]
     }
     east {
       set master [[ord::get_db] findMaster $east_cell]
@@ -141,22 +193,22 @@ foreach entry $chosen {
       error "$port: no placement rule for a pin on the $edge edge"
     }
   }
-  regsub -all {[^A-Za-z0-9_]} $port _ tag
-  set buffer [odb::dbInst_create $block $master port_slew_$tag]
-  set input [odb::dbNet_create $block port_slew_net_$tag]
-  if {$buffer eq "NULL" || $input eq "NULL"} {
-    error "$port: could not create port_slew_$tag or its net"
-  }
-  # The old driver now drives the new net, and the buffer drives the port.
-  $driver disconnect
-  $driver connect $input
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {max($x, [$core xMin])}] $y
-  $buffer setPlacementStatus PLACED
+  lassign [buffer_ahead $net $driver $master port_slew_$tag [expr {max($x, [$core xMin])}] $y] buffer input
   lappend added $buffer
   lappend changed_nets $net $input
+  if {$edge eq "south"} {
+    # The repeater, halfway up from the last buffer to the rank's buffer
+    # and kept within the band between the bank rows
+    lassign [$driver getAvgXY] - dx dy
+    set master [[ord::get_db] findMaster $repeater_cell]
+    set ry [expr {min(max(($dy + $y) / 2, $south_top), $north_bottom - [$master getHeight])}]
+    lassign [buffer_ahead $input $driver $master port_slew_mid_$tag \
+      [expr {$px - [$master getWidth] / 2}] $ry] repeater into
+    lappend repeaters $repeater
+    lappend changed_nets $into
+  }
 }
+note "[llength $added] last buffers and [llength $repeaters] repeaters added"
 connect_supplies
 detailed_placement
 check_placement -verbose
@@ -191,6 +243,9 @@ note "[llength $changed_nets] nets changed"
 # Record the new cells for the next steps and the record.
 set file [open $build/port_slew_cells.txt w]
 foreach inst $added {
+  puts $file "[$inst getName] [[$inst getMaster] getName] [format {%.3f %.3f} {*}[lmap v [$inst getLocation] {um $v}]]"
+}
+foreach inst $repeaters {
   puts $file "[$inst getName] [[$inst getMaster] getName] [format {%.3f %.3f} {*}[lmap v [$inst getLocation] {um $v}]]"
 }
 close $file
