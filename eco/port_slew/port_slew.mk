@@ -36,7 +36,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
 	$(call ECO_RUN_STEP,route)
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
-	$(ECO_MAKE) $@
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb $@
 
 eco-port-slew: $(ECO_BUILD)/6_final.gds
 
