@@ -19,3 +19,9 @@ set_resistances
 stage_parasitics
 set over [report_edges [port_edges] 100.0 "$corner "]
 note "$corner: $over output ports over 100 ps in $::env(DB)"
+
+# Every cell pin against the slew stage's threshold of 280 ps (flow/6_slew.tcl)
+set_max_transition 280 [current_design]
+set over_threshold [sta::max_slew_violation_count]
+note [format "%s: %d pins over 280 ps; worst slew slack against it %.1f ps" $corner $over_threshold \
+  [sta::max_slew_check_slack]]
