@@ -65,4 +65,59 @@ Layout read before placing
   24 ``scan_out`` and ``tx_out_valid``, whose edges were 66.8 ps or less
   at SS.
 
-TRIALS
+Trials
+------
+
+All trials start from run r24's final database (release 1.1). Step 1
+(``eco/port_slew/place.tcl``) takes the fill out, locks every placed
+cell, adds the buffers, runs ``detailed_placement`` and unlocks, and
+routes the changed nets globally with ``global_route
+-start_incremental`` and ``-end_incremental`` on the routing stage's
+layers. Step 2 (``eco/port_slew/route.tcl``) routes in detail, fills as
+``6_final`` does, writes the database, DEF, netlist and SDC, extracts and
+reports slack and the port edges (worst of SS and FF, both loaded).
+
+1. **Partial route** (place of ``e5c104b``, route at 8 threads). Step 2
+   routed only the 2,140 changed nets. Detailed routing stopped in its
+   first pass, 7 minutes in, 50% through, with
+   ``[ERROR DRT-1231] Pin u_quad_a/g_lane\[2\].u_rev/previous\[43\]$_DFF_P_/SE
+   does not have access point`` and the same at
+   ``u_fifo_b/storage\[26\]$_DFFE_PP_/SE``, two untouched scan flops. The
+   first is the pin at which the timing ECO's partial routes of runs r20
+   and r21 and the slew stage's first trial stopped. Step 2 therefore
+   takes every signal wire off and routes the whole block, as the slew
+   stage and the timing ECO do.
+2. **Last buffer north of the banks** (place of ``e5c104b``, full route
+   at 6 threads, run beside trial 1). Every transmit bit got a BUFx6f
+   aimed at the rows just north of flow 1's banks (y = 37.76 um);
+   legalization spread them over y = 32 to 45 um, 30 to 45 um of wire
+   from their pins. East ports got a BUFx4f at the pin. Results: 0
+   router markers; core_clk setup +9.1 ps, hold +10.6 ps (rxclk_a, FF);
+   1,070 buffers added. Edges, worst of SS and FF: ``tx_out_data`` up to
+   100.7 ps (``tx_out_data[839]``, over bank 7), median 64.6 ps, one port
+   over 100 ps; every other group within 76.0 ps. A probe read at SS
+   on the extracted wires: bits with 35 to 45 um of wire averaged 62 to
+   67 ps, but ranged up to 100.7 ps where the route ran longer or lower,
+   and the new buffers' inputs read up to 253 ps (the rank's BUFx2 over
+   about 100 um). ``signoff run --only frozen,placement,routing`` on this
+   database passed (frozen 7 of 7: cells_added 1,070, cells_moved 0,
+   cells_removed 0, cells_resized 0, nets_rerouted 49,121), which showed
+   that the fill taken out and placed again counts in none of them.
+3. **Last buffer at the pin, repeater midway** (``3233b22``, made by
+   ``make eco-port-slew`` at 8 threads; the database of release 1.2).
+   Each transmit bit's BUFx6f now stands beside its pin: at the pin in
+   the logic rows between the banks, or, for a pin over a bank and its
+   halo, beside the nearer side of that bank, along the south edge.
+   Legalization placed them at y = 2 to 15 um, the furthest 21.7 um of
+   wire from its pin (``tx_out_data[856]``). From the rank to there is
+   100 to 150 um, which would give the buffer's input about 400 ps, so a
+   BUFx4f repeater stands halfway up, in the band between the bank rows
+   (y = 50 to 80 um after legalization). East ports as in trial 2:
+   1,070 last buffers and 1,024 repeaters, 2,094 cells, 3,164 nets
+   changed. Step 1 ran from 15:47 to 15:49 and step 2 from 15:49 to
+   16:49, 48 minutes of it detailed routing (8 threads, beside sign-off's
+   release run of release 1.1 at four jobs). The GDS followed at 16:54,
+   after a fix to its make rule (``842664f``) that changes no stage
+   input.
+
+RESULT

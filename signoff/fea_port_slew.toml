@@ -4,7 +4,7 @@ include = ["signoff/fea.limits.toml", "signoff/fea.design.toml"]
 # Release 1.1's build folder and the ECO's: -D base=FOLDER -D build=FOLDER
 [vars]
 base = "build/flow"
-build = "build/eco/port_slew"
+build = "build/eco/port_slew/final"
 
 [files]
 synth = "$base/1_synth.v"

@@ -1,16 +1,18 @@
 # Port slew ECO on release 1.1's final database (eco/port_slew)
 #
 # Step 1 adds a last buffer at each far output pin and routes the changed
-# nets globally; step 2 routes them in detail, fills and writes the
-# ECO's final database, from which its GDS and hand-off views are built
-# as release 1.1's are, in a build folder of its own.
+# nets globally; step 2 routes the block in detail and fills it; step 3
+# mends slew on the new routes and writes the ECO's final database in
+# final/, from which its GDS and hand-off views are built as release
+# 1.1's are.
 
 ECO_BUILD := build/eco/port_slew
+ECO_FINAL := $(ECO_BUILD)/final
 ECO_TCL := $(STAGE_TCL)
 # Release 1.1's views and checks, run on the ECO's folder. Its final
 # database and GDS are this file's, never the main flow's.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) \
-           -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FINAL) \
+           -o $(ECO_FINAL)/6_final.odb -o $(ECO_FINAL)/6_final.gds
 ECO_RUN_STEP = @mkdir -p $(ECO_BUILD)/logs; \
         BASE=$(BUILD) BUILD=$(ECO_BUILD) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) \
         -log $(ECO_BUILD)/logs/$(1).log eco/port_slew/$(1).tcl > $(ECO_BUILD)/logs/$(1).out 2>&1 || \
@@ -19,7 +21,7 @@ ECO_RUN_STEP = @mkdir -p $(ECO_BUILD)/logs; \
 
 .PHONY: eco-port-slew port-slew-views port-slew-edges port-slew-edges-fails port-slew-config signoff-port-slew
 
-ifneq ($(BUILD),$(ECO_BUILD))
+ifneq ($(BUILD),$(ECO_FINAL))
 
 $(ECO_BUILD)/1_place.stamp: eco/port_slew/place.tcl $(ECO_TCL) $(BUILD)/6_final.odb FORCE
 	$(stamp)
@@ -35,48 +37,56 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
 	@echo "== port slew ECO: route"
 	$(call ECO_RUN_STEP,route)
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb $@
+$(ECO_FINAL)/6_final.stamp: eco/port_slew/slew.tcl eco/port_slew/edges.tcl flow/extract.tcl $(ECO_TCL) \
+                            $(ECO_BUILD)/6_final.odb FORCE
+	$(stamp)
 
-eco-port-slew: $(ECO_BUILD)/6_final.gds
+$(ECO_FINAL)/6_final.odb: $(ECO_FINAL)/6_final.stamp
+	@echo "== port slew ECO: slew"
+	$(call ECO_RUN_STEP,slew)
+
+$(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO_FINAL) -o $(ECO_FINAL)/6_final.odb $@
+
+eco-port-slew: $(ECO_FINAL)/6_final.gds
 
 # Hand-off views of release 1.2, checked against the ECO's database as
 # release 1.1's are against its own, and its LEF against release 1.1's:
 # the ECO keeps every pin, so the abstract must not change.
 ECO_CAPTURE_TABLE := doc/capture_table_port_slew.rst
-port-slew-views: $(ECO_BUILD)/6_final.gds
+port-slew-views: $(ECO_FINAL)/6_final.gds
 	$(ECO_MAKE) -j 3 views views-check RUN="$(or $(RUN),make signoff)" CAPTURE_TABLE=$(ECO_CAPTURE_TABLE)
 	$(MAKE) --no-print-directory $(BUILD)/views/fea.lef -o $(BUILD)/6_final.odb
-	@cmp $(BUILD)/views/fea.lef $(ECO_BUILD)/views/fea.lef && \
-	  echo "pass: the ECO's LEF equals release 1.1's ($(ECO_BUILD)/views/fea.lef)" || \
+	@cmp $(BUILD)/views/fea.lef $(ECO_FINAL)/views/fea.lef && \
+	  echo "pass: the ECO's LEF equals release 1.1's ($(ECO_FINAL)/views/fea.lef)" || \
 	  { echo "FAIL: the ECO's LEF differs from release 1.1's"; exit 1; }
 
 # Output edges per port group, before and after the ECO: flat, on the
 # extracted wires at each corner, and in each corner's Liberty model.
 EDGE_CORNERS := SS TT FF
-port-slew-edges: $(ECO_BUILD)/6_final.gds
+port-slew-edges: $(ECO_FINAL)/6_final.gds
 	@mkdir -p $(ECO_BUILD)/logs
-	@for db in $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb; do \
+	@for db in $(BUILD)/6_final.odb $(ECO_FINAL)/6_final.odb; do \
 	  for corner in $(EDGE_CORNERS); do \
 	    log=$(ECO_BUILD)/logs/edges_$$(basename $$(dirname $$db))_$$corner.log; \
 	    { DB=$$db CORNER=$$corner $(CHECK) eco/port_slew/measure.tcl > $$log 2>&1 || \
 	        { echo "FAIL: edges of $$db at $$corner ($$log)"; tail -5 $$log; }; } & \
 	  done; \
 	done; wait
-	@for db in $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb; do \
+	@for db in $(BUILD)/6_final.odb $(ECO_FINAL)/6_final.odb; do \
 	  echo "== $$db"; \
 	  for corner in $(EDGE_CORNERS); do \
 	    grep -E "^\[stage\]" $(ECO_BUILD)/logs/edges_$$(basename $$(dirname $$db))_$$corner.log || exit 1; \
 	  done; \
 	done
-	@for views in $(BUILD)/views $(ECO_BUILD)/views; do \
+	@for views in $(BUILD)/views $(ECO_FINAL)/views; do \
 	  for corner in $(EDGE_CORNERS); do \
 	    eco/port_slew/lib_edges.py $$views/fea_$$corner.lib || exit 1; \
 	  done; \
 	done
 
 # Sign-off of the ECO's database, and the ECO's own scripts beside it
-signoff-port-slew: $(ECO_BUILD)/6_final.gds
+signoff-port-slew: $(ECO_FINAL)/6_final.gds
 	@mkdir -p $(ECO_BUILD)/logs
 	@rm -f $(ECO_BUILD)/logs/views.rc
 	@{ $(MAKE) --no-print-directory port-slew-views > $(ECO_BUILD)/logs/views.log 2>&1; \

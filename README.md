@@ -12,22 +12,36 @@ streamed east. A trigger output flags codewords over a threshold, the
 pattern generator's 1,025-bit transmit bus passes through one rank of
 flops, and a 100 MHz register ring carries configuration and readout.
 
-![routed layout](runs/r24_routed.png)
+![routed layout](runs/r25_routed.png)
 
-The signed-off database (run r24): receive strip with the eight lane
+Release 1.2's database (run r25): receive strip with the eight lane
 capture regions on the west edge, the feedthrough rank in its band along
-the north edge with each bit running straight down on M5 and M7, the
-histogram banks north and south, and the trace and codeword SRAMs in the
-east column.
+the north edge with each bit running down on M5 and M7 to a repeater
+between the bank rows and its last buffer beside its pin on the south
+edge, the histogram banks north and south, and the trace and codeword
+SRAMs in the east column.
 
-**Release 1.1** is this database, made by the flow of commit `bd66e74`.
-Later commits change `signoff/pending`, records and documents, none of a
-stage's inputs. **The block is signed off:** `make signoff
-SIGNOFF_FLAGS=--release` on it ends `SIGNOFF PASS fea: 28 passed`, with
-every own layout script and the views check passing beside it
-(`runs/r24_slew_stage.rst`). Release 1.0 (run r23's database, flow of commit
-`367d2b7`, declared at `ec3eb6a`) was not signed off: one scan-enable net had slew over 0.32 ns. Release 1.1
-replaces it.
+**Release 1.2** is the database of the port slew ECO
+(`eco/port_slew/`, scripts of commit `3233b22`) on release 1.1's, run
+r25. It gives every output port an edge within 100 ps at SS, TT and FF
+into 10 fF. The ECO's configuration, `signoff/fea_port_slew.toml`, adds
+that limit to each mode and freezes release 1.1's ports, pins, outline,
+clock tree, logic and placement. See "Release 1.2" below for its
+sign-off runs; `runs/r25_port_slew_eco.rst` is the record.
+
+**Release 1.1** is run r24's database, made by the flow of commit
+`bd66e74`. It stays as it is and buildable: the ECO changed no RTL,
+constraint or stage script, and `make final` rebuilds it with the same
+stamps. `make signoff SIGNOFF_FLAGS=--release` on it ended `SIGNOFF PASS
+fea: 28 passed`, with every own layout script and the views check
+passing beside it (`runs/r24_slew_stage.rst`); `signoff run
+signoff/fea.toml --release` passed again at `842664f` (28 passed, run
+r25), after the configuration's common entries moved to
+`signoff/fea.design.toml`. Its output ports switch slowly (up to
+439.1 ps at SS into 10 fF at `tx_out_data[407]`), which release 1.2
+mends. Release 1.0 (run r23's database, flow of commit `367d2b7`,
+declared at `ec3eb6a`) was not signed off: one scan-enable net had slew
+over 0.32 ns. Release 1.1 replaced it.
 
 ## Targets and results
 
