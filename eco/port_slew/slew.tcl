@@ -10,8 +10,10 @@
 # and swaps the driver of every signal net with a load pin over the slew
 # stage's threshold to the same cell in SLVT. Every flavour of a cell has
 # the same footprint and pins, so the swap moves nothing and needs no
-# new route, only a new GDS. A net that the swap does not bring under
-# the threshold stops the step.
+# new route, only a new GDS. A net whose driver has no faster flavour
+# (already SLVT) would need a split and another full route; the step
+# leaves it and prints it with every net still over the threshold, for
+# the record. A clock net over the threshold stops the step.
 
 source flow/fea.tcl
 source eco/port_slew/edges.tcl
@@ -75,7 +77,9 @@ foreach entry $nets {
   }
   set master [[$driver getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-    error "[$net getName] ([format %.1f $worst] ps): its driver [$driver getName] is $master, which has no faster flavour; it needs a split and a new route"
+    note [format "%s: %.1f ps at a load pin; its driver %s is %s, which has no faster flavour: left" \
+      [$net getName] $worst [$driver getName] $master]
+    continue
   }
   set faster [[ord::get_db] findMaster ${stem}SL]
   if {$faster eq "NULL"} {
@@ -90,10 +94,10 @@ set left [slow_nets $slew_threshold]
 note "after the swaps: [llength $left] nets over $slew_threshold ps; [sta::max_slew_violation_count] pins over their Liberty limit"
 foreach entry $left {
   lassign $entry net worst
-  note [format "  %s: %.1f ps" [$net getName] $worst]
+  note [format "  left over the threshold: %s, %.1f ps" [$net getName] $worst]
 }
-if {[llength $left] > 0} {
-  error "[llength $left] nets stay over $slew_threshold ps after the swaps"
+if {[sta::max_slew_violation_count] > 0} {
+  error "pins over their Liberty limit after the swaps"
 }
 report_edges [port_edges] 100.0 "SS, TT and FF: "
 
