@@ -46,6 +46,7 @@ $(ECO_FINAL)/6_final.odb: $(ECO_FINAL)/6_final.stamp
 	$(call ECO_RUN_STEP,slew)
 
 $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_final.odb
+	@mkdir -p $(ECO_FINAL)/logs
 	$(MAKE) --no-print-directory BUILD=$(ECO_FINAL) -o $(ECO_FINAL)/6_final.odb $@
 
 eco-port-slew: $(ECO_FINAL)/6_final.gds
