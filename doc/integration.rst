@@ -289,7 +289,12 @@ Views
 
 You build the hand-off views from the final database with ``make views``.
 They are written to ``views/`` in the build folder (``BUILD``, by default
-``build/flow``) and are not committed. The target first regenerates the
+``build/flow``) and are not committed. Release 1.2's views come from the
+port slew ECO's final database with ``make port-slew-views``, into
+``build/eco/port_slew/final/views``, by the same scripts and checks; that
+target also compares their LEF with release 1.1's, which must be equal,
+since the ECO keeps every pin. Its capture table is
+``doc/capture_table_port_slew.rst``. The target first regenerates the
 page *Per-lane capture skew* from the same database, so name the
 database's run as that target asks (``RUN=r14``). ``make signoff`` builds
 and checks the views at its end.
@@ -364,17 +369,8 @@ Note the following when you use the views at the top:
   arcs again on the flat block (no derate) and writes the timed tables in
   place. The pin's ``capacitance`` is the capacitance of that wire, which
   your top adds to the load of the net; the tables' loads include it.
-* The ``tx_out_data`` pins are driven over long wires: the rank and its
-  output buffers sit in the feedthrough band along the north edge and
-  the pins on the south edge, up to 153 µm away. Their pin slew is slow:
-  in the models of run r24, up to 439.1 ps at SS and 360.8 ps at FF into
-  10 fF (``tx_out_data[407]``, rising; each transition table read at the
-  pin's capacitance plus 10 fF), and up to 334.1 ps at SS at the table's
-  smallest load.  Flat timing of run r23 with the constraints' 10 fF
-  gave up to 447.6 ps at SS and 376.5 ps at FF (``tx_out_data[858]``). That is over the 0.32 ns that sign-off holds at
-  every cell pin of the block; sign-off sets no limit at the block's
-  ports, and no check of the project judges it. Time the receivers at
-  the top with the models' slew. This is an open item of the release.
+* Output edges: see "Output edges" below. Release 1.2's outputs switch
+  within 76.0 ps at SS into 10 fF; release 1.1's did not.
 
 The figures were measured by ``make views-check`` on the released
 database of run r24, in ps, as the largest loss of a port group.
@@ -485,6 +481,105 @@ old so that make does not rebuild the flow, for example:
 
    make views BUILD=build/flow_cap RUN=r14 -o build/flow_cap/6_final.odb -o build/flow_cap/6_final.gds
 
+Output edges
+------------
+
+Release 1.1 drives its outputs from the port buffers of the floorplan
+stage, which the placer left beside the logic that feeds them: the
+rank's BUFx2 and BUFx3 in the north band, up to 153 µm above their
+``tx_out_data`` pins, and the record stream's buffers at the east edge's
+south end, up to 66 µm from their pins. The wire then sets the edge,
+and at the chip these nets end on the TX SerDes' inputs, which the
+library holds to 0.32 ns. Release 1.2 is release 1.1 with the port slew
+ECO (``eco/port_slew/``): a last buffer beside each of the 1,070 output
+pins whose driver lay more than 10 µm away (a BUFx6f at the south pins,
+a BUFx4f at the east pins) and, for each transmit bit, a BUFx4f repeater
+between the bank rows. Every output now switches within 100 ps at SS, TT
+and FF into 10 fF, the edge class of the BUFx4_ASAP7_75t_L that the
+block's own input budgets assume at its inputs (about 37 ps at SS into
+10 fF), with room for a short wire to the pin. Release 1.2's sign-off
+configuration holds every output port to 100 ps
+(``eco/port_slew/port_slew.sdc``).
+
+Worst edge of each port group, in ps, into 10 fF: flat timing of the
+final database on its extracted wires, one corner a session
+(``eco/port_slew/measure.tcl``), and in brackets the Liberty models read
+at 10 fF beyond each pin's own capacitance
+(``eco/port_slew/lib_edges.py``). Both were run by ``make
+port-slew-edges`` on run r25's databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.1, SS
+     - TT
+     - FF
+     - Release 1.2, SS
+     - TT
+     - FF
+   * - ``tx_out_data`` (1,024)
+     - 439.0 (439.1)
+     - 387.7 (387.7)
+     - 360.8 (360.8)
+     - 45.7 (45.9)
+     - 36.1 (36.3)
+     - 31.5 (31.7)
+   * - ``tx_out_valid`` (1)
+     - 66.7 (66.6)
+     - 43.8 (43.6)
+     - 31.6 (31.5)
+     - 67.0 (66.9)
+     - 44.0 (43.9)
+     - 31.8 (31.7)
+   * - ``rec_data`` (128)
+     - 212.4 (212.4)
+     - 171.3 (171.4)
+     - 152.5 (152.6)
+     - 76.0 (76.0)
+     - 50.2 (50.2)
+     - 37.0 (36.9)
+   * - ``rec_valid`` (1)
+     - 112.8 (112.8)
+     - 84.0 (84.1)
+     - 70.2 (70.3)
+     - 36.5 (36.2)
+     - 24.4 (24.2)
+     - 18.1 (17.8)
+   * - ``trigger`` (1)
+     - 88.8 (88.9)
+     - 61.2 (61.2)
+     - 47.0 (47.0)
+     - 36.2 (36.0)
+     - 24.1 (24.0)
+     - 17.9 (17.7)
+   * - ``ring_out`` (8)
+     - 148.5 (148.2)
+     - 112.9 (113.0)
+     - 95.9 (96.0)
+     - 38.1 (37.8)
+     - 25.5 (25.2)
+     - 19.0 (18.8)
+   * - ``scan_out`` (24)
+     - 66.7 (66.5)
+     - 43.8 (43.7)
+     - 31.7 (31.6)
+     - 66.7 (66.5)
+     - 43.8 (43.7)
+     - 31.7 (31.6)
+
+The medians of ``tx_out_data`` were 312.6, 261.0 and 237.2 ps (SS, TT,
+FF) in release 1.1 and are 31.8, 22.5 and 17.7 ps in release 1.2.
+``tx_out_valid`` and ``scan_out`` had their buffer at the pin already
+and are unchanged, as are the 92 ``rec_data`` bits whose driver lay
+within 10 µm of the pin (the group's worst in release 1.2,
+``rec_data[105]``, is one of them).
+
+The output budgets are unchanged (450 ps from the mean clock arrival).
+The new buffers and repeaters take the place of wire delay: setup slack
+of ``core_clk`` at SS was +9.0 ps in release 1.1 and is +9.3 ps in
+release 1.2.
+
 Estimates from typical-only SRAM views
 --------------------------------------
 
@@ -508,8 +603,14 @@ views.
 Sign-off status
 ---------------
 
+Release 1.2 is the database of the port slew ECO of run r25, on release
+1.1's. Its recorded sign-off run ends ``SIGNOFF PASS fea_port_slew: 28 passed``. It has one open item
+that sign-off does not judge: one net, ``net3294`` (a BUFx24 driving 45
+cells), reads 280.8 ps at FF, 0.8 ps over the 280 ps to which the flow's
+slew stage holds every net and under the libraries' 0.32 ns.
+
 Release 1.1 is the database of run r24. ``make signoff
 SIGNOFF_FLAGS=--release`` on it ends ``SIGNOFF PASS fea: 28 passed``, and
 every own layout script and the views check pass beside it. The README
 gives each target with its figure and what remains open, none of it a
-sign-off item.
+sign-off item. Its output edges are slow (see "Output edges").

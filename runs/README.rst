@@ -184,6 +184,14 @@ beside this file give the reports and what each run decided.
      - 0
      - 0 router markers
      - 12,595 (88,601 cells), 57.9% utilization
+   * - r25_port_slew_eco
+     - port slew ECO on release 1.1 (last buffer at each far output pin, repeater for each transmit bit, whole block routed again, two SLVT swaps); release 1.2
+     - +9.3 (core_clk, SS)
+     - 0
+     - +10.5 (core_clk, FF)
+     - 0
+     - 0 router markers
+     - 12,869 (90,695 cells), 58.8% utilization
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through

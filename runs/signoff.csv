@@ -14,3 +14,18 @@ fea,setup_slack_ns,0.009019
 fea,synth_cells,72031
 fea,timed_endpoints,59166
 fea,wire_length_um,622300
+fea_port_slew,bench_codewords_tallied_pct,100
+fea_port_slew,bench_trigger_latency_ns,14.514
+fea_port_slew,cell_area_um2,12869.5
+fea_port_slew,core_area_um2,29540.5
+fea_port_slew,die_area_um2,31057.1
+fea_port_slew,excepted_endpoints,1980
+fea_port_slew,exceptions,28
+fea_port_slew,hold_slack_ns,0.010463
+fea_port_slew,max_delays_ns,1
+fea_port_slew,period_ns,1
+fea_port_slew,power_mw,90.26
+fea_port_slew,setup_slack_ns,0.009332
+fea_port_slew,synth_cells,72031
+fea_port_slew,timed_endpoints,59166
+fea_port_slew,wire_length_um,630158

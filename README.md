@@ -80,6 +80,26 @@ SRAMs, power and IR drop are estimates.
 | Mutants caught | 85%, 70% | pass (mutants 2 of 2 items); 96.7% (29 of 30), 95.0% (19 of 20) in r16 | r24, r16 |
 | RTL coverage, lines and branches | 90% | pass (coverage 3 of 3 items) | r24; 99.7%, 99.7% in r19 |
 
+## Release 1.2: port slew ECO
+
+The table above is release 1.1's (run r24). Release 1.2 is run r25's
+ECO database (`build/eco/port_slew/final`, made by `make eco-port-slew`
+from release 1.1's final database). Its targets are release 1.1's and
+the ECO's own; the figures come from run r25 and the commit that lands
+this README (`runs/r25_port_slew_eco.rst`).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Sign-off, `signoff/fea_port_slew.toml` | SIGNOFF PASS | recorded run `SIGNOFF PASS fea_port_slew: 28 passed` | r25 |
+| Output port edges into 10 fF, SS / TT / FF, every port (ECO target) | 100 ps | 76.0 / 50.2 / 37.0 ps (`rec_data[105]`); `tx_out_data` 45.7 / 36.1 / 31.5 ps (release 1.1: 439.0 / 387.7 / 360.8 ps) | r25, sign-off's electrical check and `make port-slew-edges` |
+| Frozen against release 1.1: ports, pins, pin order, outline, clock tree, logic, placement | pass | pass, 7 of 7 items: cells_added 2,094, cells_moved 0, cells_removed 0, cells_resized 2 (the SLVT swaps), nets_rerouted 50,275 | r25 |
+| Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +9.3 ps, hold +10.5 ps (release 1.1: +9.0, +11.9) | r25 |
+| Static IR drop per rail | 2% | 0.62% (4.37 mV) at 90.3 mW | r25 |
+| Every cell pin within the slew stage's 280 ps, SS/TT/FF | 280 ps | **missed by 0.8 ps at one net**: `net3294` (BUFx24, 45 loads) 280.8 ps at FF after the ECO's full reroute; two others mended by SLVT swaps; Liberty's 0.32 ns met everywhere | r25, step 3 and `make port-slew-edges` |
+| Hand-off LEF | unchanged | equal to release 1.1's (`cmp`) | r25, `make port-slew-views` |
+| Hand-off models against the flat block | 1 ps inputs, 2 ps outputs | inputs 0.00 ps, outputs 0.13 / 0.10 / 0.08 ps at SS / TT / FF | r25, `make port-slew-views` |
+| Cells | about 50,000 | 90,695 placed and routed (88,601 + 2,094 new buffers) | r25 |
+
 ## What is closed and open
 
 Closed:
@@ -116,18 +136,31 @@ Closed:
 - Mutant 31 is caught by a new test, after the interface settled FIFO A's
   flush at a quad reset (run r16).
 
+- Release 1.2 (run r25): the port slew ECO gives every output port an
+  edge within 100 ps at SS, TT and FF into 10 fF, on the flat block with
+  its extracted wires and in the Liberty models, and sign-off's
+  electrical check holds the ports to it in the ECO's configuration. On
+  release 1.1's database that check fails at 1,054 ports
+  (`runs/r25_port_slew_eco.rst`). The views of release 1.2 are built
+  and checked by `make port-slew-views`, and its LEF equals release
+  1.1's. This closes release 1.1's open item on the `tx_out_data` pins'
+  slew (up to 439.0 ps at SS).
+
 Open (none of these is a sign-off item):
-- The `tx_out_data` pins' slew. The rank's BUFx2 output buffers sit in
-  the north band, up to 153 um from their pins. The models of run r23
-  give up to 447.6 ps at SS into 10 fF. Sign-off limits slew at cell
-  pins only, and no check judges the ports. The integration notes state
-  it. A probe on run r24's database read the worst port at 403.2 ps
-  (flat timing, SS and FF loaded). Swapping the 1,024 BUFx2/BUFx3
-  drivers in place, on the same extracted wires, gave 353.4 ps with
-  BUFx4f, 334.5 ps with BUFx6f and 318.9 ps with BUFx12f. The 150 um
-  wire sets the slew, so a fix needs a repeater on the way or a
-  lower-resistance route. Neither has been tried.
-- The test inputs settle 1,009.6 ps after a change at SS (run r24, read
+- One net of release 1.2 is over the slew stage's 280 ps threshold:
+  `net3294`, a BUFx24 (already SLVT) driving 45 cells, reads 280.8 ps
+  at FF after the ECO's whole-block route, under Liberty's 0.32 ns.
+  Step 3 of the ECO mended the two others by SLVT swaps (290.4 and
+  289.1 ps at SS). Mending this one needs a split and another full
+  route, about an hour, which was not run.
+- The ECO routes the whole block again (50,275 nets rerouted, by the
+  frozen check): routing only the changed nets stopped with DRT-1231 at
+  two untouched scan flops, as in runs r20 and r21.
+- The flow's own 1 ns bound on the test inputs, which no sign-off mode
+  times, reads -92.0 ps at 806 endpoints on release 1.2's routes
+  (release 1.1: -77.7 ps at 679). The settle time of the test inputs was
+  not measured again on release 1.2.
+- The test inputs settle 1,009.6 ps after a change at SS in release 1.1 (run r24, read
   with the ECO's settle procedure on the final database). The flow's own
   1 ns bound, which no sign-off mode times, is missed there. The
   integration notes ask for one shift period between a change and the
@@ -160,7 +193,9 @@ This runs `signoff run signoff/fea.toml --only lock,design,bench,coverage,mutant
 synthesis and the flow through detailed placement with its checks,
 `signoff run --early` on the placed database, the floorplan check (and
 its failing cases, a rotated bank and a flop outside its fence), and the
-four-state simulation (and its failing case). `make place` builds
+four-state simulation (and its failing case), and it reads the ECO's
+sign-off configuration and shows the ECO's Liberty edge reader failing
+on a model without transition tables. `make place` builds
 through detailed placement, `make final` through GDS, and `make ir` runs
 the grid analysis. `make signoff` rebuilds the design from a clean
 checkout to GDS (about four hours on 8 threads in run r23, plus an hour for the slew stage in r24), runs the
@@ -170,7 +205,15 @@ and builds and checks the hand-off views, each into its own log under
 `build/flow/logs/signoff` (about 45 minutes in all); `make signoff
 SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` makes the release run. Name the run with
-`RUN=`, which the capture table records. `build/` may be a link to a cache folder; every stage is
+`RUN=`, which the capture table records. `make signoff` then signs off
+release 1.2 the same way (`make signoff-port-slew`): `make
+eco-port-slew` runs the port slew ECO's three steps on release 1.1's
+final database into `build/eco/port_slew` (about 70 minutes on 8
+threads, most of it the whole-block route), `signoff run
+signoff/fea_port_slew.toml` judges its final database, and beside it
+`make port-slew-views` builds and checks its views and compares its LEF
+with release 1.1's. `make port-slew-edges` measures the output edges of
+both releases at SS, TT and FF, flat and in the models. `build/` may be a link to a cache folder; every stage is
 rebuilt when the content of its inputs changes.
 
 ## Layout
@@ -182,8 +225,9 @@ rebuilt when the content of its inputs changes.
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | synthesis settings and the Tcl stages |
+| `eco/` | ECOs on a released database: `port_slew/` (release 1.2) |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations (`fea.toml` for release 1.1, `fea_port_slew.toml` for release 1.2, both including `fea.design.toml`) and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, review table, capture table |
 | `runs/` | table of runs and a record of each deciding run |
 | `tests/` | test inputs and the four-state check |
