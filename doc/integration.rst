@@ -604,7 +604,9 @@ Sign-off status
 ---------------
 
 Release 1.2 is the database of the port slew ECO of run r25, on release
-1.1's. Its recorded sign-off run ends ``SIGNOFF PASS fea_port_slew: 28 passed``. It has one open item
+1.1's. ``make signoff-port-slew SIGNOFF_FLAGS=--release`` on it ends
+``SIGNOFF PASS fea_port_slew: 29 passed``, and its views pass their check
+beside it. It has one open item
 that sign-off does not judge: one net, ``net3294`` (a BUFx24 driving 45
 cells), reads 280.8 ps at FF, 0.8 ps over the 280 ps to which the flow's
 slew stage holds every net and under the libraries' 0.32 ns.

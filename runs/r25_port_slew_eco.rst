@@ -251,7 +251,23 @@ An earlier record run on trial 3's database before step 3 existed (step
 2's output) passed the 23 checks it reached before it was stopped for
 step 3's database.
 
-The release run (``--release``) of this configuration had not ended when this record was written.
+``make signoff-port-slew SIGNOFF_FLAGS=--release RUN=r25`` at
+``edd8eec``, which commits the recorded figures (18:16 to 18:55, with the
+views rebuilt and checked beside it):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 318 s
+   PASS  slack        36 of 36 items passed, 329 s
+   PASS  frozen       7 of 7 items passed, 421 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fea_port_slew: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   pass: the ECO's LEF equals release 1.1's (build/eco/port_slew/final/views/fea.lef)
+
+The lock check is not applicable in the run's checkout, which has no
+locked copy beside it; ``signoff run --only lock`` of this configuration
+in the project's own checkout passed. ``.ci/run`` on a clean clone of
+``edd8eec`` with an empty HOME passed (``ci: every check passed``).
 
 What failed or went unchecked
 -----------------------------

@@ -26,8 +26,12 @@ SRAMs in the east column.
 r25. It gives every output port an edge within 100 ps at SS, TT and FF
 into 10 fF. The ECO's configuration, `signoff/fea_port_slew.toml`, adds
 that limit to each mode and freezes release 1.1's ports, pins, outline,
-clock tree, logic and placement. See "Release 1.2" below for its
-sign-off runs; `runs/r25_port_slew_eco.rst` is the record.
+clock tree, logic and placement. **Release 1.2 is signed off:** `make
+signoff-port-slew SIGNOFF_FLAGS=--release` at `edd8eec` ended `SIGNOFF
+PASS fea_port_slew: 29 passed`, with its views built and checked and its
+LEF equal to release 1.1's. One net is 0.8 ps over the flow's own 280 ps
+slew threshold, under Liberty's limit (see "Open"). The record is
+`runs/r25_port_slew_eco.rst`.
 
 **Release 1.1** is run r24's database, made by the flow of commit
 `bd66e74`. It stays as it is and buildable: the ECO changed no RTL,
@@ -90,7 +94,7 @@ this README (`runs/r25_port_slew_eco.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, `signoff/fea_port_slew.toml` | SIGNOFF PASS | recorded run `SIGNOFF PASS fea_port_slew: 28 passed` | r25 |
+| Sign-off, `signoff/fea_port_slew.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_port_slew: 29 passed** (release run, record 17 of 17); recorded run 28 passed | r25 |
 | Output port edges into 10 fF, SS / TT / FF, every port (ECO target) | 100 ps | 76.0 / 50.2 / 37.0 ps (`rec_data[105]`); `tx_out_data` 45.7 / 36.1 / 31.5 ps (release 1.1: 439.0 / 387.7 / 360.8 ps) | r25, sign-off's electrical check and `make port-slew-edges` |
 | Frozen against release 1.1: ports, pins, pin order, outline, clock tree, logic, placement | pass | pass, 7 of 7 items: cells_added 2,094, cells_moved 0, cells_removed 0, cells_resized 2 (the SLVT swaps), nets_rerouted 50,275 | r25 |
 | Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +9.3 ps, hold +10.5 ps (release 1.1: +9.0, +11.9) | r25 |
