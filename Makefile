@@ -174,9 +174,9 @@ flow-check-fails: $(BUILD)/3_gpl.odb
 
 # The whole sign-off on the final database, and beside it the project's
 # own checks of the layout and the views, each into a log of its own that
-# is printed once the sign-off run ends; then the same for the port slew
-# ECO's database (eco/port_slew/port_slew.mk). From a clean checkout this
-# builds everything, the ECO included.
+# is printed once the sign-off run ends; then the same for each ECO's
+# database (eco/port_slew/port_slew.mk, eco/eco.mk). From a clean
+# checkout this builds everything, the ECOs included.
 # SIGNOFF_FLAGS passes --record (write runs/signoff.csv) or --release.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
@@ -207,8 +207,7 @@ signoff: $(BUILD)/6_final.gds
 	    $(SIGNOFF_LOGS)/$$name.log | tail -40; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
 	done; \
-	echo "== port slew ECO (release 1.2)"; \
-	$(MAKE) --no-print-directory signoff-port-slew SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" || status=1; \
+	$(MAKE) --no-print-directory signoff-ecos SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" || status=1; \
 	exit $$status
 
 clean-flow:
@@ -220,3 +219,4 @@ clean-flow:
 include verify.mk
 include flow/views.mk
 include eco/port_slew/port_slew.mk
+include eco/eco.mk
