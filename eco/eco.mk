@@ -11,7 +11,7 @@ SPARES_FINAL := $(SPARES_BUILD)/final
 METAL_BUILD := build/eco/metal_slew
 METAL_FINAL := $(METAL_BUILD)/final
 ECO_FOLDERS := $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL)
-ECO_COMMON := eco/eco.tcl flow/fea.tcl flow/extract.tcl flow/report.tcl
+ECO_COMMON := eco/eco.tcl eco/detailed_route.tcl flow/fea.tcl flow/extract.tcl flow/report.tcl
 
 # folder, script, log name, base folder
 define eco_step

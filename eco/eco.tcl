@@ -83,56 +83,41 @@ proc slow_nets {threshold} {
   return [lsort -real -decreasing -index 1 $found]
 }
 
-# Count the markers in a router report
-proc router_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $markers
-}
-
-# Route in detail the nets without wires, with every other wire in place.
-# A pin that the router finds without an access point (DRT-1231) stops
-# the route: the wires of its net come off too, and the route runs again.
-# Returns the nets so unrouted.
-proc eco_detailed_route {folder} {
-  set report $folder/reports/route_drc.rpt
-  file mkdir $folder/reports
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+# Route a saved database in detail, in sessions of its own: the nets
+# without wires are routed with every other wire in place. A pin that the
+# router finds without an access point (DRT-1231) stops the route, and a
+# second route in the same session then does nothing, so the session
+# names the pin's net and ends, and the next session takes that net's
+# wires off too before it routes. Returns the nets so unrouted; the
+# routed database is written as NAME_routed.odb.
+proc eco_detailed_route {folder name} {
+  file mkdir $folder/reports $folder/logs
   set unrouted {}
+  set list $folder/reports/${name}_unrouted.txt
+  file delete $list
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    set log $folder/logs/${name}_route_$attempt.log
+    set status [catch {exec env BUILD=$folder STAGE=$name UNROUTE=$list openroad -exit -no_init \
+      -threads $::eco_threads -log $log eco/detailed_route.tcl >@ stdout 2>@ stderr} message]
+    if {!$status} break
+    set file [open $log]
+    set pins [regexp -all -inline -line {^\[stage\] no access point at (\S+) on net (\S+)} [read $file]]
+    close $file
     if {$pins eq ""} {
-      error "detailed route failed: $message"
+      error "detailed route of $folder/$name.odb failed ($log): $message"
     }
-    foreach {- pin} $pins {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 at $pin, which is not on a net of the database"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend unrouted [$net getName]
-      note "attempt $attempt: no access point at $pin; the wires of its net [$net getName] come off"
+    foreach {- pin net} $pins {
+      lappend unrouted $net
+      note "attempt $attempt: no access point at $pin; the next attempt takes the wires of $net off too"
     }
+    set out [open $list w]
+    puts $out [join $unrouted \n]
+    close $out
   }
-  if {$failed} {
-    error "detailed route still failing after [expr {$attempt - 1}] attempts"
+  if {$status} {
+    error "detailed route of $folder/$name.odb still failing after [expr {$attempt - 1}] attempts"
   }
-  set markers [router_markers $report]
-  note "detailed routing left $markers markers; nets unrouted for DRT-1231: [expr {$unrouted eq "" ? "none" : [join $unrouted ", "]}]"
-  if {$markers > 0} {
-    error "the ECO's detailed route left $markers markers ($report)"
-  }
+  note "nets unrouted for DRT-1231: [expr {$unrouted eq "" ? "none" : [join $unrouted ", "]}]"
   return $unrouted
 }
 

@@ -4,8 +4,8 @@ source eco/eco.tcl
 source eco/port_slew/edges.tcl
 
 set slew_threshold 280.0
-set block [eco_read $build/1_connect.odb {slow SS typ TT fast FF}]
-eco_detailed_route $build
+eco_detailed_route $build 1_connect
+set block [eco_read $build/1_connect_routed.odb {slow SS typ TT fast FF}]
 
 # Write the database before extraction, which drops the router's patches.
 set final $build/final

@@ -2,8 +2,8 @@
 
 source eco/eco.tcl
 
-set block [eco_read $build/1_place.odb]
-eco_detailed_route $build
+eco_detailed_route $build 1_place
+set block [eco_read $build/1_place_routed.odb]
 eco_fill
 
 # Write the database before extraction, which drops the router's patches.
