@@ -20,13 +20,15 @@ set slvt_limit 32.0
 set configuration signoff/fea.toml
 
 # Read the max of a goal from the sign-off configuration and the files
-# that it includes.
+# that it includes, named as one string or a list.
 proc goal_max {configuration figure} {
   set files [list $configuration]
   set handle [open $configuration]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*include\s*=\s*"([^"]+)"} $line -> included]} {
-      lappend files $included
+    if {[regexp {^\s*include\s*=\s*(.*)$} $line -> value]} {
+      foreach {- included} [regexp -all -inline {"([^"]+)"} $value] {
+        lappend files $included
+      }
     }
   }
   close $handle
