@@ -580,6 +580,105 @@ The new buffers and repeaters take the place of wire delay: setup slack
 of ``core_clk`` at SS was +9.0 ps in release 1.1 and is +9.3 ps in
 release 1.2.
 
+Spare cells
+-----------
+
+Release 1.3 carries spare cells for later metal-only fixes: 804 spare
+cells and 52 tie cells, 0.94% of release 1.2's 90,695 logic cells. They
+sit in 52 clusters in sites that fill and decap took in release 1.2,
+with every other cell in its place (``eco/spares/place.tcl``). A full
+cluster holds one tie cell and the cells below, all LVT. Their inputs are tied low to the
+cluster's tie cell ``spare_NN_tie`` (net ``spare_NN_low``) and their outputs are open.
+Each cell is named ``spare_NN_<cell>_<k>``, for example
+``spare_25_bufx6f_0``, and is marked do-not-touch, so that no repair
+resizes or removes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use
+   * - ``INVx1``, ``INVx3``
+     - 2, 1
+     - inverter
+   * - ``BUFx2``, ``BUFx6f``
+     - 2, 1
+     - buffer, repeater, load split
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 1
+     - gate
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - complex gate
+   * - ``XNOR2x2``
+     - 1
+     - comparison, parity
+   * - ``AO22x1``
+     - 1
+     - 2:1 multiplexer, with an inverter of the cluster on its select
+   * - ``SDFHx1``, ``SDFLx1``
+     - 2, 1
+     - scan flop, rising and falling edge
+   * - ``TIELOx1``
+     - 1
+     - tie low for every input of the cluster
+
+The mix follows the commonest functions of release 1.2's netlist, counted
+by the step into ``reports/functions.txt`` (drive strength and threshold
+flavour merged): scan flops 14.5% (SDFH), inverters 12.5%, buffers 11.7%,
+hold buffers 11.1%, XNOR2 7.4%, AO21 5.9%, NAND2 4.1%, NOR2 3.6%. The
+library has no multiplexer cell, and synthesis builds its 2:1 muxes from
+AO22 with an inverter.
+
+Clusters
+~~~~~~~~
+
+.. image:: ../runs/r26_spares.png
+   :width: 100%
+
+The clusters (highlighted) stand on a grid of seven columns and six rows
+over the core, one in each capture region, four along the feedthrough
+band, four in the east column beside the trace and histogram SRAMs, one
+beside the read side of each flag FIFO and one at the input registers of
+each tally. A fix of the FIFO flush at a quad reset would land at those
+last four. Four more were added where a register lay over 25 µm from
+every cluster (beside banks 0, 2, 4 and 6). A cluster in a fenced region
+belongs to that region's group. Every register of the block lies within
+22.8 µm of a cluster's centre. The four clusters with fewer than 500
+logic cells nearest them (the band's east end and the east column) hold
+one cell of each kind and their tie cell. ``reports/clusters.txt`` in
+the step's build folder lists each cluster with its place and the logic
+cells nearest it.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix changes connections and wires, never cells or their
+places, so the base layers of the database stay as they are. To connect
+a spare:
+
+#. Read the spare database and start an incremental global route.
+#. Clear the spare's do-not-touch mark, move the inputs that the fix
+   needs from ``spare_NN_low`` to their new nets, and connect the output.
+   Mark the spare again.
+#. Take the wires off every net whose pins changed, the tie net included.
+#. End the global route, and route in detail with the fill in place.
+
+``eco/metal_slew/connect.tcl`` and ``route.tcl`` do this for load splits
+on slow nets. Its sign-off configuration keeps ``base_layers`` frozen,
+which fails if any cell or fill moved.
+
+A spare flop that joins a clock needs more. Choose ``SDFHx1`` for a
+rising-edge register and ``SDFLx1`` for the falling-edge capture flops.
+Connect its CLK to a leaf net of that clock's tree near the cluster,
+where the leaf buffer has room for one more load, and check the added
+insertion and skew with ``make clock-report`` and sign-off's clocks
+check. Tie SI low and SE to the local scan-enable net, or leave both on
+the tie net and the flop outside every chain. The scan shift simulation
+and the chain list must then be updated. The frozen check of the tree
+counts the new sink: list the spare under ``except``.
+
 Estimates from typical-only SRAM views
 --------------------------------------
 

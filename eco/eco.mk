@@ -34,11 +34,17 @@ $(SPARES_BUILD)/1_place.stamp: eco/spares/place.tcl $(ECO_COMMON) $(ECO_FINAL)/6
 $(SPARES_BUILD)/1_place.odb: $(SPARES_BUILD)/1_place.stamp
 	$(call eco_step,$(SPARES_BUILD),eco/spares/place.tcl,spares_place,$(ECO_FINAL))
 
-$(SPARES_FINAL)/6_final.stamp: eco/spares/route.tcl $(ECO_COMMON) $(SPARES_BUILD)/1_place.odb FORCE
+$(SPARES_BUILD)/1_place_routed.stamp: eco/spares/route.tcl $(ECO_COMMON) $(SPARES_BUILD)/1_place.odb FORCE
+	$(stamp)
+
+$(SPARES_BUILD)/1_place_routed.odb: $(SPARES_BUILD)/1_place_routed.stamp
+	$(call eco_step,$(SPARES_BUILD),eco/spares/route.tcl,spares_route,$(ECO_FINAL))
+
+$(SPARES_FINAL)/6_final.stamp: eco/spares/finish.tcl $(ECO_COMMON) $(SPARES_BUILD)/1_place_routed.odb FORCE
 	$(stamp)
 
 $(SPARES_FINAL)/6_final.odb: $(SPARES_FINAL)/6_final.stamp
-	$(call eco_step,$(SPARES_BUILD),eco/spares/route.tcl,spares_route,$(ECO_FINAL))
+	$(call eco_step,$(SPARES_BUILD),eco/spares/finish.tcl,spares_finish,$(ECO_FINAL))
 
 $(METAL_BUILD)/1_connect.stamp: eco/metal_slew/connect.tcl $(ECO_COMMON) $(SPARES_FINAL)/6_final.odb FORCE
 	$(stamp)

@@ -23,7 +23,7 @@ proc free_buffers {} {
     set master [[$inst getMaster] getName]
     if {![regexp {^BUFx(\d+)} $master -> drive]} continue
     set input [[$inst findITerm A] getNet]
-    if {$input ne "NULL" && [string match spare_*_tie [$input getName]]} {
+    if {$input ne "NULL" && [string match spare_*_low [$input getName]]} {
       lappend found [list $inst $drive]
     }
   }
