@@ -24,7 +24,7 @@ define eco_step
 endef
 
 .PHONY: eco-spares eco-metal-slew eco-config metal-slew-views signoff-spares signoff-metal-slew \
-        eco-own-checks eco-settle signoff-ecos
+        eco-own-checks eco-settle eco-rerouted signoff-ecos
 
 ifeq ($(filter $(BUILD),$(ECO_FOLDERS)),)
 
@@ -93,6 +93,18 @@ eco-own-checks:
 	  test "$$(cat $(ECO_CHECK_FOLDER)/logs/own/$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
 	done; \
 	exit $$status
+
+# Nets with new wires in each step, and why: new, pins changed, an old
+# wire in a new cell's way, unrouted after DRT-1231, or moved by the
+# router's repair
+CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+eco-rerouted: $(SPARES_FINAL)/6_final.odb $(METAL_FINAL)/6_final.odb
+	@echo "== spare cells"
+	@eco/rerouted.py $(ECO_FINAL)/6_final.def $(SPARES_FINAL)/6_final.def $(CELL_LEF) \
+	  $(SPARES_BUILD)/reports/rerouted $(SPARES_BUILD)/reports/1_place_unrouted.txt
+	@echo "== metal-only slew ECO"
+	@eco/rerouted.py $(SPARES_FINAL)/6_final.def $(METAL_FINAL)/6_final.def $(CELL_LEF) \
+	  $(METAL_BUILD)/reports/rerouted $(METAL_BUILD)/reports/1_connect_unrouted.txt
 
 # How late the test inputs settle at SS on each release's database
 eco-settle: $(ECO_FINAL)/6_final.odb $(METAL_FINAL)/6_final.odb
