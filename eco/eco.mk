@@ -24,7 +24,7 @@ define eco_step
 endef
 
 .PHONY: eco-spares eco-metal-slew eco-config metal-slew-views signoff-spares signoff-metal-slew \
-        eco-own-checks eco-settle eco-rerouted signoff-ecos
+        eco-own-checks eco-settle eco-rerouted spare-check-fails signoff-ecos
 
 ifeq ($(filter $(BUILD),$(ECO_FOLDERS)),)
 
@@ -105,6 +105,16 @@ eco-rerouted: $(SPARES_FINAL)/6_final.odb $(METAL_FINAL)/6_final.odb
 	@echo "== metal-only slew ECO"
 	@eco/rerouted.py $(SPARES_FINAL)/6_final.def $(METAL_FINAL)/6_final.def $(CELL_LEF) \
 	  $(METAL_BUILD)/reports/rerouted $(METAL_BUILD)/reports/1_connect_unrouted.txt
+
+# Show the floorplan check rejecting a spare flop that is on no chain and
+# no longer tied
+spare-check-fails: $(SPARES_FINAL)/6_final.odb
+	@mkdir -p $(SPARES_BUILD)/logs
+	@if CASE=tests/cases/spare_flop_untied.tcl STAGE=placed DB=$(SPARES_FINAL)/6_final.odb $(CHECK) \
+	    scripts/check_floorplan.tcl > $(SPARES_BUILD)/logs/spare_check_fails.log 2>&1; then \
+	  echo "floorplan check passed an untied spare flop on no chain"; exit 1; fi
+	@grep "FAIL: every scan flop on a chain" $(SPARES_BUILD)/logs/spare_check_fails.log
+	@echo "floorplan check rejected the untied spare flop, as it must"
 
 # How late the test inputs settle at SS on each release's database
 eco-settle: $(ECO_FINAL)/6_final.odb $(METAL_FINAL)/6_final.odb

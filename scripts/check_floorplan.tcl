@@ -231,6 +231,8 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+source scripts/spares.tcl
+
 # Give the scan flop that a net reaches through buffers, or the port.
 proc chain_next {net} {
   foreach bterm [$net getBTerms] {
@@ -321,12 +323,18 @@ if {$stage eq "placed"} {
   }
 
   set flops 0
+  set spares 0
   foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr flops
+      if {[tied_spare $inst]} {
+        incr spares
+      } else {
+        incr flops
+      }
     }
   }
-  check [expr {$in_chains == $flops}] "every scan flop on a chain" "($in_chains of $flops)"
+  check [expr {$in_chains == $flops}] "every scan flop on a chain, tied spare flops aside" \
+    "($in_chains of $flops; $spares tied spares)"
 }
 
 if {$failures > 0} {

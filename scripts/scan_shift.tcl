@@ -63,11 +63,18 @@ proc scan_sinks {net parity {depth 0}} {
   return $sinks
 }
 
+source scripts/spares.tcl
+
 # Follow each chain from its scan_in port
 set flops_total 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr flops_total
+    if {[tied_spare $inst]} {
+      incr spares
+    } else {
+      incr flops_total
+    }
   }
 }
 set seen {}
@@ -135,7 +142,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
 
 # Check that every scan flop sits on a chain
 set chained [dict size $seen]
-puts "$chained of $flops_total scan flops on [llength $chains] chains"
+puts "$chained of $flops_total scan flops on [llength $chains] chains; $spares tied spare flops on none"
 if {$chained != $flops_total} {
   incr failures
   puts "FAIL: [expr {$flops_total - $chained}] scan flops are on no chain"
