@@ -14,6 +14,21 @@ fea,setup_slack_ns,0.009019
 fea,synth_cells,72031
 fea,timed_endpoints,59166
 fea,wire_length_um,622300
+fea_metal_slew,bench_codewords_tallied_pct,100
+fea_metal_slew,bench_trigger_latency_ns,14.514
+fea_metal_slew,cell_area_um2,12988.5
+fea_metal_slew,core_area_um2,29540.5
+fea_metal_slew,die_area_um2,31057.1
+fea_metal_slew,excepted_endpoints,1980
+fea_metal_slew,exceptions,28
+fea_metal_slew,hold_slack_ns,0.010594
+fea_metal_slew,max_delays_ns,1
+fea_metal_slew,period_ns,1
+fea_metal_slew,power_mw,90.2631
+fea_metal_slew,setup_slack_ns,0.009321
+fea_metal_slew,synth_cells,72031
+fea_metal_slew,timed_endpoints,59166
+fea_metal_slew,wire_length_um,630784
 fea_port_slew,bench_codewords_tallied_pct,100
 fea_port_slew,bench_trigger_latency_ns,14.514
 fea_port_slew,cell_area_um2,12869.5
@@ -29,3 +44,18 @@ fea_port_slew,setup_slack_ns,0.009332
 fea_port_slew,synth_cells,72031
 fea_port_slew,timed_endpoints,59166
 fea_port_slew,wire_length_um,630158
+fea_spares,bench_codewords_tallied_pct,100
+fea_spares,bench_trigger_latency_ns,14.514
+fea_spares,cell_area_um2,12988.5
+fea_spares,core_area_um2,29540.5
+fea_spares,die_area_um2,31057.1
+fea_spares,excepted_endpoints,1980
+fea_spares,exceptions,28
+fea_spares,hold_slack_ns,0.010594
+fea_spares,max_delays_ns,1
+fea_spares,period_ns,1
+fea_spares,power_mw,90.2631
+fea_spares,setup_slack_ns,0.009321
+fea_spares,synth_cells,72031
+fea_spares,timed_endpoints,59166
+fea_spares,wire_length_um,630765

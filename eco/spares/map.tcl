@@ -10,5 +10,5 @@ gui::show "
   gui::set_display_controls {Misc/Instances/*} visible false
   select -type Inst -name spare_* -highlight 0
   gui::fit
-  save_image -resolution 0.15 $::env(OUT)
+  save_image -resolution 0.25 $::env(OUT)
 " false
