@@ -197,11 +197,24 @@ Neither sign-off mode times a change of ``scan_en`` or ``test_mode``:
 each mode holds both at a constant. The flow bounds them at 1 ns from the
 pin to every scan-enable and clock-gate pin until routing, and its ECO
 then bounds them by the shift period (10 ns) and reports when the last
-pin settles at SS: 1,034.4 ps after the second ECO round of run r23, and
-1,009.6 ps on the released database of run r24, read with the ECO's SDC
-and settle procedure in a session of its own. Change either pin
-at least one shift period before the next clock edge that must see the
-new value.
+pin settles at SS. Change either pin at least one shift period before
+the next clock edge that must see the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Last pin settles at SS
+     - Run, and how it was read
+   * - 1.1
+     - 1,009.6 ps
+     - r24, the ECO's SDC and settle procedure in a session of its own
+   * - 1.2
+     - 1,022.8 ps
+     - r26, ``make eco-settle`` (``eco/settle.tcl``, the same procedure)
+   * - 1.3
+     - 1,022.9 ps
+     - r26, ``make eco-settle``
 
 In shift mode both test pins are high and every clock runs at 100 MHz. The
 clock gates pass the clock while either pin is high, so every register
@@ -289,11 +302,14 @@ Views
 
 You build the hand-off views from the final database with ``make views``.
 They are written to ``views/`` in the build folder (``BUILD``, by default
-``build/flow``) and are not committed. Release 1.2's views come from the
-port slew ECO's final database with ``make port-slew-views``, into
-``build/eco/port_slew/final/views``, by the same scripts and checks; that
-target also compares their LEF with release 1.1's, which must be equal,
-since the ECO keeps every pin. Its capture table is
+``build/flow``) and are not committed. Release 1.3's views come from the
+metal-only ECO's final database with ``make metal-slew-views``, into
+``build/eco/metal_slew/final/views``, and release 1.2's from the port
+slew ECO's with ``make port-slew-views``, into
+``build/eco/port_slew/final/views``, by the same scripts and checks. Both
+targets also compare the LEF with release 1.1's, which must be equal,
+since no ECO moves a pin. Their capture tables are
+``doc/capture_table_metal_slew.rst`` and
 ``doc/capture_table_port_slew.rst``. The target first regenerates the
 page *Per-lane capture skew* from the same database, so name the
 database's run as that target asks (``RUN=r14``). ``make signoff`` builds
@@ -575,6 +591,11 @@ and are unchanged, as are the 92 ``rec_data`` bits whose driver lay
 within 10 µm of the pin (the group's worst in release 1.2,
 ``rec_data[105]``, is one of them).
 
+Release 1.3 keeps release 1.2's output buffers, and its
+sign-off configuration holds every output to the same 100 ps. The worst
+edge over SS, TT and FF is again 76.0 ps (``rec_data[105]``), and
+``tx_out_data``'s is 45.7 ps.
+
 The output budgets are unchanged (450 ps from the mean clock arrival).
 The new buffers and repeaters take the place of wire delay: setup slack
 of ``core_clk`` at SS was +9.0 ps in release 1.1 and is +9.3 ps in
@@ -637,8 +658,9 @@ Clusters
 .. image:: ../runs/r26_spares.png
    :width: 100%
 
-The clusters (highlighted) stand on a grid of seven columns and six rows
-over the core, one in each capture region, four along the feedthrough
+The clusters (highlighted) stand on the points of a grid of seven
+columns and six rows over the core that lie clear of the macros, their
+halos and the fences (28 points), one in each capture region, four along the feedthrough
 band, four in the east column beside the trace and histogram SRAMs, one
 beside the read side of each flag FIFO and one at the input registers of
 each tally. A fix of the FIFO flush at a quad reset would land at those
@@ -702,13 +724,21 @@ views.
 Sign-off status
 ---------------
 
+Release 1.3 is the database of the metal-only slew ECO of run r26, on
+the spare step's, on release 1.2's. ``make signoff-metal-slew
+SIGNOFF_FLAGS=--release`` on it ends ``SIGNOFF PASS fea_metal_slew: 29
+passed``, and its views pass their check beside it, with the LEF equal
+to release 1.1's. The spare step's own configuration passed too
+(``SIGNOFF PASS fea_spares: 28 passed``), and the main flow's own layout
+scripts pass on both databases. Every net is within the
+flow's 280 ps slew threshold, and every output within 100 ps.
+
 Release 1.2 is the database of the port slew ECO of run r25, on release
 1.1's. ``make signoff-port-slew SIGNOFF_FLAGS=--release`` on it ends
 ``SIGNOFF PASS fea_port_slew: 29 passed``, and its views pass their check
-beside it. It has one open item
-that sign-off does not judge: one net, ``net3294`` (a BUFx24 driving 45
-cells), reads 280.8 ps at FF, 0.8 ps over the 280 ps to which the flow's
-slew stage holds every net and under the libraries' 0.32 ns.
+beside it. One net, ``net3294`` (a BUFx24 driving 45 cells), reads
+280.8 ps at FF, 0.8 ps over the 280 ps to which the flow's slew stage
+holds every net and under the libraries' 0.32 ns. Release 1.3 mends it.
 
 Release 1.1 is the database of run r24. ``make signoff
 SIGNOFF_FLAGS=--release`` on it ends ``SIGNOFF PASS fea: 28 passed``, and

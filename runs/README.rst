@@ -192,6 +192,14 @@ beside this file give the reports and what each run decided.
      - 0
      - 0 router markers
      - 12,869 (90,695 cells), 58.8% utilization
+   * - r26_spares_metal_eco
+     - 52 clusters of spare cells on release 1.2 (397 nets with new wires), then a metal-only ECO that moves 31 loads of ``net3294`` to a spare buffer (4 nets with new wires); release 1.3
+     - +9.3 (core_clk, SS)
+     - 0
+     - +10.6 (core_clk, FF)
+     - 0
+     - 0 router markers in each step
+     - 12,988 (91,551 cells with 856 spare and tie cells), 59.2% utilization
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
