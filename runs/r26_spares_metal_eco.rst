@@ -1,5 +1,5 @@
 r26: spare cells and a metal-only slew ECO, release 1.3
-======================================================
+=======================================================
 
 Release 1.2 (run r25) had no spare cells, so any later logic fix would
 have needed new base layers and a new placement. Every ECO so far had
@@ -45,9 +45,18 @@ Each earlier ECO that kept the wires stopped with ``[ERROR DRT-1231] Pin
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 538.
+   [INFO DRT-0199]   Number of violations = 538.     (after the 1st iteration)
    [INFO DRT-0195] Start 2nd optimization iteration.
    [ERROR DRT-1231] Pin u_quad_b/g_lane\[3\].u_prbs/error_count\[19\]$_SDFFE_PP0P_/SE does not have access point
+
+These lines come from a scratch build of the same scripts at 6 threads,
+whose spare database came out byte-equal to run r26's. Run r26's own
+first session stopped at the same pin; its log was overwritten later
+(see "Rebuild"), and the step's output then read:
+
+.. code-block:: text
+
+   [stage] attempt 1: no access point at u_quad_b/g_lane\[3\].u_prbs/error_count\[19\]$_SDFFE_PP0P_/SE; the next attempt takes the wires of net3119 off too
 
 What was read and tried:
 
@@ -72,8 +81,9 @@ What was read and tried:
    them: its wire runs on M2 from x = 72.477 µm into the strip's west
    end (72.960 to 72.981 µm), and its access point is the east bar at
    x = 73.953 µm. ``storage[26]`` was one of them on release 1.1.
-   ``previous[43]`` is reached at both ends on both releases (a VIA23 at
-   its access point and an M2 stub at the far end). The picture shows
+   ``previous[43]`` is reached on both releases by an M2 stub at the far
+   end and also by a VIA23 on the strip within 0.5 µm of its access
+   point, so it does not fit that reading. The picture shows
    ``error_count[19]`` (centre) with its net outlined, on M1, V1, M2 and
    V2 (``eco/pin_picture.tcl``).
 
@@ -85,8 +95,8 @@ What was read and tried:
    3 µm from the cluster at (72.3, 64.8) µm). So the router rips up a
    scan-enable net next to a marker and then finds no access point for
    one of its pins. Given the wires that reach a strip at its far end,
-   the likely cause is a repair window that holds the wire's end but not
-   the pin's access point. That was not shown, since this machine has no
+   a likely cause is a repair window that holds the wire's end but not
+   the pin's access point, though ``previous[43]`` does not fit it. That was not shown, since this machine has no
    router source or worker-level debug output. It is the best reading
    here, and the limit of what was found.
 
@@ -157,9 +167,10 @@ second took the wires of ``net3119`` off too and ended clean:
 
    [stage] wires of net3119 taken off
    [stage] 53 nets to route, 92899 keep their wires
-   [INFO DRT-0199]   Number of violations = 539.     (1st pass)
-   [INFO DRT-0199]   Number of violations = 138.     (3rd pass)
-   [INFO DRT-0199]   Number of violations = 0.       (5th pass)
+   [INFO DRT-0199]   Number of violations = 980.     (after the 0th iteration)
+   [INFO DRT-0199]   Number of violations = 539.     (1st)
+   [INFO DRT-0199]   Number of violations = 138.     (3rd)
+   [INFO DRT-0199]   Number of violations = 0.       (5th, guides tiles)
    [stage] detailed routing left 0 markers
    [stage] 52 tie nets renamed spare_NN_low
    [stage] core_clk setup WNS 9.320544 ps ... hold WNS fast 10.594178 slow 28.022085 ps (0 failing)
@@ -217,16 +228,16 @@ band at (70.7, 144.6) µm drives the SE pins of quad A lane 0's flops and
 the clone buffers of the scan-enable tree west of it, 45 loads spread
 over about 27 by 28 µm. It read 280.8 ps at FF in release 1.2 and
 281.2 ps on the spare database, where its own wires are unchanged, so
-the difference comes from the wires around it. The grid cluster at (44.6, 140.1) µm
-lies among its western loads, so that cluster's BUFx6f now drives the 31
-loads that lie nearer to it than to the BUFx24. Scan enable is held at a constant in
-both sign-off modes, so the added buffer delay matters only to the
-settle time of the test inputs (see below).
+the difference comes from the wires around it. The grid cluster at
+(44.6, 140.1) µm lies among its western loads, so that cluster's BUFx6f
+now drives the 31 loads that lie nearer to it than to the BUFx24. Scan
+enable is held at a constant in both sign-off modes, so the added buffer
+delay matters only to the settle time of the test inputs (see below).
 
 The router met no DRT-1231 in this step. It is the one step of the run
 that keeps the fill in place, but with three nets to route it also had
-few markers to repair (31 after the first pass), so this does not show
-that the fill is involved.
+few markers to repair (31 after the first pass), so this neither shows
+nor rules out a part for the fill.
 
 .. code-block:: text
 
@@ -322,8 +333,9 @@ with the views rebuilt and checked beside it):
 
 The lock check is not applicable in the run's checkout, which has no
 locked copy beside it. ``signoff lock`` in the project's own checkout
-passed. ``make views-check-fails`` was not run again on release 1.3's
-views. ``.ci/run`` on a clean clone of ``bd4b204`` with an empty HOME
+passed. ``make views-check-fails`` on release 1.3's views (``BUILD`` set to its
+final folder, after the release run) rejected all three bad inputs (a
+moved pin, an edited arc, a late clock-to-output). ``.ci/run`` on a clean clone of ``bd4b204`` with an empty HOME
 passed (``ci: every check passed``). The commits after it change only
 records, documents, the generated capture table and the cluster map's
 resolution.
