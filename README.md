@@ -204,7 +204,8 @@ Closed:
   they change, with every other wire in place (397 and 4 nets with new
   wires). The main flow's own layout scripts run on each ECO database,
   release 1.2's included, and the settle time of the test inputs is
-  measured on releases 1.2 and 1.3.
+  measured on releases 1.2 and 1.3. Release 1.3 gives SIGNOFF PASS in
+  its release run, with its views built and checked.
 
 Open (none of these is a sign-off item):
 - DRT-1231: a detailed route that keeps the wires can stop at a
@@ -213,8 +214,8 @@ Open (none of these is a sign-off item):
   record gives what was read). The ECO steps retry in a new session
   with that pin's net unrouted too, and name the nets they unroute.
 - The flow's own 1 ns bound on the test inputs, which no sign-off mode
-  times, reads -92.0 ps on releases 1.2 and 1.3 (806 and 728
-  endpoints; release 1.1: -77.7 ps at 679). The test inputs settle
+  times, reads -92.0 and -92.1 ps on releases 1.2 and 1.3 (806 and
+  728 endpoints; release 1.1: -77.7 ps at 679). The test inputs settle
   1,009.6 ps after a change at SS in release 1.1, 1,022.8 ps in release
   1.2 and 1,022.9 ps in release 1.3. The integration notes ask for one
   shift period between a change and the next clock edge.
@@ -222,8 +223,9 @@ Open (none of these is a sign-off item):
   with the new steps. Run r26 rebuilt the ECO chain from an empty ECO
   folder on release 1.1's stages, with two steps done by hand that the
   record states.
-- The cell count (88,601 routed, 72,031 synthesized) is 77% over the
-  planned 50,000, with `NUM_ORDERINGS` at the lower end of its range
+- The cell count (88,601 routed in release 1.1, 91,551 with the spare
+  cells of release 1.3, 72,031 synthesized) is 77% over the planned
+  50,000, with `NUM_ORDERINGS` at the lower end of its range
   (`runs/r05_orderings.rst`).
 - Mutants 17 and 104 survive. The argument why no pin tells them apart
   is in `runs/r16_mutants.rst`. That run also notes a risk in silicon:
