@@ -322,6 +322,7 @@ package fea_bench_pkg;
     real epoch_start[$];
     real worst = 0.0;
     real limit = 0.0;
+    real spread = 0.0;
     int pulses = 0;
     int events = 0;
 
@@ -371,9 +372,11 @@ package fea_bench_pkg;
     endfunction
 
     // Latencies that fit many pairs of one flow in one epoch: delays from close to any pulse, grouped within 1 ns
+    // plus the spread
     function void latency_candidates(int flow, int epoch, ref real samples[$], ref real list[$]);
       real delays[$];
       int counts[$];
+      real group = 1.0 + spread;
       list.delete();
       foreach (event_close[i])
         if (event_flow[i] == flow && epoch_of(event_close[i]) == epoch)
@@ -381,7 +384,7 @@ package fea_bench_pkg;
             if (samples[s] >= event_close[i] + 3.0 && samples[s] <= event_close[i] + 60.0)
               delays.push_back(samples[s] - event_close[i]);
       foreach (delays[d])
-        counts.push_back(delays.find(x) with (x >= delays[d] - 1.0 && x <= delays[d] + 1.0).size());
+        counts.push_back(delays.find(x) with (x >= delays[d] - group && x <= delays[d] + group).size());
       for (int pick = 0; pick < 3; pick++) begin
         int best = -1;
         foreach (delays[d])
@@ -391,15 +394,16 @@ package fea_bench_pkg;
           break;
         list.push_back(delays[best]);
         foreach (delays[d])
-          if (delays[d] >= delays[best] - 2.0 && delays[d] <= delays[best] + 2.0)
+          if (delays[d] >= delays[best] - 2.0 * group && delays[d] <= delays[best] + 2.0 * group)
             counts[d] = 0;
       end
     endfunction
 
-    // Give each event of one epoch the free pulse nearest close + latency, within 3 ns, or the other flow's
-    // pulse when the two merged; returns the events left without a pulse
+    // Give each event of one epoch the free pulse nearest close + latency, within 3 ns plus the spread, or the
+    // other flow's pulse when the two merged; returns the events left without a pulse
     function int assign_pulses(int epoch, real latency[2], ref real samples[$], ref int owner_flows[$],
                         ref int chosen_sample[$], input real upto);
+      real window = 3.0 + spread;
       int missing = 0;
       foreach (event_close[i]) begin
         int chosen = -1;
@@ -408,12 +412,12 @@ package fea_bench_pkg;
           continue;
         expected = event_close[i] + latency[event_flow[i]];
         foreach (samples[s])
-          if (samples[s] >= expected - 3.0 && samples[s] <= expected + 3.0 && owner_flows[s] == 0 &&
+          if (samples[s] >= expected - window && samples[s] <= expected + window && owner_flows[s] == 0 &&
               (chosen < 0 || (samples[s] - expected) ** 2 < (samples[chosen] - expected) ** 2))
             chosen = s;
         if (chosen < 0)
           foreach (samples[s])
-            if (samples[s] >= expected - 3.0 && samples[s] <= expected + 3.0 &&
+            if (samples[s] >= expected - window && samples[s] <= expected + window &&
                 !(owner_flows[s] & (1 << event_flow[i])))
               chosen = s;
         chosen_sample[i] = chosen;
@@ -427,7 +431,8 @@ package fea_bench_pkg;
 
     // Match every pulse before upto with the over-threshold pairs. Each flow's latency is nearly constant within
     // an epoch. When both flows are over in every pair their pulse trains share a period, so the pair of
-    // latencies that leaves the fewest pairs and pulses unmatched is taken.
+    // latencies that leaves the fewest pairs and pulses unmatched is taken. A synchronizer that resolves late
+    // moves a pulse by one more core cycle, and the spread widens the groups and windows by that much.
     function void match(real upto);
       int owner_flows[$];
       real samples[$];

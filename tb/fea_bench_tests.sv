@@ -32,10 +32,18 @@ package fea_bench_tests;
     quad_cfg_t written_cfg[2];
     int written_threshold = 15;
     string test_name;
+    bit sync_late = 1'b0;
 
     function new(virtual fea_tb_pins pin_set, string test, int seed);
+      int late = 0;
       pins = pin_set;
       test_name = test;
+
+      // Take lateness from +sync_late=1 only. $test$plusargs matches by prefix, so it would also take the
+      // models' +sync_late_off and +sync_late_log.
+      if ($value$plusargs("sync_late=%d", late))
+        sync_late = late != 0;
+
       random = new(seed);
       events = new();
       triggers = new();
@@ -720,6 +728,16 @@ package fea_bench_tests;
       return close;
     endfunction
 
+    // Wait for the records of the pair closing at g_close, giving up 60 ns after its last word
+    task wait_records(int q, int g_close);
+      real deadline;
+      while (pins.rx_g[q] <= g_close)
+        rx_edge(q);
+      deadline = $realtime + 60.0;
+      while (flows[q].cursor_g < g_close && $realtime < deadline)
+        wait_core_edge();
+    endtask
+
     task expect_tallied(int q, int g_close, bit tallied, string what);
       if (flows[q].matched.exists(g_close) != tallied)
         fail($sformatf("flow %0d: the pair %s is %0stallied", q, what, tallied ? "not " : ""));
@@ -858,8 +876,10 @@ package fea_bench_tests;
 
       // relock all of quad B on the last word of a pair, which the next pair needs as its word before
       garbage_and_relock(1, 4'hF, PAIR - 1, g_relock);
-      pairs(8);
+      while (pins.rx_g[1] < g_relock + PAIR)
+        rx_edge(1);
       g_pair = pair_closing_after(1, g_relock);
+      wait_records(1, g_pair + PAIR);
       expect_tallied(1, g_pair, 1'b0, "that ends on the first locked word");
       expect_tallied(1, g_pair + PAIR, 1'b1, "that starts after the first locked word");
 
@@ -959,6 +979,7 @@ package fea_bench_tests;
       quad_cfg_t cfg_b;
       int fec_list[$];
       int same = 0;
+      int flow_1_first = 0;
       cfg_a = random_cfg(4'hF);
       cfg_b = random_cfg(4'hF);
       cfg_b.frame_start = cfg_a.frame_start;
@@ -973,13 +994,23 @@ package fea_bench_tests;
       foreach (flows[0].matched_arrival[g])
         if (flows[1].matched_arrival.exists(g)) begin
           same++;
-          if (flows[1].matched_arrival[g] < flows[0].matched_arrival[g])
-            fail($sformatf("records of flow 1 come before those of flow 0 for pairs closing together (word %0d)",
-                           stores[0].number[stores[0].slot(g)]));
+          if (flows[1].matched_arrival[g] < flows[0].matched_arrival[g]) begin
+            flow_1_first++;
+            if (!sync_late)
+              fail($sformatf("records of flow 1 come before those of flow 0 for pairs closing together (word %0d)",
+                             stores[0].number[stores[0].slot(g)]));
+          end
         end
       if (same < 10)
         fail($sformatf("only %0d pairs closed together on both flows", same));
-      note($sformatf("%0d pairs closed together on both flows, flow 0 first", same));
+
+      // Accept flow 1 first when synchronizers may resolve late. The two flows' words then reach the core
+      // through their own pointer synchronizers and can close one core cycle apart in either order.
+      if (sync_late)
+        note($sformatf("%0d pairs closed together on both flows, flow 1 first in %0d (synchronizers may be late)",
+                       same, flow_1_first));
+      else
+        note($sformatf("%0d pairs closed together on both flows, flow 0 first", same));
 
       // swap under traffic, then read the busiest bin at once
       swap_pages();
@@ -1699,6 +1730,8 @@ package fea_bench_tests;
       while (pins.rx_number[q] != FLUSH_WORD + distance - 4);
       g_close = pins.rx_g[q] - (distance - 4);
       unlocked = flows[q].unlocked_cw;
+      note($sformatf("quad %s reset to act at %0.3f ns, %0d words after a pair", q == 0 ? "A" : "B",
+                     stores[q].rise[stores[q].slot(pins.rx_g[q])] + 4 * RX_PERIOD, distance));
       pulse_rx_reset(q, 16);
 
       // check that only the first pair after the reset closed untallied
@@ -1724,6 +1757,29 @@ package fea_bench_tests;
         pulse_rx_reset(q, 16);
         for (int distance = 4; distance <= 13; distance++)
           flush_trial(q, distance);
+      end
+      wait_loaded();
+      pairs(10);
+      full_check(1'b0);
+    endtask
+
+    // Reset a quad at chosen offsets after the last word of a pair, each trial from a fresh numbering.
+    // +flush_quad= and +flush_offset= pick one quad or one offset.
+    task run_flush_edge();
+      int quad = -1;
+      int offset = -1;
+      void'($value$plusargs("flush_quad=%d", quad));
+      void'($value$plusargs("flush_offset=%d", offset));
+      set_errors(ERRORS_SIGNATURE);
+      power_on(QUAD_CFG_RESET, QUAD_CFG_RESET, 15);
+      pairs(4);
+      for (int q = 0; q < 2; q++) begin
+        if (quad >= 0 && q != quad)
+          continue;
+        pulse_rx_reset(q, 16);
+        for (int distance = 5; distance <= 8; distance++)
+          if (offset < 0 || distance == offset)
+            flush_trial(q, distance);
       end
       wait_loaded();
       pairs(10);
@@ -1799,6 +1855,7 @@ package fea_bench_tests;
         "core_stop": run_core_stop();
         "config_change": run_config_change();
         "quad_flush": run_quad_flush();
+        "flush_edge": run_flush_edge();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

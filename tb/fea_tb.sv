@@ -255,17 +255,27 @@ module fea_tb;
 
   initial begin
     real plus_period;
+    int phase_ps;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", plus_period))
       core_period = plus_period;
     bench = new(pins, test_name, seed);
+
+    // widen the trigger match by a core cycle when a pointer synchronizer may resolve late
+    if (bench.sync_late)
+      bench.triggers.spread = core_period;
+
     rx_phase[0] = (bench.random.below(1000) / 1000.0) * RX_PERIOD;
     rx_phase[1] = (bench.random.below(1000) / 1000.0) * RX_PERIOD;
     if (test_name == "histograms")
       rx_phase[1] = rx_phase[0];
-    note($sformatf("test %s, seed %0d, core period %0.3f ns, rx phases %0.3f and %0.3f ns", test_name, seed,
-                   core_period, rx_phase[0], rx_phase[1]));
+    if ($value$plusargs("rx_phase_ps=%d", phase_ps)) begin
+      rx_phase[0] = phase_ps / 1000.0;
+      rx_phase[1] = phase_ps / 1000.0;
+    end
+    note($sformatf("test %s, seed %0d, core period %0.3f ns, rx phases %0.3f and %0.3f ns%s", test_name, seed,
+                   core_period, rx_phase[0], rx_phase[1], bench.sync_late ? ", synchronizers may be late" : ""));
     fork
       rx_quad(0);
       rx_quad(1);
