@@ -208,6 +208,8 @@ signoff: $(BUILD)/6_final.gds
 	  test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-ecos SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" || status=1; \
+	echo "== flush edge ECO (release 1.4)"; \
+	$(MAKE) --no-print-directory signoff-flush-edge SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" || status=1; \
 	exit $$status
 
 clean-flow:
@@ -220,3 +222,5 @@ include verify.mk
 include flow/views.mk
 include eco/port_slew/port_slew.mk
 include eco/eco.mk
+include eco/flush_edge/flush_edge.mk
+include tests/fifo_resets/fifo_resets.mk

@@ -25,7 +25,7 @@ fourstate-fails:
 	@echo "four-state check rejected the broken copy, as it must"
 
 ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails fourstate fourstate-fails \
-    port-slew-config port-slew-edges-fails eco-config
+    port-slew-config port-slew-edges-fails eco-config flush-edge-ci
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------------
@@ -87,3 +87,4 @@ layout-report-fails: $(DB)
 	  echo "layout report passed cells swapped to SLVT"; exit 1; fi
 	@grep "^FAIL: SLVT share" $(BUILD)/reports/layout_report_fails.log
 	@echo "layout report rejected the cells swapped to SLVT, as it must"
+include tests/sync_jitter/sync_jitter.mk

@@ -1,7 +1,7 @@
 # The block's macros, inserted scan, power workload and clock-domain
-# crossings, which every configuration of fea includes: release 1.1's
-# (fea.toml) and the port slew ECO's (fea_port_slew.toml)
-design = "design.json"
+# crossings, which every configuration of fea includes. Each configuration
+# names its own design description, since the flush edge ECO reads a
+# patched copy of the RTL.
 patience = 4
 
 [[macro]]

@@ -1,5 +1,6 @@
 # Sign-off configuration of the flat block fea, release 1.1
 include = ["signoff/fea.limits.toml", "signoff/fea.design.toml"]
+design = "design.json"
 
 # Another build folder of the same flow: -D build=FOLDER
 [vars]

@@ -1,5 +1,6 @@
 # Sign-off configuration of the metal-only slew ECO (release 1.3)
 include = ["signoff/fea.limits.toml", "signoff/fea.design.toml"]
+design = "design.json"
 
 # Release 1.1's build folder, the spare step's final folder and this
 # step's: -D base=FOLDER -D start=FOLDER -D build=FOLDER

@@ -1,5 +1,6 @@
 # Sign-off configuration of the port slew ECO on release 1.1 (release 1.2)
 include = ["signoff/fea.limits.toml", "signoff/fea.design.toml"]
+design = "design.json"
 
 # Release 1.1's build folder and the ECO's: -D base=FOLDER -D build=FOLDER
 [vars]

@@ -1,5 +1,6 @@
 # Sign-off configuration of the spare cells on release 1.2
 include = ["signoff/fea.limits.toml", "signoff/fea.design.toml"]
+design = "design.json"
 
 # Release 1.1's build folder, release 1.2's final folder and this step's:
 # -D base=FOLDER -D start=FOLDER -D build=FOLDER
