@@ -108,24 +108,19 @@ proc move {iterm net} {
   }
 }
 
-# Nets equal to the quad's reset, through its buffers, and the outputs of
-# the inverters that they drive
+# Nets equal to the quad's reset: the reset and its buffered copies
 proc reset_nets {start} {
   set equal [list $start]
-  set inverted {}
   for {set i 0} {$i < [llength $equal]} {incr i} {
     foreach iterm [loads [lindex $equal $i]] {
-      set master [[[$iterm getInst] getMaster] getName]
       set output [[$iterm getInst] findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      if {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend equal [$output getNet]
-      } elseif {[regexp {^INV} $master]} {
-        lappend inverted [$output getNet]
       }
     }
   }
-  return $inverted
+  return $equal
 }
 
 # Replace the inverter that drives a net with a spare NOR2 of the
@@ -178,14 +173,16 @@ foreach {quad index} {a 0 b 1} {
   }
   gate_inverted $hold_seen [net_of [inst $fifo/wr_hold_q\$_DFF_P_] QN] $fifo "$fifo read hold seen"
 
-  # Delay the write reset by one edge on a spare flop ahead of the
-  # read side's reset synchronizer.
+  # Delay the write reset by one edge on a spare flop ahead of the read
+  # side's reset synchronizer. The flop keeps the reset's own polarity,
+  # as the patched netlist's register does, and a spare inverter turns
+  # its inverted output back for the synchronizer.
   set sync [inst $fifo/u_wr_rst_sync/meta\$_DFF_P_]
   set neighbour [inst $fifo/wr_hold_q\$_DFF_P_]
   set flop [nearest_spare SDFHx1_ASAP7_75t_L [mean_of [list $sync $neighbour]]]
   lassign [at $flop] fx fy
   set source ""
-  foreach net [concat [list [net_of [inst u_rst_rx$quad/rst\$_DFF_P_] QN]] [reset_nets [$block findNet rx${quad}_rst]]] {
+  foreach net [reset_nets [$block findNet rx${quad}_rst]] {
     lassign [at [driver $net]] x y
     set distance [expr {abs($x - $fx) + abs($y - $fy)}]
     if {$source eq "" || $distance < $source_distance} {
@@ -193,13 +190,20 @@ foreach {quad index} {a 0 b 1} {
       set source_distance $distance
     }
   }
-  set delayed [odb::dbNet_create $block $fifo/wr_rst_q]
   set flop_tie [net_of $flop D]
+  set inverted [odb::dbNet_create $block $fifo/wr_rst_q_n]
   move [$flop findITerm D] $source
-  move [$flop findITerm QN] $delayed
+  move [$flop findITerm QN] $inverted
+  set inverter [nearest_spare INVx1_ASAP7_75t_L [at $flop]]
+  set inverter_tie [net_of $inverter A]
+  set delayed [odb::dbNet_create $block $fifo/wr_rst_q]
+  move [$inverter findITerm A] $inverted
+  move [$inverter findITerm Y] $delayed
   move [$sync findITerm D] $delayed
-  note "$fifo reset delay: [$flop getName] at [um_at [at $flop]] samples [$source getName] (the quad reset\
-    inverted) and drives [$delayed getName] into [$sync getName]"
+  $inverter setDoNotTouch 0
+  lappend changed_nets $inverter_tie
+  note "$fifo reset delay: [$flop getName] at [um_at [at $flop]] samples [$source getName] (the quad\
+    reset), and [$inverter getName] drives [$delayed getName] into [$sync getName]"
 
   # Clock the flop from its neighbour's leaf, and put it on the
   # neighbour's scan chain after a flop of the same leaf.
@@ -228,7 +232,7 @@ foreach {quad index} {a 0 b 1} {
     error "no flop on [$leaf getName] drives a scan input directly"
   }
   move [$flop findITerm SI] [net_of $before QN]
-  move $after $delayed
+  move $after $inverted
   note "  clock [$leaf getName]; scan chain [$before getName] -> [$flop getName] -> [[$after getInst] getName]"
 
   # Name the flop after the register that it implements.

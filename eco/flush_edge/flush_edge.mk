@@ -12,12 +12,15 @@ FLUSH_RTL := $(patsubst rtl/%,$(FLUSH_BUILD)/rtl/%,$(RTL))
 FLUSH_ORFS := $(CURDIR)/$(FLUSH_BUILD)/orfs
 FLUSH_VERILOG := $(addprefix $(CURDIR)/,$(filter %/fea_pkg.sv,$(FLUSH_RTL)) $(filter-out %/fea_pkg.sv,$(FLUSH_RTL)))
 
-.PHONY: flush-edge-ci flush-edge-rtl flush-edge-synth eco-flush-edge signoff-flush-edge flush-edge-views flush-edge-rerouted \
+.PHONY: flush-edge-picture flush-edge-ci flush-edge-rtl flush-edge-synth eco-flush-edge signoff-flush-edge flush-edge-views flush-edge-rerouted \
         flush-edge-settle
 
 ifeq ($(filter $(BUILD),$(ECO_FOLDERS) $(FLUSH_FINAL)),)
 
 # Patched copy of the RTL, and a design description that names it
+# A stamp takes STAMP_TEXT from the target that asks for it, so give this
+# one its own, or it changes with the way it is reached.
+$(FLUSH_BUILD)/rtl.stamp: STAMP_TEXT = patched copy
 $(FLUSH_BUILD)/rtl.stamp: $(RTL) eco/flush_edge/rtl.patch design.json FORCE
 	$(stamp)
 
@@ -127,3 +130,9 @@ flush-edge-ci:
 	$(MAKE) --no-print-directory sync-jitter SYNC_RTL=$(FLUSH_BUILD)/rtl SEEDS=2 FLUSH_SEEDS=1
 	$(MAKE) --no-print-directory sync-jitter-fails
 	$(MAKE) --no-print-directory fifo-resets fifo-resets-fails
+
+# Picture of the step's cells and nets on the final database
+flush-edge-picture:
+	@mkdir -p $(FLUSH_BUILD)/reports
+	DB=$(FLUSH_FINAL)/6_final.odb OUT=$(FLUSH_BUILD)/reports/flush_edge_cells.png \
+	  $(OPENROAD) -exit -no_init eco/flush_edge/picture.tcl
