@@ -71,8 +71,11 @@ $(FLUSH_FINAL)/6_final.stamp: eco/flush_edge/finish.tcl $(FLUSH_COMMON) $(FLUSH_
 $(FLUSH_FINAL)/6_final.odb: $(FLUSH_FINAL)/6_final.stamp
 	$(call eco_step,$(FLUSH_BUILD),eco/flush_edge/finish.tcl,flush_finish,$(METAL_FINAL))
 
+# The inner make takes the database as old, so an earlier GDS would pass
+# for up to date: remove it first.
 $(FLUSH_FINAL)/6_final.gds: $(FLUSH_FINAL)/6_final.odb
 	@mkdir -p $(FLUSH_FINAL)/logs
+	rm -f $@
 	$(MAKE) --no-print-directory BUILD=$(FLUSH_FINAL) -o $(FLUSH_FINAL)/6_final.odb $@
 
 eco-flush-edge: $(FLUSH_FINAL)/6_final.gds $(FLUSH_BUILD)/1_synth.v
@@ -93,6 +96,8 @@ flush-edge-settle: $(FLUSH_FINAL)/6_final.odb
 # LEF against release 1.1's
 FLUSH_CAPTURE_TABLE := doc/capture_table_flush_edge.rst
 flush-edge-views: $(FLUSH_FINAL)/6_final.gds
+	@if [ -n "$$(find $(FLUSH_FINAL)/views -maxdepth 1 -name 'fea*' ! -newer $(FLUSH_FINAL)/6_final.odb 2>/dev/null)" ]; then \
+	  echo "views older than the database: removed"; rm -rf $(FLUSH_FINAL)/views; fi
 	$(MAKE) --no-print-directory BUILD=$(FLUSH_FINAL) -o $(FLUSH_FINAL)/6_final.odb -o $(FLUSH_FINAL)/6_final.gds \
 	  -j 3 views views-check RUN="$(or $(RUN),make signoff)" CAPTURE_TABLE=$(FLUSH_CAPTURE_TABLE)
 	$(MAKE) --no-print-directory $(BUILD)/views/fea.lef -o $(BUILD)/6_final.odb
