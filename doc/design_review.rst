@@ -143,3 +143,76 @@ cited by the number of their run record (run r15).
        words in a row with more than 40 bit errors each.
      - ``test=lock`` (a two-cycle burst over every symbol of a lane is
        tallied and triggers)
+
+Flush edge at a quad reset
+--------------------------
+
+The fix of the flush edge (release 1.4, ``eco/flush_edge/rtl.patch``) was
+reviewed before it was implemented on the database, with the interface,
+the FIFO's RTL, the failing cases of the synchronizer lateness model and
+the patch. The review traced each resolution order of the pointer and
+reset synchronizers, the quad clock's phase, back-to-back pairs, a word
+dropped on a full FIFO, a quad reset meeting a core reset in either order,
+a quad reset that ends while the core is held, a core reset alone, both
+minimum reset lengths and the first words after a reset, by hand and in
+a bench of the FIFO alone with randomly late synchronizers. The cases
+without a finding are listed in the run record (run r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F0
+     - Releases 1.1 to 1.3: the last word's write pointer and the write
+       reset change on one write edge and cross apart. A late reset
+       synchronizer lets the core read the word written at that edge, so a
+       pair that ended six words before the reset gives a record. A late
+       pointer bit of the word before it loses a pair that ended seven
+       words before.
+     - serious
+     - The write side takes no word at the edge where its reset starts
+       (``wr_take``), and the reset crosses from a register one write edge
+       later (``wr_rst_q``), so the last pointer change leads it by two
+       write edges and the core reads every word written.
+     - ``make sync-jitter`` (``test=flush_edge`` over offsets 5 to 8, 16
+       phases and both quads; ``test=quad_flush``, ``test=reset_together``)
+   * - F1
+     - With the first form of the fix, the write pointer's zero jump and
+       the delayed reset leave on one edge. When the read side is still
+       held from an earlier reset and words were written since, it can
+       see the jump first and read a stale slot. Only the quad's six-edge
+       refill after a reset keeps this out of the block.
+     - low
+     - The write pointer is zeroed only when ``wr_hold_q`` is high too, so
+       the jump leaves one write edge after the delayed reset.
+     - bench of the FIFO alone with short gaps between quad resets (run
+       r28); ``make sync-jitter`` on the patched copy
+   * - F2
+     - The argument needs the delayed reset to reach the read side's
+       synchronizer no more than about 1 ns earlier, from its launch, than
+       the last pointer bit. The crossings are bounded only by a 1.0 ns
+       maximum delay.
+     - low
+     - The ECO's route step measures both arrivals at SS and FF and fails
+       if the pointer arrives more than 500 ps after the reset.
+     - ``eco/flush_edge/route.tcl`` (run r28)
+   * - F3
+     - The lateness model of ``reset_sync`` had no ``rst_next`` output, so
+       the model could not compile the patched copy.
+     - medium
+     - The model drives ``rst_next`` as the RTL does.
+     - ``make sync-jitter SYNC_RTL=build/eco/flush_edge/rtl``
+   * - F4
+     - The interface said that the quad writes the word that reached the
+       pins six words before the reset acts and the core discards it,
+       which no longer holds with the fix.
+     - low
+     - The interface now says that no word is written at the edge before
+       the reset acts and that the core reads every word written. The
+       visible edge is unchanged.
+     - interface, "Resets"

@@ -215,6 +215,9 @@ the next clock edge that must see the new value.
    * - 1.3
      - 1,022.9 ps
      - r26, ``make eco-settle``
+   * - 1.4
+     - 1,023.2 ps
+     - r28, ``make flush-edge-settle``
 
 In shift mode both test pins are high and every clock runs at 100 MHz. The
 clock gates pass the clock while either pin is high, so every register
@@ -663,8 +666,10 @@ columns and six rows over the core that lie clear of the macros, their
 halos and the fences (28 points), one in each capture region, four along the feedthrough
 band, four in the east column beside the trace and histogram SRAMs, one
 beside the read side of each flag FIFO and one at the input registers of
-each tally. A fix of the FIFO flush at a quad reset would land at those
-last four. Four more were added where a register lay over 25 µm from
+each tally. Release 1.4's fix of the FIFO flush at a quad reset took a
+NOR2 and a scan flop from each flag FIFO's cluster (``spare_18``,
+``spare_12``) and a NOR2 from each of the clusters next to them
+(``spare_40``, ``spare_41``). Four more were added where a register lay over 25 µm from
 every cluster (beside banks 0, 2, 4 and 6). A cluster in a fenced region
 belongs to that region's group. Every register of the block lies within
 22.8 µm of a cluster's centre. The four clusters with fewer than 500
@@ -696,10 +701,14 @@ rising-edge register and ``SDFLx1`` for the falling-edge capture flops.
 Connect its CLK to a leaf net of that clock's tree near the cluster,
 where the leaf buffer has room for one more load, and check the added
 insertion and skew with ``make clock-report`` and sign-off's clocks
-check. Tie SI low and SE to the local scan-enable net, or leave both on
-the tie net and the flop outside every chain. The scan shift simulation
-and the chain list must then be updated. The frozen check of the tree
-counts the new sink: list the spare under ``except``.
+check. Either insert it into a chain of its clock and edge (SE on the
+local scan-enable net, SI from a flop of the same leaf, and that flop's
+successor on the spare's output), or tie SI low and keep it outside every
+chain, and update the chain list. The frozen check of the tree counts the
+new sink: list the spare under ``except``, with its new name if it takes a
+register's name. ``eco/flush_edge/connect.tcl`` does all of this for the
+two flops of release 1.4, and the scan shift simulation shifts them with
+their chains.
 
 Estimates from typical-only SRAM views
 --------------------------------------
@@ -723,6 +732,18 @@ views.
 
 Sign-off status
 ---------------
+
+Release 1.4 is the database of the flush edge ECO of run r28, on release
+1.3's. It changes the function at one point: the flush edge of a quad
+reset (*Interface of the FEA block*, "Resets") holds for every resolution
+of the flag FIFOs' synchronizers. Ports, pins, the LEF, the outline, the
+placement and the clock tree are release 1.3's, with two spare flops on
+quad clock leaves. Its recorded sign-off run
+(run r28) ends ``SIGNOFF PASS fea_flush_edge: 29 passed``, its views pass
+their check with the LEF equal to release 1.1's, and the main flow's own
+layout scripts pass on it. Its release run must come from a
+``make signoff`` of a clean build folder, which is still to be made, so
+release 1.3 is the latest release signed off in a release run.
 
 Release 1.3 is the database of the metal-only slew ECO of run r26, on
 the spare step's, on release 1.2's. ``make signoff-metal-slew

@@ -267,7 +267,11 @@ Each codeword that reaches the end of its pair gives one 128-bit record:
      - Pair number of the flow, counted from the core reset, wrapping
 
 The records of one pair come in the order A, B. When both flows close in the
-same cycle, flow 0 comes first. A record is transferred at a rising edge of
+same cycle, flow 0 comes first. Each flow's words reach the core through
+synchronizers of their own, which can resolve a cycle apart, so two pairs
+whose last words reach the pins together can close in the same cycle or one
+cycle apart in either order, and their records can then come in either
+order. A record is transferred at a rising edge of
 ``core_clk`` with ``rec_valid`` and ``rec_ready`` both high. While
 ``rec_valid`` is high and ``rec_ready`` is low, ``rec_data`` holds.
 
@@ -470,22 +474,25 @@ is applied. The other domains continue.
        sides, and returns its configuration to the reset values until the
        ring loads it again. The pair in progress gives no record, and
        neither does a pair whose last word reached the pins up to six
-       words before the reset acts, since the quad's pipeline and flag
-       FIFO are flushed.
+       words before the reset acts, since those words are still in the
+       quad's pipeline. The core reads every word already written.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Returns the configuration registers to their reset values, which are
        then loaded into every domain. ``ring_out`` is idle during the reset,
        and a request in progress is lost without a response.
 
-The flush of a receive reset has an exact edge. The last word that the
-quad writes into its flag FIFO is the one that reached the pins six words
-before the reset acts, and the core discards it with the rest of the
-FIFO. A pair whose last word reached the pins six or fewer words before
-the reset acts therefore gives no record, and a pair that ended seven or
-more words before it gives its record and is tallied as usual. Apart from
-these, the flow gives no record until the first pair after the reset
-reaches its last word.
+The flush of a receive reset has an exact edge. The quad writes no word
+into its flag FIFO at the edge before its reset acts, so the last word it
+writes is the one that reached the pins seven words before the reset acts.
+The core reads every word written before the reset, however the FIFO's
+synchronizers resolve, and discards nothing that the quad wrote. A pair
+whose last word reached the pins six or fewer words before the reset acts
+therefore gives no record, and a pair that ended seven or more words
+before it gives its record and is tallied as usual. Apart from these, the
+flow gives no record until the first pair after the reset reaches its
+last word. This is the behaviour of release 1.4. Releases 1.1 to 1.3 can
+miss the edge by one pair in silicon (release notes, "Errata").
 
 No port accepts a transfer while the logic behind it is in reset. The first
 rising edge at which a domain's reset no longer acts already accepts

@@ -334,6 +334,18 @@ jumps while the other side may still be reading it. If the other side's
 clock is stopped, neither pointer moves and the FIFO resumes with its
 contents when that clock returns.
 
+Release 1.4 (``eco/flush_edge/rtl.patch``) orders the quad reset after the
+last word's pointer. A two-flop synchronizer can resolve a change one
+cycle late, so two changes that leave on one write edge can arrive a
+core cycle apart in either order. The write side therefore takes no word
+at the edge where its reset starts (``reset_sync`` gives the reset's next
+value as ``rst_next``), and the write reset crosses from a register one
+write edge later (``wr_rst_q``). The last pointer change then leads the
+reset by two write periods (3.01 ns), and the read side has read every
+written word before it holds. The write pointer is zeroed only once
+``wr_hold_q`` is high as well, so that its jump leaves one write edge after
+the delayed reset.
+
 The register channels use a level handshake rather than a toggle. A request
 that times out keeps its request high and its operands unchanged until the
 domain answers, so request and acknowledge cannot fall out of step.

@@ -200,6 +200,22 @@ beside this file give the reports and what each run decided.
      - 0
      - 0 router markers in each step
      - 12,988 (91,551 cells with 856 spare and tie cells), 59.2% utilization
+   * - r27 (in ``r28_flush_edge_eco``)
+     - ``make signoff`` of commit ``7355b48`` from an empty build folder, under way at this landing: synthesis to the first ECO round done, the second round running; every stage report equal to release 1.1's
+     - +38.5 (core_clk, global route)
+     - 0
+     - +13.3 (core_clk, FF, global route)
+     - 0
+     - 0 router markers
+     - 12,416 (86,481 cells before the ECO stage), 57.3% utilization
+   * - r28_flush_edge_eco
+     - flush edge ECO on release 1.3: eight spare cells take the patched RTL's change in metal only (29 nets rewired); release 1.4, recorded sign-off run
+     - +9.3 (core_clk, SS)
+     - 0
+     - +10.6 (core_clk, FF)
+     - 0
+     - 0 router markers
+     - 12,988 (91,551 cells), 59.2% utilization
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through

@@ -14,6 +14,21 @@ fea,setup_slack_ns,0.009019
 fea,synth_cells,72031
 fea,timed_endpoints,59166
 fea,wire_length_um,622300
+fea_flush_edge,bench_codewords_tallied_pct,100
+fea_flush_edge,bench_trigger_latency_ns,14.514
+fea_flush_edge,cell_area_um2,12988.5
+fea_flush_edge,core_area_um2,29540.5
+fea_flush_edge,die_area_um2,31057.1
+fea_flush_edge,excepted_endpoints,1980
+fea_flush_edge,exceptions,28
+fea_flush_edge,hold_slack_ns,0.01062
+fea_flush_edge,max_delays_ns,1
+fea_flush_edge,period_ns,1
+fea_flush_edge,power_mw,90.2639
+fea_flush_edge,setup_slack_ns,0.009292
+fea_flush_edge,synth_cells,72978
+fea_flush_edge,timed_endpoints,59174
+fea_flush_edge,wire_length_um,631056
 fea_metal_slew,bench_codewords_tallied_pct,100
 fea_metal_slew,bench_trigger_latency_ns,14.514
 fea_metal_slew,cell_area_um2,12988.5

@@ -1,0 +1,576 @@
+Release notes
+=============
+
+Every release of ``fea`` is the final database of one run. The installed
+``signoff`` command judges it with the configuration named below, and only
+SIGNOFF PASS counts. Release 1.1 is built by the main flow, and each later
+release is an ECO on the one before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 36 28 16
+
+   * - Release
+     - Run
+     - Database
+     - Configuration
+     - Verdict
+   * - 1.4
+     - r28
+     - ``build/eco/flush_edge/final``
+     - ``signoff/fea_flush_edge.toml``
+     - SIGNOFF PASS in its recorded run; release run not yet made
+   * - 1.3
+     - r26
+     - ``build/eco/metal_slew/final``
+     - ``signoff/fea_metal_slew.toml``
+     - SIGNOFF PASS
+   * - 1.2
+     - r25
+     - ``build/eco/port_slew/final``
+     - ``signoff/fea_port_slew.toml``
+     - SIGNOFF PASS
+   * - 1.1
+     - r24
+     - ``build/flow``
+     - ``signoff/fea.toml``
+     - SIGNOFF PASS
+   * - 1.0
+     - r23
+     - ``build/flow`` (flow of ``367d2b7``)
+     - ``signoff/fea.toml``
+     - withdrawn, not signed off
+
+Release 1.4: flush edge ECO
+---------------------------
+
+Release 1.4 is a functional ECO on release 1.3 that fixes the flush edge
+of a quad reset in the flag FIFOs (`Errata`_). The interface (*Interface
+of the FEA block*, section "Resets") gives that flush an exact edge. A
+pair whose last word reached the pins six or fewer words before the reset
+acts gives no record, and a pair that ended seven or more words before it
+gives its record. Release 1.4 keeps that edge for every resolution of the
+FIFO's synchronizers.
+
+The fix is a patch to a copy of the RTL (``eco/flush_edge/rtl.patch``).
+The write side takes no word at the edge where its reset starts, the
+write reset crosses to the read side from a register one write edge
+later, and the write pointer is zeroed only one edge after that. The core
+therefore reads every word that the quad wrote before its reset. The
+patched copy is synthesized with the main flow's settings, and its
+netlist is the reference for equivalence. The ECO (``eco/flush_edge/``)
+makes the same change on release 1.3's database in metal only. Per quad,
+two spare NOR2 cells take the place of two inverters, and a spare scan
+flop with a spare inverter becomes the delayed reset ``wr_rst_q``. The
+flop joins its quad clock at the leaf of ``wr_hold_q`` and a scan chain
+of that leaf. Only the 29 rewired nets were routed again.
+
+``make sync-jitter`` runs the bench with synchronizers that resolve a
+cycle late at random and sweeps the flush edge over offsets, phases and
+seeds. It fails on the RTL of releases 1.1 to 1.3 and passes on release
+1.4's. The configuration ``signoff/fea_flush_edge.toml`` reads the
+patched copy for the bench, mutants, equivalence and the RTL check, and
+freezes release 1.3's ports, pins, pin order, outline, placement, base
+layers and clock tree, with the two renamed spare flops as the only
+exceptions.
+
+Release 1.4 has passed a recorded sign-off run (run r28). Its release run
+must come from a ``make signoff`` of a clean build folder, which also
+passes releases 1.1 to 1.3. That run (r27) is under way and has not yet
+reached the ECOs.
+
+.. list-table::
+   :widths: 30 70
+
+   * - Run
+     - r28 (database), r27 (clean rebuild, under way)
+   * - Scripts
+     - ``eco/flush_edge/``, commit ``303f27f``
+   * - Recorded run
+     - ``make signoff-flush-edge SIGNOFF_FLAGS=--record RUN=r28`` at ``303f27f``: ``SIGNOFF PASS fea_flush_edge: 29 passed``
+   * - Release run
+     - not yet made
+   * - Record
+     - ``runs/r28_flush_edge_eco.rst``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 34 14
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Sign-off of release 1.4, ``signoff/fea_flush_edge.toml``
+     - SIGNOFF PASS
+     - **SIGNOFF PASS fea_flush_edge: 29 passed** (recorded run at ``303f27f``); release run not yet made
+     - r28
+   * - Flush edge of a quad reset with either synchronizer a cycle late (``make sync-jitter``)
+     - no record for a pair that ended six or fewer words before the reset acts, a record for seven or more
+     - 752 of 752 runs pass on the patched copy (every test over 20 seeds, flush edge over both quads, offsets 5 to 8, 16 phases); release 1.3's RTL fails 27 of 256 at offsets 6 and 7 (``make sync-jitter-fails``)
+     - r28
+   * - Flag FIFO through random quad and core resets (``make fifo-resets``)
+     - every word written before a quad reset read once, in order
+     - 2,400 of 2,400 runs; the fix's first form fails 175 (stale words)
+     - r28
+   * - Nets with new wires (ECO target)
+     - under 1% (about 500)
+     - 31: 29 rewired (4 new), 2 moved by the router's repair; 0 router markers, no DRT-1231
+     - r28, frozen check and ``make flush-edge-rerouted``
+   * - Frozen against release 1.3: ports, pins, pin order, outline, placement, base layers, clock tree
+     - pass
+     - pass, 8 of 8 items: cells_added 2 and cells_removed 2 (the two spare flops renamed ``u_fifo_?/wr_rst_q``, under ``except``), cells_moved 0, cells_resized 0
+     - r28
+   * - Equivalence with the patched copy's netlist, and with its RTL
+     - pass
+     - pass (equiv 6 of 6, rtl 7 of 7); 13,806 registers
+     - r28
+   * - Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV
+     - 0
+     - setup +9.3 ps (core_clk, func, SS), hold +10.6 ps (core_clk, FF); the new paths +642.3 ps setup and +13.4 ps hold or more
+     - r28
+   * - Every cell pin within the slew stage's 280 ps, SS/TT/FF
+     - 280 ps
+     - 0 nets over
+     - r28, step report
+   * - Output port edges into 10 fF, SS / TT / FF
+     - 100 ps
+     - worst 76.0 ps (``rec_data[105]``), ``tx_out_data`` 45.7 ps
+     - r28, electrical check and step report
+   * - Static IR drop per rail
+     - 2%
+     - 0.62% (4.37 mV) at 90.26 mW
+     - r28
+   * - Cells
+     - about 50,000
+     - 91,551 placed and routed (no cell added)
+     - r28
+   * - Own layout scripts: floorplan check, scan shift, clock report, capture skew, layout report, IR
+     - pass
+     - all pass: floorplan rules; scan shift through 24 chains, the two new flops on an rxclk_a and an rxclk_b chain; clock report core_clk skew 52.2 ps and insertion 327.4 ps at SS, capture insertion 197.9 ps, clock-pin slew 53.4 ps at TT; capture skew 24.9 to 32.3 ps at SS, 16.2 to 21.8 ps at FF; layout report 91,551 cells, SLVT 19.1%, utilization 59.2%; own IR VDD 0.69%, VSS 1.03% at 115.0 mW
+     - r28, ``make eco-own-checks``
+   * - Test inputs settle after a change, SS
+     - one shift period (10 ns)
+     - 1,023.2 ps
+     - r28, ``make flush-edge-settle``
+   * - Hand-off LEF
+     - unchanged
+     - equal to release 1.1's (``cmp``)
+     - r28, ``make flush-edge-views``
+   * - Hand-off models against the flat block
+     - 1 ps inputs, 2 ps outputs
+     - inputs 0.00 ps, outputs 0.13 / 0.10 / 0.08 ps at SS / TT / FF
+     - r28, ``make flush-edge-views``
+
+Release 1.3: spare cells and metal-only slew ECO
+------------------------------------------------
+
+Release 1.3 is release 1.2 with two ECO steps of run r26. Its database,
+``build/eco/metal_slew/final``, is made by ``make eco-metal-slew`` from
+release 1.2's final database through the spare step's
+(``build/eco/spares/final``). The scripts are those of commit ``9e533b2``
+(``eco/eco.tcl``, ``eco/spares/`` and ``eco/metal_slew/``), and the
+release run was made at ``acbed75``. The record is
+``runs/r26_spares_metal_eco.rst``.
+
+The spare step places 804 spare cells and 52 tie cells in 52 clusters, and
+every register lies within 22.8 µm of one. Each flag FIFO's read side and
+each tally's input have a cluster beside them. The integration notes describe
+the clusters in "Spare cells". The metal-only step connects a spare BUFx6f
+to ``net3294`` and hands it 31 of the net's 45 loads. That mends the last
+net over the slew stage's 280 ps, which read 281.2 ps at FF on the spare
+database. Each step routes only what it changes and keeps every other wire
+in place. The spare step gave 397 nets new wires and the metal-only step
+4, against 50,275 in release 1.2's ECO.
+
+A detailed route that keeps the wires can stop with DRT-1231 at a scan
+flop's SE pin that the ECO never touched. The steps therefore route in
+sessions of their own. A session that meets the error names the pin's net,
+and the next one takes that net's wires off too and routes again. The main
+flow's own layout scripts now run on every ECO database (``make
+eco-own-checks``), and ``make eco-settle`` measures how long the test
+inputs take to settle on releases 1.2 and 1.3.
+
+The spare step's configuration, ``signoff/fea_spares.toml``, freezes
+release 1.2's ports, pins, pin order, outline, clock tree, logic and
+placement, with ``except = ["spare_*"]`` for the spare cells. Its
+recorded run, ``make signoff-spares SIGNOFF_FLAGS=--record`` at
+``9e533b2``, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS fea_spares: 28 passed
+
+Release 1.3's configuration, ``signoff/fea_metal_slew.toml``, starts its
+frozen check from the spare step's database and keeps the base layers as
+well. Its recorded run at ``9e533b2`` passed 28 checks, and the release
+run, ``make signoff-metal-slew SIGNOFF_FLAGS=--release`` at ``acbed75``,
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS fea_metal_slew: 29 passed
+
+The views were built and checked beside it, and the LEF equals release
+1.1's. The targets are release 1.2's and the steps' own. Every figure
+below comes from run r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 44 12
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Sign-off of release 1.3, ``signoff/fea_metal_slew.toml``
+     - SIGNOFF PASS
+     - **SIGNOFF PASS fea_metal_slew: 29 passed** (release run at ``acbed75``, record 17 of 17); recorded run 28 passed at ``9e533b2``
+     - r26
+   * - Sign-off of the spare step, ``signoff/fea_spares.toml``
+     - SIGNOFF PASS
+     - **SIGNOFF PASS fea_spares: 28 passed** (recorded run, ``make signoff-spares SIGNOFF_FLAGS=--record`` at ``9e533b2``)
+     - r26
+   * - Nets with new wires, each step (ECO target)
+     - under 1% (about 500)
+     - spare step 397 (52 tie nets, 1 unrouted after DRT-1231, 321 whose wire lay over a new cell, 23 moved by repair); metal-only step 4 (``net3294``, its new branch, the spare's tie net, 1 moved by repair)
+     - r26, frozen check and ``make eco-rerouted``
+   * - Frozen, spare step against release 1.2: ports, pins, pin order, outline, clock tree, logic, placement
+     - pass
+     - pass, 8 of 8 items: cells_added 856, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 397; the 148 spare flops are the changes that ``except = ["spare_*"]`` allows in the clock tree and the logic
+     - r26
+   * - Frozen, metal-only step against the spare step: the same and base layers
+     - pass
+     - pass, 8 of 8 items: cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 4
+     - r26
+   * - Spare cells
+     - about 1% of cells, every register within about 25 µm of a cluster
+     - 804 spares and 52 tie cells (0.94% of 90,695 logic cells) in 52 clusters; every one of 13,804 registers within 22.8 µm
+     - r26, spare step
+   * - Every cell pin within the slew stage's 280 ps, SS/TT/FF
+     - 280 ps
+     - 0 nets over (``net3294`` 281.2 ps at FF on the spare database before the fix)
+     - r26, metal-only step
+   * - Output port edges into 10 fF, SS / TT / FF
+     - 100 ps
+     - worst of the three corners 76.0 ps (``rec_data[105]``), ``tx_out_data`` 45.7 ps
+     - r26, sign-off's electrical check and the step's report
+   * - Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV
+     - 0
+     - setup +9.3 ps (core_clk, SS), hold +10.6 ps (core_clk, FF)
+     - r26
+   * - Static IR drop per rail
+     - 2%
+     - 0.62% (4.37 mV) at 90.26 mW
+     - r26
+   * - Cells
+     - about 50,000
+     - 91,551 placed and routed (90,695 + 856 spare and tie cells)
+     - r26
+   * - Own layout scripts on release 1.3: floorplan check, scan shift, clock report, capture skew, layout report, IR
+     - pass
+     - all pass: floorplan rules; scan shift through 24 chains (148 tied spare flops on none); clock report core_clk skew 52.2 ps and insertion 327.4 ps at SS, capture insertion 197.9 ps, clock-pin slew 53.4 ps at TT; capture skew 24.9 to 32.3 ps at SS, 16.2 to 21.8 ps at FF; layout report 91,551 cells, SLVT 19.1%, utilization 59.2%; own IR VDD 0.69%, VSS 1.03% at 115.0 mW (release 1.2: all pass, the clock figures within 0.3 ps of these)
+     - r26, ``make eco-own-checks``
+   * - Test inputs settle after a change, SS
+     - one shift period (10 ns)
+     - 1,022.9 ps (release 1.2: 1,022.8 ps)
+     - r26, ``make eco-settle``
+   * - Hand-off LEF
+     - unchanged
+     - equal to release 1.1's (``cmp``)
+     - r26, ``make metal-slew-views``
+   * - Hand-off models against the flat block
+     - 1 ps inputs, 2 ps outputs
+     - inputs 0.00 ps, outputs 0.13 / 0.10 / 0.08 ps at SS / TT / FF
+     - r26, ``make metal-slew-views``
+
+Release 1.2: port slew ECO
+--------------------------
+
+Release 1.2 is run r25's database, ``build/eco/port_slew/final``, made by
+``make eco-port-slew`` from release 1.1's final database with the port
+slew ECO (``eco/port_slew/``). Its first two steps are the scripts of
+commit ``3233b22`` and its third step those of ``44e8588``. The release run
+was made at ``edd8eec``. The record is ``runs/r25_port_slew_eco.rst``.
+
+Release 1.1 drives its output ports from the port buffers of the floorplan
+stage, which the placer left beside the logic that feeds them, up to 153 um
+from their pins. The wire then sets the edge at the pin. The ECO gives each
+transmit bit a BUFx6f beside its pin and a BUFx4f repeater midway. Each
+east port whose driver lay more than 10 um from its pin gets a BUFx4f at
+the pin. That makes 2,094 new cells. The ECO routes the whole block again,
+because a detailed route of the changed nets alone stopped with DRT-1231.
+The third step swaps to SLVT the driver of two nets that the reroute left
+over the slew stage's 280 ps. Every output port then switches within
+100 ps at SS, TT and FF into 10 fF.
+
+``signoff/fea_port_slew.toml`` adds that limit to each mode
+(``set_max_transition 100 [all_outputs]`` in ``eco/port_slew/port_slew.sdc``)
+and freezes release 1.1's ports, pins, pin order, outline, clock tree,
+logic and placement. The entries that every configuration shares moved to
+``signoff/fea.design.toml`` in this release. On release 1.1's database the
+same electrical check fails at 1,054 ports. One net, ``net3294``, stayed
+0.8 ps over the flow's own 280 ps at FF, under Liberty's limit, and release
+1.3 mends it. Run r26 rebuilt release 1.2 with ``make eco-port-slew`` from
+an empty ECO folder, and its final DEF and netlist came out byte-equal to
+r25's.
+
+The recorded run at ``44e8588`` passed 28 checks. The release run, ``make
+signoff-port-slew SIGNOFF_FLAGS=--release`` at ``edd8eec``, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS fea_port_slew: 29 passed
+
+The views were built and checked beside it, and the LEF equals release
+1.1's. The targets are release 1.1's and the ECO's own. Every figure below
+comes from run r25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 44 12
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Sign-off, ``signoff/fea_port_slew.toml``
+     - SIGNOFF PASS
+     - **SIGNOFF PASS fea_port_slew: 29 passed** (release run, record 17 of 17); recorded run 28 passed
+     - r25
+   * - Output port edges into 10 fF, SS / TT / FF, every port (ECO target)
+     - 100 ps
+     - 76.0 / 50.2 / 37.0 ps (``rec_data[105]``); ``tx_out_data`` 45.7 / 36.1 / 31.5 ps (release 1.1: 439.0 / 387.7 / 360.8 ps)
+     - r25, sign-off's electrical check and ``make port-slew-edges``
+   * - Frozen against release 1.1: ports, pins, pin order, outline, clock tree, logic, placement
+     - pass
+     - pass, 7 of 7 items: cells_added 2,094, cells_moved 0, cells_removed 0, cells_resized 2 (the SLVT swaps), nets_rerouted 50,275
+     - r25
+   * - Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV
+     - 0
+     - setup +9.3 ps, hold +10.5 ps (release 1.1: +9.0, +11.9)
+     - r25
+   * - Static IR drop per rail
+     - 2%
+     - 0.62% (4.37 mV) at 90.3 mW
+     - r25
+   * - Every cell pin within the slew stage's 280 ps, SS/TT/FF
+     - 280 ps
+     - **missed by 0.8 ps at one net**: ``net3294`` (BUFx24, 45 loads) 280.8 ps at FF after the ECO's full reroute; two others mended by SLVT swaps; Liberty's 0.32 ns met everywhere
+     - r25, step 3 and ``make port-slew-edges``
+   * - Hand-off LEF
+     - unchanged
+     - equal to release 1.1's (``cmp``)
+     - r25, ``make port-slew-views``
+   * - Hand-off models against the flat block
+     - 1 ps inputs, 2 ps outputs
+     - inputs 0.00 ps, outputs 0.13 / 0.10 / 0.08 ps at SS / TT / FF
+     - r25, ``make port-slew-views``
+   * - Cells
+     - about 50,000
+     - 90,695 placed and routed (88,601 + 2,094 new buffers)
+     - r25
+
+Release 1.1: slew stage
+-----------------------
+
+Release 1.1 is run r24's database (``build/flow``), made by the flow of
+commit ``bd66e74``. The stages up to the second ECO round are run r23's. That
+run started from a clean checkout with an empty build folder and ran
+``make route`` at ``75870bd`` and ``make final`` at ``367d2b7``, whose
+stages have the same inputs by content as ``bd66e74``'s
+(``runs/r23_clean_signoff.rst``). Run r24 then
+ran ``make final`` at ``bd66e74`` (the slew stage, ``6_final`` and GDS),
+``make signoff SIGNOFF_FLAGS=--record`` at ``19e4dbf`` and ``make signoff
+SIGNOFF_FLAGS=--release`` at ``f7f7755``. The record is
+``runs/r24_slew_stage.rst``.
+
+Release 1.0 failed sign-off on one scan-enable net, whose slew the ECO's
+``repair_design`` never saw. That repair runs on wire load models
+(EST-0027), not on the routed wires. Release 1.1 adds a stage on the routed
+and extracted wires, ``6_slew``, between the second ECO round and
+``6_final``. It gives every net over 280 ps at SS, TT or FF a buffer for
+its far loads and routes the whole block again. In run r24 it split two
+nets, ``net16804`` (quad A's lane 0 scan enable) and ``net16819``.
+
+The ECOs of releases 1.2 and 1.3 changed no RTL, constraint or stage
+script, so release 1.1 stays as it is and ``make final`` rebuilds it with
+the same stamps. The RTL is frozen at the content of commit ``f580f48``
+(``NUM_ORDERINGS`` = 4), and the outline at 200.394 x 154.980 um
+(31,057 um2).
+
+The recorded run passed 27 checks. ``make signoff SIGNOFF_FLAGS=--release``
+ended as follows, with every own layout script and the views check passing
+beside it:
+
+.. code-block:: text
+
+   SIGNOFF PASS fea: 28 passed
+
+``signoff run signoff/fea.toml --release`` passed again at ``842664f``
+(28 passed, run r25), after the configuration's common entries moved to
+``signoff/fea.design.toml``.
+
+The output ports of release 1.1 switch slowly. At SS into 10 fF the worst
+edge is 439.0 ps on the flat block and 439.1 ps in the Liberty models
+(``tx_out_data[407]``). Release 1.2 mends them.
+
+Releases 1.2 and 1.3 keep this design, so their own tables above hold only
+what their ECOs change or measure again. Every figure below comes from run
+r24. All of them rest on typical-only SRAM views, so paths through the
+SRAMs, power and IR drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 44 12
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Sign-off
+     - SIGNOFF PASS
+     - **SIGNOFF PASS fea: 28 passed** (release run; recorded run 27 passed)
+     - r24
+   * - Codewords tallied at line rate
+     - 100%
+     - 100%
+     - r24 (bench)
+   * - Trigger latency from the last bit at the pins
+     - 24 ns
+     - 14.5 ns
+     - r24 (bench)
+   * - Setup, func and shift, SS/TT/FF, extracted, 5% OCV
+     - 0
+     - +9.0 ps (core_clk, SS)
+     - r24
+   * - Hold, func and shift, SS/TT/FF
+     - 0
+     - +11.9 ps (rxclk_a, FF); core_clk +13.3 ps
+     - r24
+   * - Slew, capacitance
+     - 0.32 ns
+     - pass, 13 of 13 items; every cell pin within 0.28 ns at SS, TT and FF (slew stage)
+     - r24
+   * - Clocks (sign-off: tree, clock-pin slew at TT, port registers)
+     - pass
+     - pass, 28 of 28 items
+     - r24
+   * - Skew and insertion over every sink, SRAM pins included, SS and FF
+     - 80 ps, 350 ps
+     - core_clk 55.2 ps and 329.7 ps at SS (SRAM pins 280.0 to 328.7 ps); receive and ring clocks pass
+     - r24, ``make clock-report``
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 51.2 ps
+     - r24, ``make clock-report``
+   * - Receive capture insertion, SS
+     - 257 ps (derived from the DDR window)
+     - 196.9 ps (A), 197.4 ps (B)
+     - r24, ``make clock-report``
+   * - Per-lane capture skew, SS and FF
+     - 50 ps
+     - 25.9 to 35.3 ps at SS, 16.6 to 20.1 ps at FF (``doc/capture_table.rst``)
+     - r24, ``make capture-skew``
+   * - Routing, DRC, LVS
+     - clean
+     - router 0 markers; DRC clean beyond stock blocks' rules (68 of 336 windows); LVS clean
+     - r24
+   * - Gate-level simulation
+     - every run passes
+     - 22 of 22 items: 11 tests on both netlists from three random starts and all ones
+     - r24
+   * - Static IR drop per rail
+     - 2% (14 mV)
+     - VDD 0.71% (4.99 mV), VSS 0.61% (4.24 mV) at 88.2 mW (TT, workload activity)
+     - r24
+   * - Hand-off models against the flat block
+     - 1 ps inputs, 2 ps outputs
+     - inputs 0.00 ps, outputs 0.69 / 0.50 / 0.20 ps at SS / TT / FF
+     - r24, ``make views-check``
+   * - Cells
+     - about 50,000 (size check 1.5 x 100,000)
+     - 88,601 placed and routed
+     - r24, ``make layout-report``
+   * - SLVT share
+     - 32%
+     - 19.8%
+     - r24, ``make layout-report``
+   * - Utilization
+     - 48% at floorplan
+     - 57.9% routed with macros and taps
+     - r24, ``make layout-report``
+   * - Mutants caught
+     - 85%, 70%
+     - pass (mutants 2 of 2 items); 96.7% (29 of 30), 95.0% (19 of 20) in r16
+     - r24, r16
+   * - RTL coverage, lines and branches
+     - 90%
+     - pass (coverage 3 of 3 items)
+     - r24; 99.7%, 99.7% in r19
+
+Release 1.0 (withdrawn)
+-----------------------
+
+Release 1.0 was run r23's database, made by the flow of commit ``367d2b7``
+and declared at ``ec3eb6a``. It was never signed off. Its release run
+failed sign-off's electrical check on one scan-enable net, quad A's lane 0,
+whose slew reached 0.3416 ns at FF against the libraries' 0.32 ns. Release
+1.1 replaced it. The record is ``runs/r23_clean_signoff.rst``.
+
+Errata
+------
+
+Flush edge at a quad reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Affects releases 1.1, 1.2 and 1.3. Fixed in release 1.4.
+
+A receive reset flushes the quad's pipeline and flag FIFO with an exact
+edge (*Interface of the FEA block*, section "Resets"). A pair whose last word
+reached the pins six or fewer words before the reset acts gives no record,
+and a pair that ended seven or more words before it gives its record.
+
+In these releases the write pointer of the last word and the write side's
+reset cross to the core through separate two-flop synchronizers. In a
+simulation without delays, at RTL or gate level, both always arrive in the
+same core cycle, so the testbench and gate-level simulation pass. In
+silicon they can resolve a cycle apart. A pair that ended exactly six
+words before the reset can then give a record, and a pair that ended seven
+words before it can lose its record. With these releases you should not
+rely on the record of a pair that ended six or seven words
+before a quad reset.
+
+The synchronizer model of ``make sync-jitter`` shows it. On these
+releases' RTL the flush-edge sweep (both quads, the reset acting 5 to 8
+words after a pair's last word, 16 phases of the quad clock) failed 48 of
+512 runs, all at offsets 6 and 7 (run r28). One failing case at each
+offset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 10 30 34
+
+   * - Quad
+     - Offset
+     - Phase
+     - Seed
+     - Late synchronizer
+     - Testbench line
+   * - A
+     - 6
+     - 1412 ps
+     - 1504
+     - ``u_fifo_a.u_wr_rst_sync`` at 971.137 ns
+     - ``ERROR: flow 0 pair 32: tallied, but the only matching pair was
+       not locked throughout or lost words``
+   * - B
+     - 7
+     - 471 ps
+     - 501
+     - ``u_fifo_b.g_wr_ptr_sync[0].u_sync`` at 972.137 ns
+     - ``ERROR: flow 1: the pair ending 7 words before the reset is not
+       tallied``
+
+The run record ``runs/r28_flush_edge_eco.rst`` gives the full lines and
+every other failure that the model found.
