@@ -187,6 +187,13 @@ with the patched netlist judges it:
        ``u_wr_rst_sync/meta``; the flop samples the quad reset itself
        (``u_quad_a/u_regs/_0482_``, a buffered copy, and ``rxb_rst``)
 
+.. image:: r28_flush_edge_cells.png
+   :width: 50%
+
+The picture (``make flush-edge-picture``) shows both FIFOs' write sides
+with the step's nets highlighted: the long vertical wire is quad A's
+``rst_next`` from its reset synchronizer in the north.
+
 The two inverters that the NOR2s replace are swept: their inputs join
 their clusters' tie nets and their outputs drive nothing, as a spare's
 do. Each quad's change takes eight cells in all, from four clusters

@@ -24,7 +24,7 @@ and codeword SRAMs in the east column.
 **Release 1.3** (run r26) is the latest release signed off in a release
 run: `SIGNOFF PASS fea_metal_slew: 29 passed` at `acbed75`. Releases 1.1
 to 1.3, their tables and the erratum that release 1.4 fixes are in the
-release notes (`doc/releases.rst`).
+*Release notes* (`doc/releases.rst`).
 
 **Release 1.4** is a functional ECO on release 1.3 that makes the flush
 edge of a quad reset exact for every resolution of the flag FIFOs'
@@ -35,12 +35,13 @@ silicon. The fix (`eco/flush_edge/rtl.patch`, applied by make to a copy of
 `rtl/`) takes no word at the edge where the write reset starts and lets
 the reset cross one edge later, so the core reads every word written. The
 ECO makes the same change on release 1.3's database in metal only, from
-eight spare cells (`eco/flush_edge/`). Its recorded sign-off run (run r28, `make signoff-flush-edge
-SIGNOFF_FLAGS=--record` at `303f27f`) ended `SIGNOFF PASS fea_flush_edge:
-29 passed`, with its views built and checked and its LEF equal to
-release 1.1's.
-Its release run must come from a `make signoff` of a clean build folder
-(run r27), which is under way and has not reached the ECOs.
+eight spare cells (`eco/flush_edge/`). Its recorded sign-off run (run
+r28, `make signoff-flush-edge SIGNOFF_FLAGS=--record` at `303f27f`) ended
+`SIGNOFF PASS fea_flush_edge: 29 passed`, with its views built and
+checked and its LEF equal to release 1.1's. Its release run must come
+from a `make signoff` of a clean build folder (run r27), which is under
+way and has not reached the ECOs. The record is
+`runs/r28_flush_edge_eco.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
