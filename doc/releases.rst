@@ -71,8 +71,8 @@ seeds. It fails on the RTL of releases 1.1 to 1.3 and passes on release
 1.4's. The configuration ``signoff/fea_flush_edge.toml`` reads the
 patched copy for the bench, mutants, equivalence and the RTL check, and
 freezes release 1.3's ports, pins, pin order, outline, placement, base
-layers and clock tree, with the two renamed spare flops as the only
-exceptions.
+layers and clock tree, with the spare cells and the two flops renamed
+from them as the only exceptions.
 
 Release 1.4 has passed a recorded sign-off run (run r28). Its release run
 must come from a ``make signoff`` of a clean build folder, which also
