@@ -6,7 +6,8 @@ OPENROAD ?= openroad
 THREADS  := 8
 BUILD    ?= build/flow
 
-.PHONY: all synth floorplan place cts route final ir clocks early signoff \
+.PHONY: all synth floorplan place cts route final ir clocks early signoff signoff-release-1.1 signoff-release-1.2 \
+        signoff-spares-step signoff-release-1.3 \
         floorplan-check floorplan-check-fails fence-check-fails ci-flow flow-check-fails clean-flow
 all: final
 
@@ -15,10 +16,12 @@ FORCE:
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content and never on a new date.
+# Each make writes its own new stamp, since make signoff reads the same
+# stamps from several makes at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # ---------------------------------------------------------------------------
@@ -172,24 +175,62 @@ flow-check-fails: $(BUILD)/3_gpl.odb
 	@grep "FAIL: every supply pin connected" $(BUILD)/logs/flow_check_fails.log
 	@echo "flow check rejected the open supply pin, as it must"
 
-# The whole sign-off on the final database, and beside it the project's
-# own checks of the layout and the views, each into a log of its own that
-# is printed once the sign-off run ends; then the same for each ECO's
-# database (eco/port_slew/port_slew.mk, eco/eco.mk). From a clean
-# checkout this builds everything, the ECOs included.
+# The whole sign-off. The releases' databases are built one after another
+# from a clean checkout (release 1.1, then eco/port_slew/port_slew.mk,
+# eco/eco.mk and eco/flush_edge/flush_edge.mk), and each release's
+# sign-off run and own checks start as soon as its database is written,
+# beside the next step. Each part writes a log of its own, printed in
+# order at the end, and make signoff fails if any part fails.
 # SIGNOFF_FLAGS passes --record (write runs/signoff.csv) or --release.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF ?= signoff
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
+SIGNOFF_PARTS := release_1.1 release_1.2 spares release_1.3 release_1.4
 OWN_CHECKS := floorplan-check scan-shift clock-report capture-skew layout-report views ir
-# The checks' makes take the built databases as they are: side by side,
-# each would otherwise rewrite the same stage stamps at once.
+
+# A make started beside others takes the databases that the chain has
+# built as they are, or each would rewrite the same stage stamps at once.
+keep_dbs = $(foreach folder,$(1),-o $(folder)/6_final.odb -o $(folder)/6_final.gds)
 OWN_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/2_floorplan.odb -o $(BUILD)/3_dpl.odb \
-           -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.gds
+           $(call keep_dbs,$(BUILD))
+PART_MAKE = $(MAKE) --no-print-directory SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" \
+            $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL))
+CHAIN_MAKE = $(MAKE) --no-print-directory
+
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.rc
+	@rm -f $(SIGNOFF_LOGS)/*.rc $(SIGNOFF_LOGS)/part_*.log
+	@$(OWN_MAKE) $(BUILD)/views/fea.lef
+	@note() { echo "[$$(date '+%F %T')] $$*"; }; \
+	part() { name=$$1; shift; note "$$name: sign-off and own checks started"; \
+	  { "$$@" > $(SIGNOFF_LOGS)/part_$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/part_$$name.rc; \
+	    note "$$name: sign-off and own checks ended"; } & }; \
+	step() { note "$$1: database"; shift; "$$@"; }; \
+	status=0; \
+	part release_1.1 $(PART_MAKE) signoff-release-1.1 && \
+	step release_1.2 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD)) eco-port-slew && \
+	part release_1.2 $(PART_MAKE) signoff-release-1.2 && \
+	step spares $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL)) eco-spares && \
+	part spares $(PART_MAKE) signoff-spares-step && \
+	step release_1.3 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL)) eco-metal-slew && \
+	part release_1.3 $(PART_MAKE) signoff-release-1.3 && \
+	step release_1.4 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL)) \
+	  eco-flush-edge && \
+	part release_1.4 $(PART_MAKE) signoff-flush-edge || \
+	  { note "FAIL: a database step failed, and the chain stopped there"; status=1; }; \
+	wait; \
+	for name in $(SIGNOFF_PARTS); do \
+	  echo "== $$name ($(SIGNOFF_LOGS)/part_$$name.log)"; \
+	  cat $(SIGNOFF_LOGS)/part_$$name.log 2>/dev/null; \
+	  test "$$(cat $(SIGNOFF_LOGS)/part_$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
+	done; \
+	exit $$status
+
+# Release 1.1's sign-off, and beside it the own checks of its layout and
+# views, each into a log of its own that is printed once the run ends
+signoff-release-1.1:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@own() { name=$$1; shift; "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.rc; }; \
 	own floorplan-check $(OWN_MAKE) floorplan-check & \
 	own scan-shift $(OWN_MAKE) scan-shift LAYOUT_STAGE=6_final & \
@@ -207,9 +248,26 @@ signoff: $(BUILD)/6_final.gds
 	    $(SIGNOFF_LOGS)/$$name.log | tail -40; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-ecos SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" || status=1; \
-	echo "== flush edge ECO (release 1.4)"; \
-	$(MAKE) --no-print-directory signoff-flush-edge SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" || status=1; \
+	exit $$status
+
+# The ECO releases' parts: sign-off, views and own layout scripts
+signoff-release-1.2:
+	@status=0; \
+	$(PART_MAKE) signoff-port-slew || status=1; \
+	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(ECO_FINAL) || status=1; \
+	exit $$status
+
+signoff-spares-step:
+	@status=0; \
+	$(PART_MAKE) signoff-spares || status=1; \
+	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(SPARES_FINAL) || status=1; \
+	exit $$status
+
+signoff-release-1.3:
+	@status=0; \
+	$(PART_MAKE) signoff-metal-slew || status=1; \
+	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(METAL_FINAL) || status=1; \
+	$(PART_MAKE) eco-settle || status=1; \
 	exit $$status
 
 clean-flow:
