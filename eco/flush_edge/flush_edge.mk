@@ -106,21 +106,31 @@ flush-edge-views: $(FLUSH_FINAL)/6_final.gds
 	  { echo "FAIL: release 1.4's LEF differs from release 1.1's"; exit 1; }
 
 # Sign-off of release 1.4, with its views, the own layout scripts, the
-# settle time and the synchronizer model beside it
+# settle time and the synchronizer model beside it, each into a log of its
+# own that is printed once the sign-off run ends
+FLUSH_BESIDE := views own-checks settle sync-jitter
 signoff-flush-edge: $(FLUSH_FINAL)/6_final.gds $(FLUSH_BUILD)/1_synth.v
 	@mkdir -p $(FLUSH_BUILD)/logs
-	@rm -f $(FLUSH_BUILD)/logs/views.rc
-	@{ $(MAKE) --no-print-directory flush-edge-views > $(FLUSH_BUILD)/logs/views.log 2>&1; \
-	   echo $$? > $(FLUSH_BUILD)/logs/views.rc; } & \
+	@rm -f $(FLUSH_BUILD)/logs/beside_*
+	@beside() { name=$$1; shift; { "$$@" > $(FLUSH_BUILD)/logs/beside_$$name.log 2>&1; \
+	    echo $$? > $(FLUSH_BUILD)/logs/beside_$$name.rc; } & }; \
+	beside views $(MAKE) --no-print-directory flush-edge-views; \
+	beside own-checks $(MAKE) --no-print-directory eco-own-checks ECO_CHECK_FOLDER=$(FLUSH_FINAL); \
+	beside settle $(MAKE) --no-print-directory flush-edge-settle; \
+	beside sync-jitter $(MAKE) --no-print-directory sync-jitter SYNC_RTL=$(FLUSH_BUILD)/rtl; \
 	status=0; \
 	$(SIGNOFF) run signoff/fea_flush_edge.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(FLUSH_BUILD)/signoff || status=1; \
 	wait; \
-	echo "== release 1.4 views ($(FLUSH_BUILD)/logs/views.log)"; \
-	grep -E "^(pass|FAIL|note):|^views check|rejected|^==" $(FLUSH_BUILD)/logs/views.log | tail -40; \
-	test "$$(cat $(FLUSH_BUILD)/logs/views.rc 2>/dev/null)" = 0 || { echo "FAIL: release 1.4 views"; status=1; }; \
-	$(MAKE) --no-print-directory eco-own-checks ECO_CHECK_FOLDER=$(FLUSH_FINAL) || status=1; \
-	$(MAKE) --no-print-directory flush-edge-settle || status=1; \
-	$(MAKE) --no-print-directory sync-jitter SYNC_RTL=$(FLUSH_BUILD)/rtl || status=1; \
+	for name in $(FLUSH_BESIDE); do \
+	  log=$(FLUSH_BUILD)/logs/beside_$$name.log; \
+	  echo "== release 1.4 $$name ($$log)"; \
+	  case $$name in \
+	    views) grep -E "^(pass|FAIL|note):|^views check|rejected|^==" $$log | tail -40 ;; \
+	    sync-jitter) tail -n 20 $$log ;; \
+	    *) cat $$log ;; \
+	  esac; \
+	  test "$$(cat $(FLUSH_BUILD)/logs/beside_$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: release 1.4 $$name"; status=1; }; \
+	done; \
 	exit $$status
 
 endif
