@@ -7,7 +7,7 @@ THREADS  := 8
 BUILD    ?= build/flow
 
 .PHONY: all synth floorplan place cts route final ir clocks early signoff signoff-release-1.1 signoff-release-1.2 \
-        signoff-spares-step signoff-release-1.3 \
+        signoff-spares-step signoff-release-1.3 signoff-release-1.4 \
         floorplan-check floorplan-check-fails fence-check-fails ci-flow flow-check-fails clean-flow
 all: final
 
@@ -191,14 +191,17 @@ OWN_CHECKS := floorplan-check scan-shift clock-report capture-skew layout-report
 
 # A make started beside others takes the databases that the chain has
 # built as they are, or each would rewrite the same stage stamps at once.
+# Each part streams its own GDS, which no later step reads.
 keep_dbs = $(foreach folder,$(1),-o $(folder)/6_final.odb -o $(folder)/6_final.gds)
+RELEASE_FOLDERS = $(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL)
+GDS_MAKE = $(MAKE) --no-print-directory $(foreach folder,$(RELEASE_FOLDERS),-o $(folder)/6_final.odb)
 OWN_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/2_floorplan.odb -o $(BUILD)/3_dpl.odb \
            $(call keep_dbs,$(BUILD))
 PART_MAKE = $(MAKE) --no-print-directory SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" \
-            $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL))
+            $(call keep_dbs,$(RELEASE_FOLDERS))
 CHAIN_MAKE = $(MAKE) --no-print-directory
 
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.odb
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.rc $(SIGNOFF_LOGS)/part_*.log
 	@$(OWN_MAKE) $(BUILD)/views/fea.lef
@@ -209,15 +212,15 @@ signoff: $(BUILD)/6_final.gds
 	step() { note "$$1: database"; shift; "$$@"; }; \
 	status=0; \
 	part release_1.1 $(PART_MAKE) signoff-release-1.1 && \
-	step release_1.2 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD)) eco-port-slew && \
+	step release_1.2 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD)) $(ECO_FINAL)/6_final.odb && \
 	part release_1.2 $(PART_MAKE) signoff-release-1.2 && \
-	step spares $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL)) eco-spares && \
+	step spares $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL)) $(SPARES_FINAL)/6_final.odb && \
 	part spares $(PART_MAKE) signoff-spares-step && \
-	step release_1.3 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL)) eco-metal-slew && \
+	step release_1.3 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL)) $(METAL_FINAL)/6_final.odb && \
 	part release_1.3 $(PART_MAKE) signoff-release-1.3 && \
 	step release_1.4 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL)) \
-	  eco-flush-edge && \
-	part release_1.4 $(PART_MAKE) signoff-flush-edge || \
+	  $(FLUSH_FINAL)/6_final.odb $(FLUSH_BUILD)/1_synth.v && \
+	part release_1.4 $(PART_MAKE) signoff-release-1.4 || \
 	  { note "FAIL: a database step failed, and the chain stopped there"; status=1; }; \
 	wait; \
 	for name in $(SIGNOFF_PARTS); do \
@@ -230,6 +233,7 @@ signoff: $(BUILD)/6_final.gds
 # Release 1.1's sign-off, and beside it the own checks of its layout and
 # views, each into a log of its own that is printed once the run ends
 signoff-release-1.1:
+	@$(GDS_MAKE) $(BUILD)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@own() { name=$$1; shift; "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.rc; }; \
 	own floorplan-check $(OWN_MAKE) floorplan-check & \
@@ -252,23 +256,30 @@ signoff-release-1.1:
 
 # The ECO releases' parts: sign-off, views and own layout scripts
 signoff-release-1.2:
+	@$(GDS_MAKE) $(ECO_FINAL)/6_final.gds
 	@status=0; \
 	$(PART_MAKE) signoff-port-slew || status=1; \
 	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(ECO_FINAL) || status=1; \
 	exit $$status
 
 signoff-spares-step:
+	@$(GDS_MAKE) $(SPARES_FINAL)/6_final.gds
 	@status=0; \
 	$(PART_MAKE) signoff-spares || status=1; \
 	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(SPARES_FINAL) || status=1; \
 	exit $$status
 
 signoff-release-1.3:
+	@$(GDS_MAKE) $(METAL_FINAL)/6_final.gds
 	@status=0; \
 	$(PART_MAKE) signoff-metal-slew || status=1; \
 	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(METAL_FINAL) || status=1; \
 	$(PART_MAKE) eco-settle || status=1; \
 	exit $$status
+
+signoff-release-1.4:
+	@$(GDS_MAKE) $(FLUSH_FINAL)/6_final.gds
+	@$(PART_MAKE) signoff-flush-edge
 
 clean-flow:
 	rm -rf $(BUILD)

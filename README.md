@@ -136,16 +136,18 @@ release 1.3's FIFO), and the FIFO reset bench with its failing case
 
 `make place` builds through detailed placement, `make final` through GDS,
 and `make ir` runs the grid analysis. `make signoff` rebuilds the design
-from a clean checkout to GDS and runs the whole sign-off, with the
-project's own layout scripts and the hand-off views beside it, each into
-its own log under `build/flow/logs/signoff`. It then builds and signs off
-each ECO in turn: release 1.2 (`make signoff-port-slew`), the spare step
-and release 1.3 (`make signoff-ecos`), and release 1.4 (`make
-signoff-flush-edge`, which also runs the own layout scripts, the settle
-time and `make sync-jitter` on it). Add `SIGNOFF_FLAGS=--record` to write
-`runs/signoff.csv`, or `SIGNOFF_FLAGS=--release` for a release run, and
-name the run with `RUN=`. `build/` may be a link to a cache folder, and
-every stage is rebuilt when the content of its inputs changes.
+from a clean checkout to GDS and then builds the ECO databases one after
+another: release 1.2 (`make eco-port-slew`), the spare step and release
+1.3 (`make eco-spares`, `make eco-metal-slew`), and release 1.4 (`make
+eco-flush-edge`). Each release's sign-off run starts as soon as its
+database is written, beside the next step, with the project's own layout
+scripts and the hand-off views, and for release 1.4 the settle time and
+`make sync-jitter`. Each part writes its own log under
+`build/flow/logs/signoff`, and the logs are printed in order at the end.
+Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`, or
+`SIGNOFF_FLAGS=--release` for a release run, and name the run with
+`RUN=`. `build/` may be a link to a cache folder, and every stage is
+rebuilt when the content of its inputs changes.
 
 ## Tools
 
