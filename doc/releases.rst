@@ -76,14 +76,14 @@ from them as the only exceptions.
 
 Release 1.4 has passed a recorded sign-off run (run r28). Its release run
 must come from a ``make signoff`` of a clean build folder, which also
-passes releases 1.1 to 1.3. That run (r27) is under way and has not yet
-reached the ECOs.
+passes releases 1.1 to 1.3. That run (r29) is under way (see the runs
+table for its progress).
 
 .. list-table::
    :widths: 30 70
 
    * - Run
-     - r28 (database), r27 (clean rebuild, under way)
+     - r28 (database), r29 (clean rebuild, under way)
    * - Scripts
      - ``eco/flush_edge/``, commit ``303f27f``
    * - Recorded run

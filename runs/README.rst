@@ -201,7 +201,7 @@ beside this file give the reports and what each run decided.
      - 0 router markers in each step
      - 12,988 (91,551 cells with 856 spare and tie cells), 59.2% utilization
    * - r27 (in ``r28_flush_edge_eco``)
-     - ``make signoff`` of commit ``7355b48`` from an empty build folder, under way at this landing: synthesis to the first ECO round done, the second round running; every stage report equal to release 1.1's
+     - ``make signoff`` of commit ``7355b48`` from an empty build folder, stopped in the flow's second ECO round when its session ended; its build folder was not there in the next session, so it could not be resumed (replaced by r29); every stage report up to then equal to release 1.1's
      - +38.5 (core_clk, global route)
      - 0
      - +13.3 (core_clk, FF, global route)
@@ -216,6 +216,14 @@ beside this file give the reports and what each run decided.
      - 0
      - 0 router markers
      - 12,988 (91,551 cells), 59.2% utilization
+   * - r29_clean_rebuild
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (flow at ``90cbbc0``, sign-off and ECO chain at ``73ccf2d``), under way at this landing: release 1.1 rebuilt with every figure equal to r24's and signed off (SIGNOFF PASS fea: 28 passed, own scripts passing), release 1.2's database rebuilt equal to r25's, the spare step running
+     - +9.0 (core_clk, SS, release 1.1)
+     - 0
+     - +11.9 (rxclk_a, FF, release 1.1)
+     - 0
+     - 0 router markers
+     - 12,595 (88,601 cells), 57.9% utilization (release 1.1)
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through

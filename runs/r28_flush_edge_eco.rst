@@ -373,6 +373,10 @@ ECO chain is reached. The run resumes from its content stamps in a later
 session, at a commit that includes release 1.4's step, and release 1.4's
 release run comes from that build folder.
 
+The build folder was not there in the next session, so run r27 could not
+be resumed. Run r29 (``r29_clean_rebuild``) starts again from an empty
+folder.
+
 What failed or went unchecked
 -----------------------------
 

@@ -39,9 +39,12 @@ eight spare cells (`eco/flush_edge/`). Its recorded sign-off run (run
 r28, `make signoff-flush-edge SIGNOFF_FLAGS=--record` at `303f27f`) ended
 `SIGNOFF PASS fea_flush_edge: 29 passed`, with its views built and
 checked and its LEF equal to release 1.1's. Its release run must come
-from a `make signoff` of a clean build folder (run r27), which is under
-way and has not reached the ECOs. The record is
-`runs/r28_flush_edge_eco.rst`.
+from a `make signoff` of a clean build folder. That run, r29, is under
+way: it rebuilt release 1.1 from synthesis with every figure equal to
+the release's and gave `SIGNOFF PASS fea: 28 passed` in a release run
+with every own script passing, and had rebuilt release 1.2's database
+when this commit landed (`runs/r29_clean_rebuild.rst`). The ECO's record
+is `runs/r28_flush_edge_eco.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -93,8 +96,9 @@ Closed:
 
 Open:
 - Release 1.4's release run. It must come from a `make signoff` of a clean
-  build folder, run r27, which rebuilds release 1.1 from synthesis and
-  then the whole ECO chain. Until it passes, `signoff/pending` keeps the
+  build folder, run r29, which rebuilds release 1.1 from synthesis and
+  then the whole ECO chain. It resumes from its content stamps where its
+  build folder is kept. Until it passes, `signoff/pending` keeps the
   flush edge of releases 1.1 to 1.3 (`sync_jitter`).
 - After a flag FIFO overflow, which the specified clocks never allow, a
   pair can close early and cancel the previous pair's B record: the stream
