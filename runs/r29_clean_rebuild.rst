@@ -121,12 +121,47 @@ The ECO chain
 
    release 1.2 database   11:38 to 12:37   place 1,070 last buffers; route the whole block (0 markers);
                                            slew step; core_clk setup +9.3 ps, hold +10.5 ps (FF)
-   spare step database    12:37 to        52 clusters, 856 spare cells with their tie cells
-   release 1.2's part     12:37 to
+   release 1.2's part     12:37 to 13:32   SIGNOFF PASS fea_port_slew: 29 passed (frozen 7 of 7);
+                                           views built and checked, LEF equal to release 1.1's;
+                                           every own layout script passed (scan shift through 24
+                                           chains; IR VDD 0.69%, VSS 1.03% at 115.0 mW)
+   spare step database    12:37 to         place 12:39 (52 clusters, 856 spare cells with their tie
+                                           cells); route 12:39 to 13:32, whose first attempt stopped
+                                           with DRT-1231 at u_quad_b/g_lane[3].u_prbs/error_count[19]
+                                           and whose second, with net3119 unrouted too, ended clean,
+                                           as in run r26; finish step running at this landing
 
 The stage lines of the port slew step are release 1.2's as run r25
 recorded them: 90,695 cells, area 12,869 um2, port edges up to 76.0 ps
 (``rec_data[105]``) into 10 fF.
 
+Release 1.2's sign-off gave the figures ``setup_slack_ns=0.009332
+hold_slack_ns=0.010463 power_mw=90.26``, and release 1.1's
+``setup_slack_ns=0.009019 hold_slack_ns=0.011911 power_mw=88.235``. Both
+equal the rows of ``runs/signoff.csv`` from the releases' recorded runs.
+
 Each part's processes were set to nice 10 once the next database step
 was running, so that the chain keeps the cores. This changes no result.
+
+Status at this landing
+----------------------
+
+The session's stop ends the run during the spare step's finish. The run
+resumes with the same command in the same build folder, where that
+folder is kept: every database step that ended is taken by its content
+stamps, and each part's sign-off runs again. Release 1.4's release run
+is not yet made, so ``sync_jitter`` stays in ``signoff/pending``.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone of ``3076e82``)
+passed beside the run (12:42 to 13:11, ``ci: every check passed``).
+
+What failed or went unchecked
+-----------------------------
+
+* Run r27 was lost with its build folder. Nothing of it is used here.
+* The flow of release 1.1 ran as ``make build/flow/6_final.gds`` at
+  ``90cbbc0``, and ``make signoff`` at ``73ccf2d`` took it by its content
+  stamps. The stamps of ``make signoff`` are the proof that no stage
+  input changed between the two commits.
+* The lock item is not applicable in this build's checkout, which has no
+  lock beside it.

@@ -42,8 +42,10 @@ checked and its LEF equal to release 1.1's. Its release run must come
 from a `make signoff` of a clean build folder. That run, r29, is under
 way: it rebuilt release 1.1 from synthesis with every figure equal to
 the release's and gave `SIGNOFF PASS fea: 28 passed` in a release run
-with every own script passing, and had rebuilt release 1.2's database
-when this commit landed (`runs/r29_clean_rebuild.rst`). The ECO's record
+with every own script passing. It then rebuilt release 1.2, which gave
+`SIGNOFF PASS fea_port_slew: 29 passed` with every own script passing,
+and was in the spare step when
+this commit landed (`runs/r29_clean_rebuild.rst`). The ECO's record
 is `runs/r28_flush_edge_eco.rst`.
 
 | Target | Limit | Result | Run |
