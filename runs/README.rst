@@ -217,7 +217,7 @@ beside this file give the reports and what each run decided.
      - 0 router markers
      - 12,988 (91,551 cells), 59.2% utilization
    * - r29_clean_rebuild
-     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (flow at ``90cbbc0``, sign-off and ECO chain at ``73ccf2d``), under way at this landing: release 1.1 rebuilt with every figure equal to r24's and signed off (SIGNOFF PASS fea: 28 passed, own scripts passing), release 1.2's database rebuilt equal to r25's and signed off (SIGNOFF PASS fea_port_slew: 29 passed), the spare step's route done as in r26
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (flow at ``90cbbc0``, sign-off and ECO chain at ``73ccf2d``), under way at this landing: release 1.1 rebuilt with every figure equal to r24's and signed off (SIGNOFF PASS fea: 28 passed, own scripts passing), release 1.2's database rebuilt equal to r25's and signed off (SIGNOFF PASS fea_port_slew: 29 passed), the spare step's database rebuilt as in r26, release 1.3's route running
      - +9.0 (core_clk, SS, release 1.1)
      - 0
      - +11.9 (rxclk_a, FF, release 1.1)

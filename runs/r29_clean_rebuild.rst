@@ -125,11 +125,14 @@ The ECO chain
                                            views built and checked, LEF equal to release 1.1's;
                                            every own layout script passed (scan shift through 24
                                            chains; IR VDD 0.69%, VSS 1.03% at 115.0 mW)
-   spare step database    12:37 to         place 12:39 (52 clusters, 856 spare cells with their tie
+   spare step database    12:37 to 13:35   place 12:39 (52 clusters, 856 spare cells with their tie
                                            cells); route 12:39 to 13:32, whose first attempt stopped
                                            with DRT-1231 at u_quad_b/g_lane[3].u_prbs/error_count[19]
                                            and whose second, with net3119 unrouted too, ended clean,
-                                           as in run r26; finish step running at this landing
+                                           as in run r26; finish 13:33
+   release 1.3 database   13:35 to         connect 13:39 (spare_25_bufx6f_0 takes 31 of net3294's
+                                           45 loads, as in run r26); route running at this landing
+   spare step's part      13:35 to         running at this landing
 
 The stage lines of the port slew step are release 1.2's as run r25
 recorded them: 90,695 cells, area 12,869 um2, port edges up to 76.0 ps
@@ -146,7 +149,8 @@ was running, so that the chain keeps the cores. This changes no result.
 Status at this landing
 ----------------------
 
-The session's stop ends the run during the spare step's finish. The run
+The session's stop ends the run during release 1.3's route and the
+spare step's sign-off. The run
 resumes with the same command in the same build folder, where that
 folder is kept: every database step that ended is taken by its content
 stamps, and each part's sign-off runs again. Release 1.4's release run
