@@ -44,9 +44,9 @@ way: it rebuilt release 1.1 from synthesis with every figure equal to
 the release's and gave `SIGNOFF PASS fea: 28 passed` in a release run
 with every own script passing. It then rebuilt release 1.2, which gave
 `SIGNOFF PASS fea_port_slew: 29 passed` with every own script passing,
-and had rebuilt the spare step's
-database and was routing release 1.3 when this commit landed (`runs/r29_clean_rebuild.rst`). The ECO's record
-is `runs/r28_flush_edge_eco.rst`.
+and had rebuilt the spare step's database and was routing release 1.3
+when this commit landed (`runs/r29_clean_rebuild.rst`). The ECO's
+record is `runs/r28_flush_edge_eco.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
