@@ -217,7 +217,7 @@ the next clock edge that must see the new value.
      - r26, ``make eco-settle``
    * - 1.4
      - 1,023.2 ps
-     - r28, ``make flush-edge-settle``
+     - r28, ``make flush-edge-settle``, and r29 in ``make signoff``
 
 In shift mode both test pins are high and every clock runs at 100 MHz. The
 clock gates pass the clock while either pin is high, so every register
@@ -738,12 +738,12 @@ Release 1.4 is the database of the flush edge ECO of run r28, on release
 reset (*Interface of the FEA block*, "Resets") holds for every resolution
 of the flag FIFOs' synchronizers. Ports, pins, the LEF, the outline, the
 placement and the clock tree are release 1.3's, with two spare flops on
-quad clock leaves. Its recorded sign-off run
-(run r28) ends ``SIGNOFF PASS fea_flush_edge: 29 passed``, its views pass
+quad clock leaves. Its release run (run r29) is a ``make signoff
+SIGNOFF_FLAGS=--release`` of an empty build folder, which rebuilt every
+release from synthesis and ended ``SIGNOFF PASS fea_flush_edge: 29
+passed``, with SIGNOFF PASS for releases 1.1 to 1.3 too. Its views pass
 their check with the LEF equal to release 1.1's, and the main flow's own
-layout scripts pass on it. Its release run must come from a
-``make signoff`` of a clean build folder, which is still to be made, so
-release 1.3 is the latest release signed off in a release run.
+layout scripts pass on it. Release 1.4 is the release to integrate.
 
 Release 1.3 is the database of the metal-only slew ECO of run r26, on
 the spare step's, on release 1.2's. ``make signoff-metal-slew

@@ -16,10 +16,10 @@ release is an ECO on the one before it.
      - Configuration
      - Verdict
    * - 1.4
-     - r28
+     - r28, r29
      - ``build/eco/flush_edge/final``
      - ``signoff/fea_flush_edge.toml``
-     - SIGNOFF PASS in its recorded run; release run not yet made
+     - SIGNOFF PASS
    * - 1.3
      - r26
      - ``build/eco/metal_slew/final``
@@ -74,24 +74,26 @@ freezes release 1.3's ports, pins, pin order, outline, placement, base
 layers and clock tree, with the spare cells and the two flops renamed
 from them as the only exceptions.
 
-Release 1.4 has passed a recorded sign-off run (run r28). Its release run
-must come from a ``make signoff`` of a clean build folder, which also
-passes releases 1.1 to 1.3. That run (r29) is under way (see the runs
-table for its progress).
+Release 1.4 passed a recorded sign-off run (run r28). Its release run,
+run r29, is a ``make signoff SIGNOFF_FLAGS=--release`` of an empty build
+folder at ``73ccf2d``. It rebuilt release 1.1 from synthesis and every ECO
+step after it, and gave SIGNOFF PASS for releases 1.1 to 1.4 and the spare
+step, with every own script passing. Every figure of release 1.4 in that
+run equals run r28's.
 
 .. list-table::
    :widths: 30 70
 
    * - Run
-     - r28 (database), r29 (clean rebuild, under way)
+     - r28 (database), r29 (clean rebuild and release run)
    * - Scripts
      - ``eco/flush_edge/``, commit ``303f27f``
    * - Recorded run
      - ``make signoff-flush-edge SIGNOFF_FLAGS=--record RUN=r28`` at ``303f27f``: ``SIGNOFF PASS fea_flush_edge: 29 passed``
    * - Release run
-     - not yet made
+     - ``make signoff SIGNOFF_FLAGS=--release RUN=r29`` at ``73ccf2d``, from an empty build folder: ``SIGNOFF PASS fea_flush_edge: 29 passed``
    * - Record
-     - ``runs/r28_flush_edge_eco.rst``
+     - ``runs/r28_flush_edge_eco.rst``, ``runs/r29_clean_rebuild.rst``
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +105,8 @@ table for its progress).
      - Run
    * - Sign-off of release 1.4, ``signoff/fea_flush_edge.toml``
      - SIGNOFF PASS
-     - **SIGNOFF PASS fea_flush_edge: 29 passed** (recorded run at ``303f27f``); release run not yet made
-     - r28
+     - **SIGNOFF PASS fea_flush_edge: 29 passed** in the release run at ``73ccf2d`` and the recorded run at ``303f27f``
+     - r29, r28
    * - Flush edge of a quad reset with either synchronizer a cycle late (``make sync-jitter``)
      - no record for a pair that ended six or fewer words before the reset acts, a record for seven or more
      - 752 of 752 runs pass on the patched copy (every test over 20 seeds, flush edge over both quads, offsets 5 to 8, 16 phases); release 1.3's RTL fails 27 of 256 at offsets 6 and 7 (``make sync-jitter-fails``)
@@ -116,51 +118,51 @@ table for its progress).
    * - Nets with new wires (ECO target)
      - under 1% (about 500)
      - 31: 29 rewired (4 new), 2 moved by the router's repair; 0 router markers, no DRT-1231
-     - r28, frozen check and ``make flush-edge-rerouted``
+     - r28 and r29, frozen check and ``make flush-edge-rerouted``
    * - Frozen against release 1.3: ports, pins, pin order, outline, placement, base layers, clock tree
      - pass
      - pass, 8 of 8 items: cells_added 2 and cells_removed 2 (the two spare flops renamed ``u_fifo_?/wr_rst_q``, under ``except``), cells_moved 0, cells_resized 0
-     - r28
+     - r28 and r29
    * - Equivalence with the patched copy's netlist, and with its RTL
      - pass
      - pass (equiv 6 of 6, rtl 7 of 7); 13,806 registers
-     - r28
+     - r28 and r29
    * - Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV
      - 0
      - setup +9.3 ps (core_clk, func, SS), hold +10.6 ps (core_clk, FF); the new paths +642.3 ps setup and +13.4 ps hold or more
-     - r28
+     - r28 and r29
    * - Every cell pin within the slew stage's 280 ps, SS/TT/FF
      - 280 ps
      - 0 nets over
-     - r28, step report
+     - r28 and r29, step report
    * - Output port edges into 10 fF, SS / TT / FF
      - 100 ps
      - worst 76.0 ps (``rec_data[105]``), ``tx_out_data`` 45.7 ps
-     - r28, electrical check and step report
+     - r28 and r29, electrical check and step report
    * - Static IR drop per rail
      - 2%
      - 0.62% (4.37 mV) at 90.26 mW
-     - r28
+     - r28 and r29
    * - Cells
      - about 50,000
      - 91,551 placed and routed (no cell added)
-     - r28
+     - r28 and r29
    * - Own layout scripts: floorplan check, scan shift, clock report, capture skew, layout report, IR
      - pass
      - all pass: floorplan rules; scan shift through 24 chains, the two new flops on an rxclk_a and an rxclk_b chain; clock report core_clk skew 52.2 ps and insertion 327.4 ps at SS, capture insertion 197.9 ps, clock-pin slew 53.4 ps at TT; capture skew 24.9 to 32.3 ps at SS, 16.2 to 21.8 ps at FF; layout report 91,551 cells, SLVT 19.1%, utilization 59.2%; own IR VDD 0.69%, VSS 1.03% at 115.0 mW
-     - r28, ``make eco-own-checks``
+     - r28 and r29, ``make eco-own-checks``
    * - Test inputs settle after a change, SS
      - one shift period (10 ns)
      - 1,023.2 ps
-     - r28, ``make flush-edge-settle``
+     - r28 and r29, ``make flush-edge-settle``
    * - Hand-off LEF
      - unchanged
      - equal to release 1.1's (``cmp``)
-     - r28, ``make flush-edge-views``
+     - r28 and r29, ``make flush-edge-views``
    * - Hand-off models against the flat block
      - 1 ps inputs, 2 ps outputs
      - inputs 0.00 ps, outputs 0.13 / 0.10 / 0.08 ps at SS / TT / FF
-     - r28, ``make flush-edge-views``
+     - r28 and r29, ``make flush-edge-views``
 
 Release 1.3: spare cells and metal-only slew ECO
 ------------------------------------------------

@@ -217,13 +217,13 @@ beside this file give the reports and what each run decided.
      - 0 router markers
      - 12,988 (91,551 cells), 59.2% utilization
    * - r29_clean_rebuild
-     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (flow at ``90cbbc0``, sign-off and ECO chain at ``73ccf2d``), under way at this landing: release 1.1 rebuilt with every figure equal to r24's and signed off (SIGNOFF PASS fea: 28 passed, own scripts passing), release 1.2's database rebuilt equal to r25's and signed off (SIGNOFF PASS fea_port_slew: 29 passed), the spare step's database rebuilt as in r26, release 1.3's route running
-     - +9.0 (core_clk, SS, release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (flow at ``90cbbc0``, sign-off and ECO chain at ``73ccf2d``), GDS and release run of every release: SIGNOFF PASS for fea (28 passed), fea_port_slew, fea_spares, fea_metal_slew and fea_flush_edge (29 passed each), every own script passing; every figure equal to r24, r25, r26 and r28's; release 1.4's release run
+     - +9.3 (core_clk, SS, release 1.4)
      - 0
-     - +11.9 (rxclk_a, FF, release 1.1)
+     - +10.6 (core_clk, FF, release 1.4)
      - 0
      - 0 router markers
-     - 12,595 (88,601 cells), 57.9% utilization (release 1.1)
+     - 12,988 (91,551 cells), 59.2% utilization (release 1.4)
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through

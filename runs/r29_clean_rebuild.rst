@@ -130,9 +130,19 @@ The ECO chain
                                            with DRT-1231 at u_quad_b/g_lane[3].u_prbs/error_count[19]
                                            and whose second, with net3119 unrouted too, ended clean,
                                            as in run r26; finish 13:33
-   release 1.3 database   13:35 to         connect 13:39 (spare_25_bufx6f_0 takes 31 of net3294's
-                                           45 loads, as in run r26); route running at this landing
-   spare step's part      13:35 to         running at this landing
+   release 1.3 database   13:35 to 14:06   connect 13:39 (spare_25_bufx6f_0 takes 31 of net3294's
+                                           45 loads, as in run r26); route with no DRT-1231; 0 nets
+                                           over 280 ps
+   spare step's part      13:35 to 14:29   SIGNOFF PASS fea_spares: 29 passed; every own layout
+                                           script passed
+   release 1.4 database   14:06 to 14:38   connect (8 spare cells, 29 nets rewired, as in run r28);
+                                           route with no DRT-1231; finish; core_clk setup +9.3 ps,
+                                           hold +10.6 ps (FF); 0 nets over 280 ps
+   release 1.3's part     14:06 to 14:58   SIGNOFF PASS fea_metal_slew: 29 passed; views built and
+                                           checked, LEF equal to release 1.1's; every own layout
+                                           script passed; test inputs settle 1,022.9 ps at SS
+   release 1.4's part     14:38 to 15:05   SIGNOFF PASS fea_flush_edge: 29 passed; views, own
+                                           layout scripts, settle time and make sync-jitter beside it
 
 The stage lines of the port slew step are release 1.2's as run r25
 recorded them: 90,695 cells, area 12,869 um2, port edges up to 76.0 ps
@@ -146,15 +156,109 @@ equal the rows of ``runs/signoff.csv`` from the releases' recorded runs.
 Each part's processes were set to nice 10 once the next database step
 was running, so that the chain keeps the cores. This changes no result.
 
-Status at this landing
-----------------------
+Release 1.4's part
+------------------
 
-The session's stop ends the run during release 1.3's route and the
-spare step's sign-off. The run
-resumes with the same command in the same build folder, where that
-folder is kept: every database step that ended is taken by its content
-stamps, and each part's sign-off runs again. Release 1.4's release run
-is not yet made, so ``sync_jitter`` stays in ``signoff/pending``.
+Release 1.4's GDS, sign-off run and its checks ran from 14:38 to 15:05,
+in ``build/flow/logs/signoff/part_release_1.4.log``:
+
+.. code-block:: text
+
+   signoff 1.6d: fea_flush_edge (block, asap7)
+   PASS  frozen       8 of 8 items passed, 410 s
+   PASS  crossings    9 of 9 items passed, 446 s
+   PASS  bench        18 of 18 items passed, 456 s
+   PASS  gatesim      24 of 24 items passed, 1175 s
+   PASS  ir           2 of 2 items passed, 1176 s
+   PASS  drc          3 of 3 items passed, 1256 s
+   PASS  mutants      2 of 2 items passed, 1342 s
+   PASS  clocks       28 of 28 items passed, 1600 s
+   figures: ... synth_cells=72978 ... power_mw=90.264 period_ns=1 setup_slack_ns=0.009292 hold_slack_ns=0.01062 ...
+   SIGNOFF PASS fea_flush_edge: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every item of the 29 passed, and ``report.json`` gives ``release`` true
+for all five configurations of the run (``fea``, ``fea_port_slew``,
+``fea_spares``, ``fea_metal_slew``, ``fea_flush_edge``). The frozen check
+counts 2 cells added, 2 removed (the spare flops renamed
+``u_fifo_?/wr_rst_q``), 0 moved, 0 resized and 31 nets rerouted. Static
+IR drop is 0.62% (4.37 mV) on VDD and 0.60% on VSS at 90.26 mW. These are
+run r28's figures, and ``runs/signoff.csv`` keeps r28's recorded rows,
+which these equal.
+
+The checks beside the sign-off run all passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - views and views check
+     - built; each corner's model written in a session of its own; the models agree with the flat block (clock-to-output within 0.13, 0.10 and 0.08 ps at SS, TT and FF); LEF equal to release 1.1's
+   * - floorplan check
+     - pass, 24 chains, each ending off a synchronizer's first stage
+   * - scan shift
+     - ``SCAN SHIFT PASS: 24 chains``, the two new flops on an rxclk_a and an rxclk_b chain
+   * - clock report
+     - core_clk skew 52.2 ps, insertion 275.2 to 327.4 ps at SS; rxclk_a 29.3 ps, rxclk_b 37.1 ps; clock-pin slew 53.4 ps at TT
+   * - capture skew
+     - 24.9 to 32.3 ps at SS, 16.2 to 21.8 ps at FF (limit 50 ps)
+   * - layout report
+     - 91,551 cells, SLVT 19.1%, utilization 59.2%
+   * - IR
+     - VDD 0.69%, VSS 1.03% at 115.0 mW
+   * - settle time
+     - test inputs settle 1,023.2 ps after a change at SS
+   * - ``make sync-jitter``
+     - ``SYNC JITTER PASS: 752 of 752 runs passed`` on the patched copy
+
+The capture tables in ``doc/`` were regenerated by this run. Their
+figures equal run r28's, and only the run name and the database's hash
+in their headers changed.
+
+Result
+------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in one piece from 11:38 to
+15:05 and ended with status 0. It did not need a resume. The session that
+started it stopped while release 1.3's route and the spare step's
+sign-off were running, and the run went on in its own process group. It
+rebuilt release 1.1 from synthesis and every ECO step after it with no
+step by hand, and gave SIGNOFF PASS in a release run for every
+configuration, with every own script passing. Release 1.4 is signed off
+by this run, and ``sync_jitter`` is taken out of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Part
+     - Verdict
+     - Setup / hold WNS (ps)
+   * - 1.1
+     - 11:38 to 12:26
+     - SIGNOFF PASS fea: 28 passed
+     - +9.0 / +11.9
+   * - 1.2
+     - 12:37 to 13:32
+     - SIGNOFF PASS fea_port_slew: 29 passed
+     - +9.3 / +10.5
+   * - spare step
+     - 13:35 to 14:29
+     - SIGNOFF PASS fea_spares: 29 passed
+     - +9.3 / +10.6
+   * - 1.3
+     - 14:06 to 14:58
+     - SIGNOFF PASS fea_metal_slew: 29 passed
+     - +9.3 / +10.6
+   * - 1.4
+     - 14:38 to 15:05
+     - SIGNOFF PASS fea_flush_edge: 29 passed
+     - +9.3 / +10.6
+
+From an empty build folder to release 1.4's verdict took 7 hours: 3
+hours 24 minutes for the flow of release 1.1 and 3 hours 27 minutes for
+``make signoff``.
 
 CI (``.ci/run`` with an empty HOME, on a clean clone of ``3076e82``)
 passed beside the run (12:42 to 13:11, ``ci: every check passed``).
@@ -168,4 +272,8 @@ What failed or went unchecked
   stamps. The stamps of ``make signoff`` are the proof that no stage
   input changed between the two commits.
 * The lock item is not applicable in this build's checkout, which has no
-  lock beside it.
+  lock beside it. CI's clean checkout compares the lock where there is
+  one.
+* No ``--record`` run was made of release 1.4 in this build. Its rows in
+  ``runs/signoff.csv`` are run r28's, and every figure of this run equals
+  them.

@@ -21,36 +21,32 @@ and codeword SRAMs in the east column.
 
 ## Releases
 
-**Release 1.3** (run r26) is the latest release signed off in a release
-run: `SIGNOFF PASS fea_metal_slew: 29 passed` at `acbed75`. Releases 1.1
-to 1.3, their tables and the erratum that release 1.4 fixes are in the
-*Release notes* (`doc/releases.rst`).
+**Release 1.4** is the current release, signed off in a release run:
+`SIGNOFF PASS fea_flush_edge: 29 passed` in run r29, a `make signoff
+SIGNOFF_FLAGS=--release` of an empty build folder at `73ccf2d`. That run
+rebuilt release 1.1 from synthesis and every ECO step after it, with no
+step by hand, and gave SIGNOFF PASS for releases 1.1 to 1.3 and the spare
+step as well, with every own script passing (`runs/r29_clean_rebuild.rst`).
 
-**Release 1.4** is a functional ECO on release 1.3 that makes the flush
-edge of a quad reset exact for every resolution of the flag FIFOs'
+Release 1.4 is a functional ECO on release 1.3 that makes the flush edge
+of a quad reset exact for every resolution of the flag FIFOs'
 synchronizers (*Interface of the FEA block*, "Resets"). In releases 1.1
-to 1.3 the last word's write pointer and the write reset cross to the core
-through separate synchronizers, which can resolve a cycle apart in
-silicon. The fix (`eco/flush_edge/rtl.patch`, applied by make to a copy of
-`rtl/`) takes no word at the edge where the write reset starts and lets
-the reset cross one edge later, so the core reads every word written. The
-ECO makes the same change on release 1.3's database in metal only, from
-eight spare cells (`eco/flush_edge/`). Its recorded sign-off run (run
-r28, `make signoff-flush-edge SIGNOFF_FLAGS=--record` at `303f27f`) ended
-`SIGNOFF PASS fea_flush_edge: 29 passed`, with its views built and
-checked and its LEF equal to release 1.1's. Its release run must come
-from a `make signoff` of a clean build folder. That run, r29, is under
-way: it rebuilt release 1.1 from synthesis with every figure equal to
-the release's and gave `SIGNOFF PASS fea: 28 passed` in a release run
-with every own script passing. It then rebuilt release 1.2, which gave
-`SIGNOFF PASS fea_port_slew: 29 passed` with every own script passing,
-and had rebuilt the spare step's database and was routing release 1.3
-when this commit landed (`runs/r29_clean_rebuild.rst`). The ECO's
-record is `runs/r28_flush_edge_eco.rst`.
+to 1.3 the last word's write pointer and the write reset cross to the
+core through separate synchronizers, which can resolve a cycle apart in
+silicon. The fix (`eco/flush_edge/rtl.patch`, applied by make to a copy
+of `rtl/`) takes no word at the edge where the write reset starts and
+lets the reset cross one edge later, so the core reads every word
+written. The ECO makes the same change on release 1.3's database in
+metal only, from eight spare cells (`eco/flush_edge/`, record
+`runs/r28_flush_edge_eco.rst`). Releases 1.1 to 1.3, their tables and
+the erratum are in the *Release notes* (`doc/releases.rst`).
+
+The figures below come from run r28 (recorded run at `303f27f`) and
+equal those of the release run r29 at `73ccf2d`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.4, `signoff/fea_flush_edge.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_flush_edge: 29 passed** (recorded run at `303f27f`); release run not yet made | r28 |
+| Sign-off of release 1.4, `signoff/fea_flush_edge.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_flush_edge: 29 passed** in the release run from an empty build folder, and in the recorded run | r29, r28 |
 | Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | no record for a pair that ended six or fewer words before the reset acts, a record for seven or more | 752 of 752 runs pass on the patched copy (every test over 20 seeds, flush edge over both quads, offsets 5 to 8, 16 phases); release 1.3's RTL fails 27 of 256 at offsets 6 and 7 (`make sync-jitter-fails`) | r28 |
 | Flag FIFO through random quad and core resets (`make fifo-resets`) | every word written before a quad reset read once, in order | 2,400 of 2,400 runs; the fix's first form fails 175 (stale words) | r28 |
 | Nets with new wires (ECO target) | under 1% (about 500) | 31: 29 rewired (4 new), 2 moved by the router's repair; 0 router markers, no DRT-1231 | r28, frozen check and `make flush-edge-rerouted` |
@@ -78,8 +74,9 @@ Closed:
   to a copy (`eco/flush_edge/rtl.patch`), and `rtl/` stays release 1.1's.
 - Scan with 24 chains, each in one domain and on one edge, shifted clean on
   the final netlist (`make scan-shift`).
-- Sign-off of releases 1.1, 1.2 and 1.3, each with SIGNOFF PASS in its
-  release run.
+- Sign-off of releases 1.1 to 1.4, each with SIGNOFF PASS in a release
+  run. Release 1.4's release run (r29) is one `make signoff` of an empty
+  build folder, which passed every release on the way.
 - Slew. Every cell pin is within the slew stage's 280 ps at SS, TT and FF
   since release 1.3, and every output port switches within 100 ps into
   10 fF since release 1.2.
@@ -97,11 +94,6 @@ Closed:
   FIFO alone through random quad and core resets.
 
 Open:
-- Release 1.4's release run. It must come from a `make signoff` of a clean
-  build folder, run r29, which rebuilds release 1.1 from synthesis and
-  then the whole ECO chain. It resumes from its content stamps where its
-  build folder is kept. Until it passes, `signoff/pending` keeps the
-  flush edge of releases 1.1 to 1.3 (`sync_jitter`).
 - After a flag FIFO overflow, which the specified clocks never allow, a
   pair can close early and cancel the previous pair's B record: the stream
   then carries A, A, B and the dropped counter counts one with
@@ -114,8 +106,8 @@ Open:
   known, so the ECO steps route in sessions of their own and retry with
   that pin's net unrouted too. Release 1.4's step did not meet it.
 - The flow's own 1 ns bound on the test inputs, which no sign-off mode
-  times, is missed by about 92 ps (release 1.3: -92.1 ps at 728
-  endpoints). The test inputs settle 1,023.2 ps after a change at SS
+  times, is missed by about 92 ps (release 1.4: -92.4 ps at 691
+  endpoints, run r29). The test inputs settle 1,023.2 ps after a change at SS
   in release 1.4, and the integration notes ask for one shift period
   between a change and the next clock edge.
 - The cell count (88,601 routed in release 1.1, 91,551 with the spare
