@@ -41,26 +41,26 @@ metal only, from eight spare cells (`eco/flush_edge/`, record
 `runs/r28_flush_edge_eco.rst`). Releases 1.1 to 1.3, their tables and
 the erratum are in the *Release notes* (`doc/releases.rst`).
 
-The figures below come from run r28 (recorded run at `303f27f`) and
-equal those of the release run r29 at `73ccf2d`.
+The figures below come from the release run r29 at `73ccf2d`, and equal
+those of the recorded run r28. Power, IR drop and paths through the SRAMs
+rest on typical-only SRAM views and are estimates. The ECO's own figures
+(frozen items, rerouted nets, equivalence) are in the release notes.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.4, `signoff/fea_flush_edge.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_flush_edge: 29 passed** in the release run from an empty build folder, and in the recorded run | r29, r28 |
-| Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | no record for a pair that ended six or fewer words before the reset acts, a record for seven or more | 752 of 752 runs pass on the patched copy (every test over 20 seeds, flush edge over both quads, offsets 5 to 8, 16 phases); release 1.3's RTL fails 27 of 256 at offsets 6 and 7 (`make sync-jitter-fails`) | r28 |
-| Flag FIFO through random quad and core resets (`make fifo-resets`) | every word written before a quad reset read once, in order | 2,400 of 2,400 runs; the fix's first form fails 175 (stale words) | r28 |
-| Nets with new wires (ECO target) | under 1% (about 500) | 31: 29 rewired (4 new), 2 moved by the router's repair; 0 router markers, no DRT-1231 | r28, frozen check and `make flush-edge-rerouted` |
-| Frozen against release 1.3: ports, pins, pin order, outline, placement, base layers, clock tree | pass | pass, 8 of 8 items: cells_added 2 and cells_removed 2 (the two spare flops renamed `u_fifo_?/wr_rst_q`, under `except`), cells_moved 0, cells_resized 0 | r28 |
-| Equivalence with the patched copy's netlist, and with its RTL | pass | pass (equiv 6 of 6, rtl 7 of 7); 13,806 registers | r28 |
-| Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +9.3 ps (core_clk, func, SS), hold +10.6 ps (core_clk, FF); the new paths +642.3 ps setup and +13.4 ps hold or more | r28 |
-| Every cell pin within the slew stage's 280 ps, SS/TT/FF | 280 ps | 0 nets over | r28, step report |
-| Output port edges into 10 fF, SS / TT / FF | 100 ps | worst 76.0 ps (`rec_data[105]`), `tx_out_data` 45.7 ps | r28, electrical check and step report |
-| Static IR drop per rail | 2% | 0.62% (4.37 mV) at 90.26 mW | r28 |
-| Cells | about 50,000 | 91,551 placed and routed (no cell added) | r28 |
-| Own layout scripts: floorplan check, scan shift, clock report, capture skew, layout report, IR | pass | all pass: floorplan rules; scan shift through 24 chains, the two new flops on an rxclk_a and an rxclk_b chain; clock report core_clk skew 52.2 ps and insertion 327.4 ps at SS, capture insertion 197.9 ps, clock-pin slew 53.4 ps at TT; capture skew 24.9 to 32.3 ps at SS, 16.2 to 21.8 ps at FF; layout report 91,551 cells, SLVT 19.1%, utilization 59.2%; own IR VDD 0.69%, VSS 1.03% at 115.0 mW | r28, `make eco-own-checks` |
-| Test inputs settle after a change, SS | one shift period (10 ns) | 1,023.2 ps | r28, `make flush-edge-settle` |
-| Hand-off LEF | unchanged | equal to release 1.1's (`cmp`) | r28, `make flush-edge-views` |
-| Hand-off models against the flat block | 1 ps inputs, 2 ps outputs | inputs 0.00 ps, outputs 0.13 / 0.10 / 0.08 ps at SS / TT / FF | r28, `make flush-edge-views` |
+| Sign-off of release 1.4, `signoff/fea_flush_edge.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_flush_edge: 29 passed** (release run from an empty build folder) | r29 |
+| Codewords tallied at line rate | 100% | 100% | r29 (bench) |
+| Trigger latency from a codeword's last bit at the pins | 24 ns | 14.5 ns | r29 (bench) |
+| Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +9.3 ps (core_clk, SS), hold +10.6 ps (core_clk, FF) | r29 |
+| core_clk skew and insertion over every sink, SS | 80 ps, 350 ps | 52.2 ps, 275.2 to 327.4 ps | r29, clock report |
+| rxclk_a and rxclk_b skew and insertion, SS | 80 ps, 350 ps | 29.3 ps and 197.7 ps (A), 37.1 ps and 197.9 ps (B) | r29, clock report |
+| Per-lane capture skew, SS and FF | 50 ps | 24.9 to 32.3 ps at SS, 16.2 to 21.8 ps at FF (`doc/capture_table_flush_edge.rst`) | r29, capture skew |
+| SLVT share | 32% | 19.1% | r29, layout report |
+| Static IR drop per rail | 2% (14 mV) | VDD 0.62% (4.37 mV), VSS 0.60% (4.20 mV) at 90.26 mW (sign-off); own grid analysis 0.69% and 1.03% at 115.0 mW | r29 |
+| Output port edges into 10 fF, SS/TT/FF | 100 ps | worst 76.0 ps (`rec_data[105]`) | r29 |
+| Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | exact, as the interface gives it | 752 of 752 runs pass; release 1.3's RTL fails 27 of 256 (`make sync-jitter-fails`, r28) | r29 |
+| Hand-off views | built and checked | models within 0.13 ps of the flat block; LEF equal to release 1.1's | r29, views check |
+| Cells | about 50,000 | 91,551 placed and routed (open, see below) | r29, layout report |
 
 ## What is closed and open
 
