@@ -293,3 +293,4 @@ include eco/port_slew/port_slew.mk
 include eco/eco.mk
 include eco/flush_edge/flush_edge.mk
 include tests/fifo_resets/fifo_resets.mk
+include tests/fifo_proof/fifo_proof.mk

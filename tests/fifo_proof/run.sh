@@ -1,0 +1,167 @@
+#!/bin/bash
+# Flag FIFO proof
+set -u
+cd "$(dirname "$0")/../.." || exit 2
+
+MODE=${1:-proof}
+FIFO_RTL=${FIFO_RTL:-build/eco/flush_edge/rtl}
+OUT=${FIFO_PROOF_OUT:-build/fifo_proof}
+JOBS=${JOBS:-4}
+TASK_SECONDS=${TASK_SECONDS:-2400}
+PROOF_TASKS=${PROOF_TASKS:-flush order lost due edge free full}
+SBY_FILE=tests/fifo_proof/fifo_proof.sby
+FIRST_FORM_PATCH=tests/cases/flush_edge_first_form.patch
+
+mkdir -p "$OUT"
+
+fail() {
+  echo "FIFO PROOF FAIL: $1"
+  exit 1
+}
+
+# Check the tools and the sources
+for tool in sby yosys yosys-abc yosys-smtbmc python3 patch timeout; do
+  command -v "$tool" > /dev/null || fail "no $tool on the PATH"
+done
+yosys -q -p "help read_slang" > /dev/null 2>&1 || fail "yosys has no read_slang command"
+for file in "$SBY_FILE" tests/fifo_proof/fifo_proof.sv tests/fifo_proof/sync_bit.sv tests/fifo_proof/reset_sync.sv \
+    tests/fifo_proof/trace.py; do
+  [ -f "$file" ] || fail "missing $file"
+done
+
+# Run one sby task and print its verdict as PASS, FAIL or another word
+run_task() {
+  local task=$1
+  local rtl=$2
+  local dir=$OUT/$task
+  local begin=$SECONDS
+  rm -rf "$dir"
+  FIFO_RTL=$rtl timeout "$TASK_SECONDS" sby -f -d "$dir" "$SBY_FILE" "$task" > "$OUT/$task.log" 2>&1
+  local rc=$?
+  local status
+  status=$(cat "$dir/status" 2>/dev/null | awk '{print $1}')
+  if [ "$rc" = 124 ]; then
+    status=TIMEOUT
+  elif [ -z "$status" ]; then
+    status=ERROR
+  fi
+  echo "$status $((SECONDS - begin))" > "$OUT/$task.verdict"
+}
+
+# Print the failed assertion and the step of a failed task
+failed_assertion() {
+  sed -n 's/.*summary: *failed assertion fifo_proof\.\([a-z_]*\) .* step \([0-9]*\)$/\1 \2/p' "$OUT/$1.log" | head -1
+}
+
+if [ "$MODE" = proof ]; then
+  for file in fea_pkg.sv flag_fifo.sv; do
+    [ -f "$FIFO_RTL/$file" ] || fail "missing $FIFO_RTL/$file (make flush-edge-rtl writes it)"
+  done
+  grep -q "wr_rst_next" "$FIFO_RTL/flag_fifo.sv" || fail "$FIFO_RTL/flag_fifo.sv has no wr_rst_next port"
+
+  # Run the proof tasks side by side
+  echo "proving the flag FIFO of $FIFO_RTL: tasks $PROOF_TASKS, $JOBS at a time, $TASK_SECONDS s each"
+  start=$SECONDS
+  export -f run_task
+  export OUT SBY_FILE TASK_SECONDS
+  for task in $PROOF_TASKS; do
+    echo "$task"
+  done | xargs -P "$JOBS" -I{} bash -c 'echo "  started {}"; run_task {} '"$FIFO_RTL"'; echo "  {}: $(cat '"$OUT"'/{}.verdict | awk "{print \$1 \" after \" \$2 \" s\"}")"'
+
+  # Judge every task; anything but PASS fails
+  status=0
+  echo "proof tasks, assertions and results"
+  for task in $PROOF_TASKS; do
+    read -r verdict seconds < "$OUT/$task.verdict" 2>/dev/null || { verdict=ERROR; seconds=0; }
+    kept=$(grep -o "c:[a-z_]*" <(grep "^$task: chformal" "$SBY_FILE") | sed 's/^c://' | grep -v '^$' | tr '\n' ' ')
+    printf '  %-10s %-8s %5s s  %s\n' "$task" "$verdict" "$seconds" "$kept"
+    if [ "$verdict" != PASS ]; then
+      status=1
+      [ "$verdict" = FAIL ] && echo "    failed: $(failed_assertion "$task"), see $OUT/$task.log"
+    fi
+  done
+  echo "took $((SECONDS - start)) s"
+  [ "$status" = 0 ] || fail "a proof task did not pass"
+  echo "FIFO PROOF PASS: every assertion holds on $FIFO_RTL"
+  exit 0
+fi
+
+if [ "$MODE" = margin ]; then
+  for file in fea_pkg.sv flag_fifo.sv; do
+    [ -f "$FIFO_RTL/$file" ] || fail "missing $FIFO_RTL/$file (make flush-edge-rtl writes it)"
+  done
+
+  # Shorten both resets' minimum low time from 16 edges to 12 and look for
+  # a failing trace
+  echo "searching the flag FIFO of $FIFO_RTL with 12-edge resets (margin)"
+  run_task margin "$FIFO_RTL"
+  read -r verdict seconds < "$OUT/margin.verdict"
+  if [ "$verdict" = PASS ]; then
+    echo "FIFO PROOF MARGIN: no failing trace within the task's depth with 12-edge resets, after $seconds s"
+    exit 0
+  fi
+  [ "$verdict" = FAIL ] || fail "the margin task ended $verdict (see $OUT/margin.log)"
+  read -r name step < <(failed_assertion margin)
+  [ -n "$name" ] || fail "the margin task failed on no named assertion (see $OUT/margin.log)"
+  echo "  failed on $name at step $step after $seconds s ($OUT/margin/engine_0/trace.vcd):"
+  python3 tests/fifo_proof/trace.py "$OUT/margin/engine_0/trace.vcd" --last "$step" --window "$step" | sed 's/^/  /'
+  echo "FIFO PROOF MARGIN: with 12-edge resets the FIFO fails $name; the interface's minimum is 16 edges"
+  exit 0
+fi
+
+[ "$MODE" = fails ] || fail "unknown mode $MODE"
+
+# Show a failing task's counterexample and check its assertion
+expect_failure() {
+  local task=$1
+  local rtl=$2
+  local expected=$3
+  local what=$4
+  echo "checking $what ($task)"
+  run_task "$task" "$rtl"
+  local verdict
+  read -r verdict _ < "$OUT/$task.verdict"
+  if [ "$verdict" != FAIL ]; then
+    echo "  expected a failure, got $verdict (see $OUT/$task.log)"
+    return 1
+  fi
+  local name step
+  read -r name step < <(failed_assertion "$task")
+  if ! echo " $expected " | grep -q " $name "; then
+    echo "  failed on $name at step $step, expected one of: $expected"
+    return 1
+  fi
+  echo "  failed on $name at step $step ($OUT/$task/engine_0/trace.vcd):"
+  python3 tests/fifo_proof/trace.py "$OUT/$task/engine_0/trace.vcd" --last "$step" | sed 's/^/  /'
+  return 0
+}
+
+status=0
+
+# Release 1.3's FIFO, the exact flush edge left out, must lose a word to a
+# late synchronizer
+for file in rtl/fea_pkg.sv rtl/flag_fifo.sv; do
+  [ -f "$file" ] || fail "missing $file"
+done
+expect_failure release13 rtl "flushed_before_hold" "release 1.3's FIFO in rtl/ against the flush properties" || status=1
+
+# It also takes a word at the edge where its reset starts
+expect_failure release13_edge rtl "no_write_at_flush_edge" "release 1.3's FIFO against the exact flush edge" || status=1
+
+# The first form of the fix reads stale slots after back-to-back quad resets
+[ -f "$FIRST_FORM_PATCH" ] || fail "missing $FIRST_FORM_PATCH"
+[ -f "$FIFO_RTL/flag_fifo.sv" ] || fail "missing $FIFO_RTL/flag_fifo.sv (make flush-edge-rtl writes it)"
+first_form=$OUT/first_form_rtl
+rm -rf "$first_form"
+mkdir -p "$first_form"
+cp -r "$FIFO_RTL" "$first_form/rtl"
+patch -s -p1 -d "$first_form" < "$FIRST_FORM_PATCH" || fail "$FIRST_FORM_PATCH does not apply to $FIFO_RTL"
+expect_failure first_form "$first_form/rtl" "first_only_when_due first_before_second" \
+  "the first form of the fix ($FIRST_FORM_PATCH)" || status=1
+
+if [ "$status" = 0 ]; then
+  echo "FIFO PROOF FAILS PASS: the proof rejects release 1.3's FIFO on the flush edge, and the first form of the fix"
+else
+  echo "FIFO PROOF FAILS FAIL: a known-bad FIFO was not rejected as expected"
+fi
+exit "$status"
