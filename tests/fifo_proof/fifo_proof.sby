@@ -2,12 +2,15 @@
 #
 # Each proof task keeps a few assertions, so that the tasks run side by
 # side. The engine is ABC's PDR, because it needs no hand-written
-# invariant. k-induction with smtbmc and z3 had not closed its induction
-# step at depth 60 after 25 minutes. PDR's CTG option (pdr -n -c) is left
-# off, because in this build it proved no_write_at_flush_edge on release
-# 1.3's FIFO, which BMC refutes at step 57, and it stopped on internal
-# assertions in other tasks. The failing tasks use ABC's bit-level BMC,
-# which finds the short traces in seconds.
+# invariant, after signal correspondence and a rewrite (scorr, dc2) that
+# merge equal registers and logic. Plain PDR left flushed_before_hold
+# undecided after two hours, and with scorr and dc2 ahead of it the proof
+# took 6,607 s. k-induction with smtbmc and z3 had not closed its
+# induction step at depth 60 after 25 minutes. PDR's CTG option
+# (pdr -n -c) is left off, because in this build it proved
+# no_write_at_flush_edge on release 1.3's FIFO, which BMC refutes at
+# step 57. The failing tasks use ABC's bit-level BMC, which finds the
+# short traces in seconds.
 
 [tasks]
 flush prove patched
@@ -28,7 +31,7 @@ bmc: mode bmc
 bmc: depth 120
 
 [engines]
-prove: abc pdr
+prove: abc scorr; dc2; pdr
 bmc: abc bmc3
 
 [script]

@@ -6,8 +6,8 @@ cd "$(dirname "$0")/../.." || exit 2
 MODE=${1:-proof}
 FIFO_RTL=${FIFO_RTL:-build/eco/flush_edge/rtl}
 OUT=${FIFO_PROOF_OUT:-build/fifo_proof}
-JOBS=${JOBS:-4}
-TASK_SECONDS=${TASK_SECONDS:-2400}
+JOBS=${JOBS:-7}
+TASK_SECONDS=${TASK_SECONDS:-9000}
 PROOF_TASKS=${PROOF_TASKS:-flush order lost due edge free full}
 SBY_FILE=tests/fifo_proof/fifo_proof.sby
 FIRST_FORM_PATCH=tests/cases/flush_edge_first_form.patch
