@@ -156,7 +156,8 @@ dropped on a full FIFO, a quad reset meeting a core reset in either order,
 a quad reset that ends while the core is held, a core reset alone, both
 minimum reset lengths and the first words after a reset, by hand and in
 a bench of the FIFO alone with randomly late synchronizers. The cases
-without a finding are listed in the run record (run r28).
+without a finding are listed in the run record (run r28). Row F5 was
+found later by the formal proof of the FIFO (run r30).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +192,8 @@ without a finding are listed in the run record (run r28).
      - The write pointer is zeroed only when ``wr_hold_q`` is high too, so
        the jump leaves one write edge after the delayed reset.
      - bench of the FIFO alone with short gaps between quad resets (run
-       r28); ``make sync-jitter`` on the patched copy
+       r28); ``make sync-jitter`` on the patched copy; ``make
+       fifo-proof-fails`` (run r30)
    * - F2
      - The argument needs the delayed reset to reach the read side's
        synchronizer no more than about 1 ns earlier, from its launch, than
@@ -216,3 +218,16 @@ without a finding are listed in the run record (run r28).
        the reset acts and that the core reads every word written. The
        visible edge is unchanged.
      - interface, "Resets"
+   * - F5
+     - With both resets' minimum low time cut from 16 edges to 12, a
+       reset can end while the FIFO's hold handshake is still crossing.
+       One side then zeroes its pointer after the other has left its
+       hold, and the read side reads a word twice or unwritten slots. In
+       one such trace the core reset pin is high for 1.5 ns between two
+       resets, which the interface allows.
+     - low
+     - None needed at the interface's 16 cycles, where no trace was found.
+       The margin is under four edges, so the minimum low times must not
+       be shortened.
+     - ``make fifo-proof-margin``; bounded model checking at 16 edges
+       (run r30)

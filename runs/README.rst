@@ -227,4 +227,5 @@ beside this file give the reports and what each run decided.
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
-sign-off), which are not flow runs and have no row above.
+sign-off), and ``r30_fifo_proof`` the formal proof of the flag FIFO.
+They are not flow runs and have no row above.

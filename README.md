@@ -101,6 +101,14 @@ Open:
   88 and 171 of 1 to 200, on releases 1.1 to 1.4). The interface gives
   only the lost word, the overflow flag and the pair not tallied.
   Listed in `signoff/pending` (`core_stop_overflow`).
+- The formal proof of the flag FIFO (`make fifo-proof`, run r30, about
+  2.5 hours) proves six of its eight assertions on release 1.4's FIFO,
+  the flush edge among them. The two on reordered and lost words are
+  undecided, so the proof fails and is listed in `signoff/pending`
+  (`fifo_proof`). It rejects release 1.3's FIFO and the fix's first form
+  (`make fifo-proof-fails`, in CI), and with 12-edge resets it finds a
+  failing trace, so the interface's 16 cycles leave a margin of under
+  four edges (`make fifo-proof-margin`).
 - DRT-1231. A detailed route that keeps the wires can stop at a scan flop's
   SE pin that the ECO never touched. The cause inside the router is not
   known, so the ECO steps route in sessions of their own and retry with
@@ -130,7 +138,9 @@ edge reader failing on a model without transition tables. For release
 1.4 it runs the bench on the patched copy through sign-off, a short
 `make sync-jitter` on it, `make sync-jitter-fails` (the script rejecting
 release 1.3's FIFO), and the FIFO reset bench with its failing case
-(`make flush-edge-ci`).
+(`make flush-edge-ci`). It ends with the formal proof of the flag FIFO
+rejecting release 1.3's FIFO and the fix's first form (`make
+fifo-proof-fails`).
 
 `make place` builds through detailed placement, `make final` through GDS,
 and `make ir` runs the grid analysis. `make signoff` rebuilds the design
@@ -151,8 +161,8 @@ rebuilt when the content of its inputs changes.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`)
-for synthesis, OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout, with
-the ASAP7 kit as installed.
+for synthesis, OpenROAD, Yosys, SymbiYosys with ABC, Verilator, Icarus
+Verilog and KLayout, with the ASAP7 kit as installed.
 
 ## Layout
 
@@ -168,4 +178,4 @@ the ASAP7 kit as installed.
 | `signoff/` | sign-off configurations, one for each release and ECO step, all including `fea.design.toml`, and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, review table, capture tables, release notes |
 | `runs/` | table of runs and a record of each deciding run |
-| `tests/` | test inputs, the four-state check, `sync_jitter/` (synchronizer resolution model) and `fifo_resets/` (reset bench of the flag FIFO) |
+| `tests/` | test inputs, the four-state check, `sync_jitter/` (synchronizer resolution model), `fifo_resets/` (reset bench of the flag FIFO) and `fifo_proof/` (formal proof of the flag FIFO) |
