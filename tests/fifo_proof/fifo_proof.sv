@@ -145,6 +145,10 @@ module fifo_proof
   // reordered or stale word shows up on one of these two, and the first
   // can be any word. The other 71 bits are left free and unchecked.
   //
+  // The first mark waits until both resets have acted. Before the quad
+  // reset acts, the write pointer still holds its power-up value, so no
+  // order can be promised for a word written then.
+  //
   // A word counts as delivered when rd_valid is high outside the core
   // reset, because the core's own logic takes no word while it is in
   // reset. A marked word is due from its acceptance until it is delivered
@@ -164,7 +168,7 @@ module fifo_proof
 
   always_comb begin
     assume (!(wr_word[0] && wr_word[1]));
-    if (!core_armed || first_taken)
+    if (!core_armed || !quad_armed || first_taken)
       assume (!wr_word[0]);
     if (!first_taken || second_taken)
       assume (!wr_word[1]);
@@ -248,5 +252,265 @@ module fifo_proof
       no_overflow: assert (!overflow);
     end
   end
+
+`ifdef INDUCTION
+  // Induction lemmas
+  //
+  // The proof is k-induction over 32 steps. Its induction step may start
+  // in any state that keeps every assertion for 32 steps, reachable or
+  // not, so the lemmas below describe the reachable states well enough
+  // that the properties follow. Each lemma is an assertion of the same
+  // proof, proved with the properties, and none is assumed. The ghost
+  // registers they use only observe the design.
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] to_binary(input logic [3:0] value);
+    to_binary[3] = value[3];
+    to_binary[2] = to_binary[3] ^ value[2];
+    to_binary[1] = to_binary[2] ^ value[1];
+    to_binary[0] = to_binary[1] ^ value[0];
+  endfunction
+
+  // Pin history
+  logic quad_pin_released = 1'b0;
+  logic core_pin_released = 1'b0;
+  logic past_power_up;
+
+  always_ff @(posedge step) begin
+    if (wr_rst_n)
+      quad_pin_released <= 1'b1;
+    if (rd_rst_n)
+      core_pin_released <= 1'b1;
+  end
+
+  assign past_power_up = core_pin_released || quad_pin_released || core_low_edges >= 5'd12;
+
+  // Count the edges of each synchronized reset, high and low
+  logic [4:0] core_reset_edges = '0;
+  logic [4:0] quad_reset_edges = '0;
+  logic [3:0] core_free_edges = '0;
+  logic [3:0] quad_free_edges = '0;
+  logic       core_reset_long = 1'b0;
+  logic       quad_reset_long = 1'b0;
+
+  always_ff @(posedge step) begin
+    if (rd_fire) begin
+      core_reset_edges <= !rd_rst ? 5'd0 : core_reset_edges == 5'd31 ? core_reset_edges : core_reset_edges + 5'd1;
+      core_free_edges <= rd_rst ? 4'd0 : core_free_edges == 4'd15 ? core_free_edges : core_free_edges + 4'd1;
+      if (rd_rst)
+        core_reset_long <= core_reset_edges >= 5'd13;
+    end
+    if (wr_fire) begin
+      quad_reset_edges <= !wr_rst ? 5'd0 : quad_reset_edges == 5'd31 ? quad_reset_edges : quad_reset_edges + 5'd1;
+      quad_free_edges <= wr_rst ? 4'd0 : quad_free_edges == 4'd15 ? quad_free_edges : quad_free_edges + 4'd1;
+      if (wr_rst)
+        quad_reset_long <= quad_reset_edges >= 5'd13;
+    end
+  end
+
+  // Follow the pointer jumps to zero
+  //
+  // A pointer set by a zeroing after power-up is a real pointer. A jump
+  // of one pointer leaves the other in the old range until it jumps too,
+  // and old_write_end keeps where the old range ended.
+  logic       write_zeroing;
+  logic       read_zeroing;
+  logic       write_pointer_set = 1'b0;
+  logic       read_pointer_set = 1'b0;
+  logic       write_jumped = 1'b0;
+  logic       read_jumped = 1'b0;
+  logic [3:0] old_write_end;
+
+  assign write_zeroing = wr_fire && dut.wr_hold && dut.wr_hold_q && dut.rd_hold_seen;
+  assign read_zeroing = rd_fire && dut.rd_hold && dut.wr_hold_seen;
+
+  always_ff @(posedge step) begin
+    if (write_zeroing && past_power_up)
+      write_pointer_set <= 1'b1;
+    if (read_zeroing && past_power_up)
+      read_pointer_set <= 1'b1;
+
+    if (write_zeroing && read_zeroing) begin
+      write_jumped <= 1'b0;
+      read_jumped <= 1'b0;
+    end else if (write_zeroing && read_jumped) begin
+      read_jumped <= 1'b0;
+    end else if (write_zeroing && dut.wr_bin != 0) begin
+      if (!write_jumped) begin
+        write_jumped <= 1'b1;
+        old_write_end <= dut.wr_bin;
+      end
+    end else if (read_zeroing) begin
+      if (write_jumped)
+        write_jumped <= 1'b0;
+      else if (dut.rd_bin != 0 && dut.wr_bin != 0)
+        read_jumped <= 1'b1;
+    end
+  end
+
+  // Keep each Gray pointer at the edges its synchronizers sample
+  logic [3:0] write_gray_1;
+  logic [3:0] write_gray_2;
+  logic [3:0] write_gray_3;
+  logic [3:0] read_gray_core;
+  logic [3:0] read_gray_now_1;
+  logic [3:0] read_gray_before_1;
+  logic [3:0] read_gray_now_2;
+  logic [3:0] read_gray_before_2;
+  logic [3:0] write_seen;
+  logic [3:0] read_seen;
+
+  always_ff @(posedge step) begin
+    if (rd_fire) begin
+      write_gray_1 <= dut.wr_gray;
+      write_gray_2 <= write_gray_1;
+      write_gray_3 <= write_gray_2;
+      read_gray_core <= dut.rd_gray;
+    end
+    if (wr_fire) begin
+      read_gray_now_1 <= dut.rd_gray;
+      read_gray_before_1 <= read_gray_core;
+      read_gray_now_2 <= read_gray_now_1;
+      read_gray_before_2 <= read_gray_before_1;
+    end
+  end
+
+  assign write_seen = to_binary(dut.wr_gray_seen);
+  assign read_seen = to_binary(dut.rd_gray_seen);
+
+  // Follow the slots of the marked words
+  logic [3:0] first_slot;
+  logic [3:0] second_slot;
+  logic       first_read;
+  logic       second_read;
+  logic [3:0] occupancy;
+  logic [3:0] first_offset;
+  logic [3:0] second_offset;
+  logic       quiet;
+
+  always_ff @(posedge step) begin
+    if (accept_first) begin
+      first_slot <= dut.wr_bin;
+      first_read <= 1'b0;
+    end else if (rd_fire && dut.read && dut.rd_bin == first_slot) begin
+      first_read <= 1'b1;
+    end
+    if (accept_second) begin
+      second_slot <= dut.wr_bin;
+      second_read <= 1'b0;
+    end else if (rd_fire && dut.read && dut.rd_bin == second_slot) begin
+      second_read <= 1'b1;
+    end
+  end
+
+  assign occupancy = dut.wr_bin - dut.rd_bin;
+  assign first_offset = first_slot - dut.rd_bin;
+  assign second_offset = second_slot - dut.rd_bin;
+  assign quiet = write_pointer_set && read_pointer_set && !dut.wr_hold && !dut.wr_hold_q && !dut.rd_hold && !dut.rd_hold_q
+                 && !dut.wr_hold_seen && !dut.rd_hold_seen;
+
+  always_comb begin
+    // pins and power-up
+    lemma_quad_pin: assert (quad_pin_released || !quad_pin_last);
+    lemma_core_pin: assert (core_pin_released || !core_pin_last);
+    lemma_started: assert (started || (!quad_pin_released && !core_pin_released));
+    lemma_quad_count: assert (quad_low_edges <= 5'(MIN_LOW_EDGES));
+    lemma_core_count: assert (core_low_edges <= 5'(MIN_LOW_EDGES));
+    lemma_power_up_counts: assert (core_pin_released || quad_pin_released || 6'(quad_low_edges) <= 6'(core_low_edges) + 6'd1);
+    lemma_quad_armed: assert (quad_armed || (!quad_pin_released && quad_low_edges < 5'd8));
+    lemma_core_armed: assert (core_armed || (!core_pin_released && core_low_edges < 5'd8));
+    lemma_quad_reset_on: assert (quad_low_edges < 5'd4 || (u_quad_reset.rst && !u_quad_reset.held && !u_quad_reset.meta && !u_quad_reset.earlier));
+    lemma_core_reset_on: assert (core_low_edges < 5'd4 || (u_core_reset.rst && !u_core_reset.held && !u_core_reset.meta && !u_core_reset.earlier));
+
+    // reset pulses
+    lemma_core_pulse: assert (!(started && rd_rst && core_reset_edges < 5'd10) || (!rd_rst_n && !core_pin_last && core_low_edges >= core_reset_edges + (core_pin_released ? 5'd2 : 5'd0)));
+    lemma_quad_pulse: assert (!(started && wr_rst && quad_reset_edges < 5'd10) || (!wr_rst_n && !quad_pin_last && quad_low_edges >= quad_reset_edges + (quad_pin_released ? 5'd2 : 5'd0)));
+    lemma_core_gap: assert (rd_rst_n || 6'(core_low_edges) <= 6'(core_reset_edges) + 6'd4);
+    lemma_quad_gap: assert (wr_rst_n || 6'(quad_low_edges) <= 6'(quad_reset_edges) + 6'd4);
+    lemma_core_release: assert (!(past_power_up && rd_rst && (rd_rst_n || core_pin_last || u_core_reset.meta)) || core_reset_edges >= 5'd12);
+    lemma_core_release_late: assert (!(past_power_up && rd_rst && u_core_reset.held) || core_reset_edges >= 5'd13);
+    lemma_quad_release: assert (!(past_power_up && wr_rst && (wr_rst_n || quad_pin_last || u_quad_reset.meta)) || quad_reset_edges >= 5'd12);
+    lemma_quad_release_late: assert (!(past_power_up && wr_rst && u_quad_reset.held) || quad_reset_edges >= 5'd13);
+    lemma_core_fell: assert (!(past_power_up && !rd_rst) || core_reset_edges == 5'd0 || core_reset_edges >= 5'd14);
+    lemma_quad_fell: assert (!(past_power_up && !wr_rst) || quad_reset_edges == 5'd0 || quad_reset_edges >= 5'd14);
+    lemma_core_long: assert (!(past_power_up && rd_rst && core_reset_edges >= 5'd14) || core_reset_long);
+    lemma_quad_long: assert (!(past_power_up && wr_rst && quad_reset_edges >= 5'd14) || quad_reset_long);
+    lemma_core_fell_long: assert (!(past_power_up && !rd_rst && core_free_edges < 4'd15) || core_reset_long);
+    lemma_quad_fell_long: assert (!(past_power_up && !wr_rst && quad_free_edges < 4'd15) || quad_reset_long);
+
+    // reset synchronizers
+    lemma_core_seen: assert (!(rd_rst && core_reset_edges >= 5'd7) || (dut.u_rd_rst_sync.d == 1'b1 && dut.u_rd_rst_sync.input_steps >= 4'd11));
+    lemma_quad_seen: assert (!(wr_rst && quad_reset_edges >= 5'd6) || (dut.wr_rst_q && dut.u_wr_rst_sync.input_steps >= 4'd11));
+    lemma_core_seen_low: assert (!(past_power_up && !rd_rst && core_free_edges >= 4'd6) || (dut.u_rd_rst_sync.d == 1'b0 && dut.u_rd_rst_sync.input_steps >= 4'd11));
+    lemma_quad_seen_low: assert (!(past_power_up && !wr_rst && quad_free_edges >= 4'd6) || (dut.u_wr_rst_sync.d == 1'b0 && dut.u_wr_rst_sync.input_steps >= 4'd11));
+    lemma_quad_delayed_low: assert (!(past_power_up && !wr_rst && quad_free_edges >= 4'd1) || !dut.wr_rst_q);
+    lemma_quad_delayed_high: assert (!(past_power_up && wr_rst && quad_reset_edges >= 5'd1) || dut.wr_rst_q);
+
+    // pointers
+    lemma_pointers_set_early: assert (!(core_pin_released || quad_pin_released || core_low_edges == 5'd16) || (write_pointer_set && read_pointer_set));
+    lemma_wr_gray: assert (!write_pointer_set || dut.wr_gray == to_gray(dut.wr_bin));
+    lemma_rd_gray: assert (!read_pointer_set || dut.rd_gray == to_gray(dut.rd_bin));
+    lemma_quad_zero: assert (!(past_power_up && quad_reset_edges >= 5'd10) || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
+    lemma_core_zero: assert (!(past_power_up && core_reset_edges >= 5'd13) || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
+    lemma_core_tail: assert (!(past_power_up && core_reset_long && !rd_rst && core_free_edges < 4'd8 && !write_jumped && !read_jumped) || (dut.wr_bin <= 4'd4 && dut.rd_bin <= dut.wr_bin));
+    lemma_quad_tail: assert (!(past_power_up && quad_reset_long && !wr_rst && quad_free_edges < 4'd8 && !write_jumped && !read_jumped) || (dut.wr_bin <= 4'd8 && dut.rd_bin <= dut.wr_bin));
+    lemma_region: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped) || occupancy <= 4'd8);
+    lemma_write_jumped: assert (!(write_pointer_set && read_pointer_set && write_jumped) || (dut.wr_bin == 0 && 4'(old_write_end - dut.rd_bin) <= 4'd8));
+    lemma_read_jumped: assert (!(write_pointer_set && read_pointer_set && read_jumped) || (dut.rd_bin == 0 && dut.rd_hold));
+    lemma_write_jumped_held: assert (!(past_power_up && write_jumped) || dut.wr_hold || dut.rd_hold);
+    lemma_read_jumped_held: assert (!(past_power_up && read_jumped) || dut.wr_hold || dut.rd_hold);
+    lemma_one_jumped: assert (!(write_jumped && read_jumped));
+    lemma_wr_view: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped && !dut.wr_hold) || (4'(dut.wr_bin - read_seen) <= 4'd8 && 4'(dut.rd_bin - read_seen) <= 4'(dut.wr_bin - read_seen)));
+    lemma_rd_view: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped && !dut.rd_hold) || (4'(write_seen - dut.rd_bin) <= 4'(dut.wr_bin - dut.rd_bin)));
+    if (past_power_up) begin
+      lemma_write_seen_bits: assert (((dut.wr_gray_seen ^ write_gray_2) & (dut.wr_gray_seen ^ write_gray_3)) == 4'd0);
+      lemma_read_seen_bits: assert (((dut.rd_gray_seen ^ read_gray_now_2) & (dut.rd_gray_seen ^ read_gray_before_2)) == 4'd0);
+    end
+
+    // marked words
+    lemma_taken: assert (!first_taken || (quad_armed && core_armed));
+    lemma_second_taken: assert (!second_taken || first_taken);
+    lemma_first_due_taken: assert (!first_due || first_taken);
+    lemma_second_due_taken: assert (!second_due || second_taken);
+    lemma_out_first: assert (!(write_pointer_set && read_pointer_set && rd_valid && rd_word[0]) || (first_due && first_read) || rd_rst);
+    lemma_out_second: assert (!(write_pointer_set && read_pointer_set && rd_valid && rd_word[1]) || (second_due && second_read) || rd_rst);
+    if (first_due || second_due) begin
+      lemma_pointers_set: assert (write_pointer_set && read_pointer_set);
+    end
+    if (first_due && !first_read) begin
+      lemma_first_stored: assert (dut.storage[first_slot[2:0]][0]);
+      lemma_first_inside: assert (first_offset < occupancy);
+    end
+    if (first_due && first_read) begin
+      lemma_first_out: assert (rd_valid && rd_word[0]);
+    end
+    if (first_due && !first_read && second_due && !second_read) begin
+      lemma_second_stored: assert (dut.storage[second_slot[2:0]][1]);
+      lemma_second_inside: assert (second_offset < occupancy);
+    end
+    if (first_due && second_due) begin
+      lemma_second_after: assert (!first_read ? (!second_read && first_offset < second_offset) : 1'b1);
+    end
+    if (first_due && second_due && second_read) begin
+      lemma_second_out: assert (rd_valid && rd_word[1]);
+    end
+  end
+
+  // No mark in any other slot in use
+  for (genvar i = 0; i < 8; i++) begin : g_slot
+    logic [3:0] slot;
+    assign slot = dut.rd_bin + 4'(i);
+    always_comb begin
+      if (quiet && 4'(i) < occupancy) begin
+        if (!(first_due && !first_read && slot == first_slot))
+          lemma_unmarked_first: assert (!dut.storage[slot[2:0]][0]);
+        if (!(second_due && !second_read && slot == second_slot))
+          lemma_unmarked_second: assert (!dut.storage[slot[2:0]][1]);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -6,9 +6,9 @@ cd "$(dirname "$0")/../.." || exit 2
 MODE=${1:-proof}
 FIFO_RTL=${FIFO_RTL:-build/eco/flush_edge/rtl}
 OUT=${FIFO_PROOF_OUT:-build/fifo_proof}
-JOBS=${JOBS:-7}
-TASK_SECONDS=${TASK_SECONDS:-9000}
-PROOF_TASKS=${PROOF_TASKS:-flush order lost due edge free full}
+TASK_SECONDS=${TASK_SECONDS:-1800}
+PROPERTIES="first_only_when_due first_before_second no_word_lost flushed_before_hold no_write_at_flush_edge
+  no_write_in_reset write_when_free no_overflow"
 SBY_FILE=tests/fifo_proof/fifo_proof.sby
 FIRST_FORM_PATCH=tests/cases/flush_edge_first_form.patch
 
@@ -20,7 +20,7 @@ fail() {
 }
 
 # Check the tools and the sources
-for tool in sby yosys yosys-abc yosys-smtbmc python3 patch timeout; do
+for tool in sby yosys yosys-abc yosys-smtbmc yices-smt2 python3 patch timeout; do
   command -v "$tool" > /dev/null || fail "no $tool on the PATH"
 done
 yosys -q -p "help read_slang" > /dev/null 2>&1 || fail "yosys has no read_slang command"
@@ -33,10 +33,11 @@ done
 run_task() {
   local task=$1
   local rtl=$2
-  local dir=$OUT/$task
+  local name=${3:-$1}
+  local dir=$OUT/$name
   local begin=$SECONDS
   rm -rf "$dir"
-  FIFO_RTL=$rtl timeout "$TASK_SECONDS" sby -f -d "$dir" "$SBY_FILE" "$task" > "$OUT/$task.log" 2>&1
+  FIFO_RTL=$rtl timeout "$TASK_SECONDS" sby -f -d "$dir" "$SBY_FILE" "$task" > "$OUT/$name.log" 2>&1
   local rc=$?
   local status
   status=$(cat "$dir/status" 2>/dev/null | awk '{print $1}')
@@ -45,7 +46,7 @@ run_task() {
   elif [ -z "$status" ]; then
     status=ERROR
   fi
-  echo "$status $((SECONDS - begin))" > "$OUT/$task.verdict"
+  echo "$status $((SECONDS - begin))" > "$OUT/$name.verdict"
 }
 
 # Print the failed assertion and the step of a failed task
@@ -59,30 +60,19 @@ if [ "$MODE" = proof ]; then
   done
   grep -q "wr_rst_next" "$FIFO_RTL/flag_fifo.sv" || fail "$FIFO_RTL/flag_fifo.sv has no wr_rst_next port"
 
-  # Run the proof tasks side by side
-  echo "proving the flag FIFO of $FIFO_RTL: tasks $PROOF_TASKS, $JOBS at a time, $TASK_SECONDS s each"
-  start=$SECONDS
-  export -f run_task
-  export OUT SBY_FILE TASK_SECONDS
-  for task in $PROOF_TASKS; do
-    echo "$task"
-  done | xargs -P "$JOBS" -I{} bash -c 'echo "  started {}"; run_task {} '"$FIFO_RTL"'; echo "  {}: $(cat '"$OUT"'/{}.verdict | awk "{print \$1 \" after \" \$2 \" s\"}")"'
-
-  # Judge every task; anything but PASS fails
-  status=0
-  echo "proof tasks, assertions and results"
-  for task in $PROOF_TASKS; do
-    read -r verdict seconds < "$OUT/$task.verdict" 2>/dev/null || { verdict=ERROR; seconds=0; }
-    kept=$(grep -o "c:[a-z_]*" <(grep "^$task: chformal" "$SBY_FILE") | sed 's/^c://' | grep -v '^$' | tr '\n' ' ')
-    printf '  %-10s %-8s %5s s  %s\n' "$task" "$verdict" "$seconds" "$kept"
-    if [ "$verdict" != PASS ]; then
-      status=1
-      [ "$verdict" = FAIL ] && echo "    failed: $(failed_assertion "$task"), see $OUT/$task.log"
-    fi
+  # Prove the eight properties and the lemmas by k-induction
+  echo "proving the flag FIFO of $FIFO_RTL by k-induction over 32 steps"
+  run_task induction "$FIFO_RTL"
+  read -r verdict seconds < "$OUT/induction.verdict"
+  grep -q "successful proof by k-induction" "$OUT/induction.log" || verdict="$verdict (no k-induction success line)"
+  assertions=$(grep -c "yosys-smt2-assert" "$OUT/induction/model/design_smt2.smt2" 2>/dev/null)
+  echo "  induction: $verdict after $seconds s, ${assertions:-no} assertions in the model"
+  for property in $PROPERTIES; do
+    grep -q "yosys-smt2-assert .* $property\b" "$OUT/induction/model/design_smt2.smt2" 2>/dev/null \
+      || fail "the proof has no assertion $property"
   done
-  echo "took $((SECONDS - start)) s"
-  [ "$status" = 0 ] || fail "a proof task did not pass"
-  echo "FIFO PROOF PASS: every assertion holds on $FIFO_RTL"
+  [ "$verdict" = PASS ] || fail "the k-induction proof ended $verdict (see $OUT/induction.log)"
+  echo "FIFO PROOF PASS: all eight properties and the lemmas hold on $FIFO_RTL"
   exit 0
 fi
 
@@ -158,6 +148,18 @@ cp -r "$FIFO_RTL" "$first_form/rtl"
 patch -s -p1 -d "$first_form" < "$FIRST_FORM_PATCH" || fail "$FIRST_FORM_PATCH does not apply to $FIFO_RTL"
 expect_failure first_form "$first_form/rtl" "first_only_when_due first_before_second" \
   "the first form of the fix ($FIRST_FORM_PATCH)" || status=1
+
+# The k-induction proof must not close on the first form either
+echo "checking the k-induction proof on the first form of the fix (induction)"
+run_task induction "$first_form/rtl" first_form_induction
+read -r verdict seconds < "$OUT/first_form_induction.verdict"
+failed=$(sed -n 's/.*summary: *failed assertion fifo_proof\.\([a-z_.]*\) .*/\1/p' "$OUT/first_form_induction.log" | head -1)
+if [ "$verdict" = PASS ] || [ -z "$failed" ]; then
+  echo "  expected the proof to fail, got $verdict (see $OUT/first_form_induction.log)"
+  status=1
+else
+  echo "  $verdict after $seconds s: the induction step fails at $failed"
+fi
 
 if [ "$status" = 0 ]; then
   echo "FIFO PROOF FAILS PASS: the proof rejects release 1.3's FIFO on the flush edge, and the first form of the fix"

@@ -26,4 +26,23 @@ module sync_bit (
     q <= meta;
   end
 
+`ifdef INDUCTION
+  // Steps since the input last changed
+  logic       input_last;
+  logic [3:0] input_steps = '0;
+
+  always_ff @(posedge fifo_proof.step) begin
+    input_last <= d;
+    if (d != input_last)
+      input_steps <= '0;
+    else if (input_steps != 4'd15)
+      input_steps <= input_steps + 4'd1;
+  end
+
+  always_comb begin
+    if (d == input_last && input_steps >= 4'd11)
+      sync_settled: assert (earlier == d && meta == d && q == d);
+  end
+`endif
+
 endmodule
