@@ -193,7 +193,8 @@ found later by the formal proof of the FIFO (run r30).
        the jump leaves one write edge after the delayed reset.
      - bench of the FIFO alone with short gaps between quad resets (run
        r28); ``make sync-jitter`` on the patched copy; ``make
-       fifo-proof-fails`` (run r30)
+       fifo-proof-fails`` (runs r30 and r31); ``make fifo-proof`` (run
+       r31)
    * - F2
      - The argument needs the delayed reset to reach the read side's
        synchronizer no more than about 1 ns earlier, from its launch, than
@@ -229,5 +230,5 @@ found later by the formal proof of the FIFO (run r30).
      - None needed at the interface's 16 cycles, where no trace was found.
        The margin is under four edges, so the minimum low times must not
        be shortened.
-     - ``make fifo-proof-margin``; bounded model checking at 16 edges
-       (run r30)
+     - ``make fifo-proof-margin`` (runs r30 and r31); ``make
+       fifo-proof`` proves the FIFO at 16 edges (run r31)

@@ -115,6 +115,10 @@ run equals run r28's.
      - every word written before a quad reset read once, in order
      - 2,400 of 2,400 runs; the fix's first form fails 175 (stale words)
      - r28
+   * - Formal proof of the flag FIFO, every synchronizer free to resolve one edge late (``make fifo-proof``)
+     - all eight properties proved
+     - 8 of 8, k-induction over 32 steps in 117 s; release 1.3's FIFO and the fix's first form rejected (``make fifo-proof-fails``)
+     - r31
    * - Nets with new wires (ECO target)
      - under 1% (about 500)
      - 31: 29 rewired (4 new), 2 moved by the router's repair; 0 router markers, no DRT-1231

@@ -227,5 +227,6 @@ beside this file give the reports and what each run decided.
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
-sign-off), and ``r30_fifo_proof`` the formal proof of the flag FIFO.
-They are not flow runs and have no row above.
+sign-off), and ``r30_fifo_proof`` and ``r31_fifo_induction`` the formal
+proof of the flag FIFO, first by PDR (six of eight properties) and then by
+k-induction (all eight). They are not flow runs and have no row above.

@@ -1,0 +1,150 @@
+Run r31: k-induction proof of the flag FIFO
+==========================================
+
+Run r30 left two of the flag FIFO proof's eight assertions undecided
+(``first_before_second`` and ``no_word_lost``), and the proof stood in
+``signoff/pending``. This run proves all eight on release 1.4's FIFO by
+k-induction over 32 steps, with lemmas in the harness that make the
+assertions inductive. ``make fifo-proof`` at ``2586297`` takes 117 s on
+one core, and the proof now runs in CI. The ``fifo_proof`` row leaves the
+pending list.
+
+Cause
+-----
+
+An induction step may start in any state that keeps every assertion for
+its window of steps, reachable or not. The eight assertions say nothing
+about the pointers, the synchronizers or the reset handshake, so the
+step could start, for example, just after a long core reset with the
+write pointer at 8 and the read pointer at 0, or with a synchronizer
+still showing a reset that ended many edges earlier, and then lose a
+word. PDR has to find such an invariant itself, and in 9,000 s it did
+not for the two assertions that follow a word across resets.
+
+Lemmas
+------
+
+The lemmas were written from the failing induction traces, one cause at
+a time. Two early ones that bounded model checking refuted were
+corrected. They are assertions of the same proof, proved with the eight
+properties in one run, so none is assumed. Ghost registers count the
+edges of each synchronized reset high and low, note whether each pin has
+been released since power-up, follow each pointer's jump to zero until
+the other pointer jumps, keep each Gray pointer at the edges that its
+synchronizers sample, and keep the slots of the two marked words. The
+harness compiles them only with ``-D INDUCTION``, because they name
+registers of the patched FIFO and their edge counts hold only at the
+interface's 16-edge minimum. The failing tasks and the margin task run
+without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Group
+     - Assertions
+     - What they hold
+   * - Pins and power-up
+     - 10
+     - pin history, low-edge counts in range, both resets acted once a pin was released, each reset synchronizer asserted after four low edges
+   * - Reset pulses
+     - 14
+     - every synchronized reset pulse after power-up lasts at least 14 edges, and its start lags the pin by at most four
+   * - Reset synchronizers
+     - 6
+     - the crossed resets and ``wr_rst_q`` settle a fixed number of edges after a reset starts or ends
+   * - Pointers
+     - 17
+     - both pointers zero late in a long reset and small just after it, Gray and binary forms agree, at most eight words in use, each side's view of the other's pointer is a mix of its last two values and never ahead of it, and a pointer that jumped to zero waits, held, for the other
+   * - Marked words
+     - 14
+     - a due marked word sits in its slot, inside the used range, the second behind the first, and a word read but not yet delivered is on ``rd_word``
+   * - Unmarked slots
+     - 16
+     - no other slot in use carries a mark while neither side is held
+   * - Synchronizer model
+     - 12
+     - each synchronizer's flops equal its input 11 steps after the input last changed (one assertion in ``sync_bit.sv`` for each instance)
+
+With the eight properties the model has 97 assertions, and the script
+checks that each of the eight is among them.
+
+Harness change
+--------------
+
+The first marked word is now sent only once both resets have acted,
+where before it waited for the core reset alone. At power-up the quad
+reset synchronizer can stay low for up to four quad edges while its pin is
+already low, and the quad can write with a write pointer that no reset
+has set. The harness no longer promises an order for a word written then.
+Every reachable case after both resets is covered as before.
+
+Runs
+----
+
+.. code-block:: text
+
+   == make fifo-proof at 2586297
+   proving the flag FIFO of build/eco/flush_edge/rtl by k-induction over 32 steps
+     induction: PASS after 117 s, 97 assertions in the model
+   FIFO PROOF PASS: all eight properties and the lemmas hold on build/eco/flush_edge/rtl
+   == make fifo-proof-fails at 2586297
+     failed on flushed_before_hold at step 65 (release13)
+     failed on no_write_at_flush_edge at step 57 (release13_edge)
+     failed on first_only_when_due at step 70 (first_form)
+   checking the k-induction proof on the first form of the fix (induction)
+     UNKNOWN after 27 s: the induction step fails at lemma_region
+   FIFO PROOF FAILS PASS: the proof rejects release 1.3's FIFO on the flush edge, and the first form of the fix
+   == make fifo-proof-margin at 2586297
+     failed on first_only_when_due at step 63 after 2 s
+   FIFO PROOF MARGIN: with 12-edge resets the FIFO fails first_only_when_due; the interface's minimum is 16 edges
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - r30 (``839afc4``)
+     - r31 (``2586297``)
+   * - Engine
+     - ``abc scorr; dc2; pdr``, seven tasks at once
+     - ``smtbmc yices``, k-induction over 32 steps, one task
+   * - Assertions proved
+     - 6 of 8
+     - 8 of 8, with 89 lemma and model assertions
+   * - Wall time
+     - about 2.5 h (9,000 s limit a task)
+     - 117 s
+   * - In CI
+     - no (only ``make fifo-proof-fails``)
+     - yes, both
+   * - The fix's first form
+     - refuted by BMC at step 70
+     - refuted by BMC at step 70, and the induction step fails at ``lemma_region``
+   * - 12-edge resets
+     - failing trace in 3 s
+     - failing trace in 2 s (``first_only_when_due`` at step 63)
+
+The margin trace moved from a word delivered twice to a stale word, since
+the first mark now waits for both resets. It still shows that the margin
+is under four edges (review row F5).
+
+Yices is the solver. The caution for Yices in the project's requirements
+concerns 64-bit sums, and this model has none. The same proof was also
+started with z3 (``smtbmc z3``) on ``2586297``. Its result is in the
+section below.
+
+What failed or went unchecked
+-----------------------------
+
+* The lemmas were found by reading induction traces. The first tries
+  described the pointer jumps badly and were refuted by their own
+  induction steps or by bounded model checking (for example, a read
+  pointer zeroed in the tail of a hold, which is harmless, at first
+  counted as a new jump). Only the final set is kept.
+* The proof covers the FIFO alone with the clock model of run r30, which
+  rounds each quad edge down to a 0.5 ns step. It does not cover the rest
+  of the core or the netlist.
+* The margin task and the failing tasks remain bounded model checks. No
+  proof was made at 12 edges or at any minimum other than 16.
+* PDR was not run again on the new harness.

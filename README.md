@@ -42,7 +42,8 @@ metal only, from eight spare cells (`eco/flush_edge/`, record
 the erratum are in the *Release notes* (`doc/releases.rst`).
 
 The figures below come from the release run r29 at `73ccf2d`, and equal
-those of the recorded run r28. Power, IR drop and paths through the SRAMs
+those of the recorded run r28, except the FIFO proof's, which come from
+run r31 at `2586297`. Power, IR drop and paths through the SRAMs
 rest on typical-only SRAM views and are estimates. The ECO's own figures
 (frozen items, rerouted nets, equivalence) are in the release notes.
 
@@ -59,6 +60,7 @@ rest on typical-only SRAM views and are estimates. The ECO's own figures
 | Static IR drop per rail | 2% (14 mV) | VDD 0.62% (4.37 mV), VSS 0.60% (4.20 mV) at 90.26 mW (sign-off); own grid analysis 0.69% and 1.03% at 115.0 mW | r29 |
 | Output port edges into 10 fF, SS/TT/FF | 100 ps | worst 76.0 ps (`rec_data[105]`) | r29 |
 | Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | exact, as the interface gives it | 752 of 752 runs pass; release 1.3's RTL fails 27 of 256 (`make sync-jitter-fails`, r28) | r29 |
+| Formal proof of the flag FIFO, every synchronizer free to resolve one edge late (`make fifo-proof`) | all eight properties proved | 8 of 8, k-induction over 32 steps in 117 s at `2586297` | r31 |
 | Hand-off views | built and checked | models within 0.13 ps of the flat block; LEF equal to release 1.1's | r29, views check |
 | Cells | about 50,000 | 91,551 placed and routed (open, see below) | r29, layout report |
 
@@ -92,6 +94,13 @@ Closed:
   flush edge over offsets, phases and seeds. It fails on release 1.3's RTL
   and passes on release 1.4's (run r28). `make fifo-resets` drives the
   FIFO alone through random quad and core resets.
+- Formal proof of the flag FIFO (`make fifo-proof`, run r31): k-induction
+  over 32 steps proves all eight of its properties on release 1.4's FIFO
+  in 117 s, with every synchronizer free to resolve a change one edge
+  late. It rejects release 1.3's FIFO and the fix's first form (`make
+  fifo-proof-fails`). With the resets' minimum low time cut from 16
+  edges to 12 it finds a failing trace, so the margin is under four
+  edges (`make fifo-proof-margin`, review row F5).
 
 Open:
 - After a flag FIFO overflow, which the specified clocks never allow, a
@@ -101,14 +110,6 @@ Open:
   88 and 171 of 1 to 200, on releases 1.1 to 1.4). The interface gives
   only the lost word, the overflow flag and the pair not tallied.
   Listed in `signoff/pending` (`core_stop_overflow`).
-- The formal proof of the flag FIFO (`make fifo-proof`, run r30, about
-  2.5 hours) proves six of its eight assertions on release 1.4's FIFO,
-  the flush edge among them. The two on reordered and lost words are
-  undecided, so the proof fails and is listed in `signoff/pending`
-  (`fifo_proof`). It rejects release 1.3's FIFO and the fix's first form
-  (`make fifo-proof-fails`, in CI), and with 12-edge resets it finds a
-  failing trace, so the interface's 16 cycles leave a margin of under
-  four edges (`make fifo-proof-margin`).
 - DRT-1231. A detailed route that keeps the wires can stop at a scan flop's
   SE pin that the ECO never touched. The cause inside the router is not
   known, so the ECO steps route in sessions of their own and retry with
@@ -139,8 +140,8 @@ edge reader failing on a model without transition tables. For release
 `make sync-jitter` on it, `make sync-jitter-fails` (the script rejecting
 release 1.3's FIFO), and the FIFO reset bench with its failing case
 (`make flush-edge-ci`). It ends with the formal proof of the flag FIFO
-rejecting release 1.3's FIFO and the fix's first form (`make
-fifo-proof-fails`).
+(`make fifo-proof`) and the proof rejecting release 1.3's FIFO and the
+fix's first form (`make fifo-proof-fails`).
 
 `make place` builds through detailed placement, `make final` through GDS,
 and `make ir` runs the grid analysis. `make signoff` rebuilds the design
@@ -161,7 +162,7 @@ rebuilt when the content of its inputs changes.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`)
-for synthesis, OpenROAD, Yosys, SymbiYosys with ABC, Verilator, Icarus
+for synthesis, OpenROAD, Yosys, SymbiYosys with ABC and Yices, Verilator, Icarus
 Verilog and KLayout, with the ASAP7 kit as installed.
 
 ## Layout
