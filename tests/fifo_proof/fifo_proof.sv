@@ -418,20 +418,27 @@ module fifo_proof
     lemma_started: assert (started || (!quad_pin_released && !core_pin_released));
     lemma_quad_count: assert (quad_low_edges <= 5'(MIN_LOW_EDGES));
     lemma_core_count: assert (core_low_edges <= 5'(MIN_LOW_EDGES));
-    lemma_power_up_counts: assert (core_pin_released || quad_pin_released || 6'(quad_low_edges) <= 6'(core_low_edges) + 6'd1);
+    lemma_power_up_counts: assert (core_pin_released
+        || quad_pin_released || 6'(quad_low_edges) <= 6'(core_low_edges) + 6'd1);
     lemma_quad_armed: assert (quad_armed || (!quad_pin_released && quad_low_edges < 5'd8));
     lemma_core_armed: assert (core_armed || (!core_pin_released && core_low_edges < 5'd8));
-    lemma_quad_reset_on: assert (quad_low_edges < 5'd4 || (u_quad_reset.rst && !u_quad_reset.held && !u_quad_reset.meta && !u_quad_reset.earlier));
-    lemma_core_reset_on: assert (core_low_edges < 5'd4 || (u_core_reset.rst && !u_core_reset.held && !u_core_reset.meta && !u_core_reset.earlier));
+    lemma_quad_reset_on: assert (quad_low_edges < 5'd4
+        || (u_quad_reset.rst && !u_quad_reset.held && !u_quad_reset.meta && !u_quad_reset.earlier));
+    lemma_core_reset_on: assert (core_low_edges < 5'd4
+        || (u_core_reset.rst && !u_core_reset.held && !u_core_reset.meta && !u_core_reset.earlier));
 
     // reset pulses
-    lemma_core_pulse: assert (!(started && rd_rst && core_reset_edges < 5'd10) || (!rd_rst_n && !core_pin_last && core_low_edges >= core_reset_edges + (core_pin_released ? 5'd2 : 5'd0)));
-    lemma_quad_pulse: assert (!(started && wr_rst && quad_reset_edges < 5'd10) || (!wr_rst_n && !quad_pin_last && quad_low_edges >= quad_reset_edges + (quad_pin_released ? 5'd2 : 5'd0)));
+    lemma_core_pulse: assert (!(started && rd_rst && core_reset_edges < 5'd10)
+        || (!rd_rst_n && !core_pin_last && core_low_edges >= core_reset_edges + (core_pin_released ? 5'd2 : 5'd0)));
+    lemma_quad_pulse: assert (!(started && wr_rst && quad_reset_edges < 5'd10)
+        || (!wr_rst_n && !quad_pin_last && quad_low_edges >= quad_reset_edges + (quad_pin_released ? 5'd2 : 5'd0)));
     lemma_core_gap: assert (rd_rst_n || 6'(core_low_edges) <= 6'(core_reset_edges) + 6'd4);
     lemma_quad_gap: assert (wr_rst_n || 6'(quad_low_edges) <= 6'(quad_reset_edges) + 6'd4);
-    lemma_core_release: assert (!(past_power_up && rd_rst && (rd_rst_n || core_pin_last || u_core_reset.meta)) || core_reset_edges >= 5'd12);
+    lemma_core_release: assert (!(past_power_up && rd_rst && (rd_rst_n || core_pin_last || u_core_reset.meta))
+        || core_reset_edges >= 5'd12);
     lemma_core_release_late: assert (!(past_power_up && rd_rst && u_core_reset.held) || core_reset_edges >= 5'd13);
-    lemma_quad_release: assert (!(past_power_up && wr_rst && (wr_rst_n || quad_pin_last || u_quad_reset.meta)) || quad_reset_edges >= 5'd12);
+    lemma_quad_release: assert (!(past_power_up && wr_rst && (wr_rst_n || quad_pin_last || u_quad_reset.meta))
+        || quad_reset_edges >= 5'd12);
     lemma_quad_release_late: assert (!(past_power_up && wr_rst && u_quad_reset.held) || quad_reset_edges >= 5'd13);
     lemma_core_fell: assert (!(past_power_up && !rd_rst) || core_reset_edges == 5'd0 || core_reset_edges >= 5'd14);
     lemma_quad_fell: assert (!(past_power_up && !wr_rst) || quad_reset_edges == 5'd0 || quad_reset_edges >= 5'd14);
@@ -441,29 +448,43 @@ module fifo_proof
     lemma_quad_fell_long: assert (!(past_power_up && !wr_rst && quad_free_edges < 4'd15) || quad_reset_long);
 
     // reset synchronizers
-    lemma_core_seen: assert (!(rd_rst && core_reset_edges >= 5'd7) || (dut.u_rd_rst_sync.d == 1'b1 && dut.u_rd_rst_sync.input_steps >= 4'd11));
-    lemma_quad_seen: assert (!(wr_rst && quad_reset_edges >= 5'd6) || (dut.wr_rst_q && dut.u_wr_rst_sync.input_steps >= 4'd11));
-    lemma_core_seen_low: assert (!(past_power_up && !rd_rst && core_free_edges >= 4'd6) || (dut.u_rd_rst_sync.d == 1'b0 && dut.u_rd_rst_sync.input_steps >= 4'd11));
-    lemma_quad_seen_low: assert (!(past_power_up && !wr_rst && quad_free_edges >= 4'd6) || (dut.u_wr_rst_sync.d == 1'b0 && dut.u_wr_rst_sync.input_steps >= 4'd11));
+    lemma_core_seen: assert (!(rd_rst && core_reset_edges >= 5'd7)
+        || (dut.u_rd_rst_sync.d == 1'b1 && dut.u_rd_rst_sync.input_steps >= 4'd11));
+    lemma_quad_seen: assert (!(wr_rst && quad_reset_edges >= 5'd6)
+        || (dut.wr_rst_q && dut.u_wr_rst_sync.input_steps >= 4'd11));
+    lemma_core_seen_low: assert (!(past_power_up && !rd_rst && core_free_edges >= 4'd6)
+        || (dut.u_rd_rst_sync.d == 1'b0 && dut.u_rd_rst_sync.input_steps >= 4'd11));
+    lemma_quad_seen_low: assert (!(past_power_up && !wr_rst && quad_free_edges >= 4'd6)
+        || (dut.u_wr_rst_sync.d == 1'b0 && dut.u_wr_rst_sync.input_steps >= 4'd11));
     lemma_quad_delayed_low: assert (!(past_power_up && !wr_rst && quad_free_edges >= 4'd1) || !dut.wr_rst_q);
     lemma_quad_delayed_high: assert (!(past_power_up && wr_rst && quad_reset_edges >= 5'd1) || dut.wr_rst_q);
 
     // pointers
-    lemma_pointers_set_early: assert (!(core_pin_released || quad_pin_released || core_low_edges == 5'd16) || (write_pointer_set && read_pointer_set));
+    lemma_pointers_set_early: assert (!(core_pin_released || quad_pin_released || core_low_edges == 5'd16)
+        || (write_pointer_set && read_pointer_set));
     lemma_wr_gray: assert (!write_pointer_set || dut.wr_gray == to_gray(dut.wr_bin));
     lemma_rd_gray: assert (!read_pointer_set || dut.rd_gray == to_gray(dut.rd_bin));
-    lemma_quad_zero: assert (!(past_power_up && quad_reset_edges >= 5'd10) || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
-    lemma_core_zero: assert (!(past_power_up && core_reset_edges >= 5'd13) || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
-    lemma_core_tail: assert (!(past_power_up && core_reset_long && !rd_rst && core_free_edges < 4'd8 && !write_jumped && !read_jumped) || (dut.wr_bin <= 4'd4 && dut.rd_bin <= dut.wr_bin));
-    lemma_quad_tail: assert (!(past_power_up && quad_reset_long && !wr_rst && quad_free_edges < 4'd8 && !write_jumped && !read_jumped) || (dut.wr_bin <= 4'd8 && dut.rd_bin <= dut.wr_bin));
-    lemma_region: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped) || occupancy <= 4'd8);
-    lemma_write_jumped: assert (!(write_pointer_set && read_pointer_set && write_jumped) || (dut.wr_bin == 0 && 4'(old_write_end - dut.rd_bin) <= 4'd8));
-    lemma_read_jumped: assert (!(write_pointer_set && read_pointer_set && read_jumped) || (dut.rd_bin == 0 && dut.rd_hold));
+    lemma_quad_zero: assert (!(past_power_up && quad_reset_edges >= 5'd10)
+        || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
+    lemma_core_zero: assert (!(past_power_up && core_reset_edges >= 5'd13)
+        || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
+    lemma_core_tail: assert (!(past_power_up && core_reset_long && !rd_rst && core_free_edges < 4'd8 && !write_jumped && !read_jumped)
+        || (dut.wr_bin <= 4'd4 && dut.rd_bin <= dut.wr_bin));
+    lemma_quad_tail: assert (!(past_power_up && quad_reset_long && !wr_rst && quad_free_edges < 4'd8 && !write_jumped && !read_jumped)
+        || (dut.wr_bin <= 4'd8 && dut.rd_bin <= dut.wr_bin));
+    lemma_region: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped)
+        || occupancy <= 4'd8);
+    lemma_write_jumped: assert (!(write_pointer_set && read_pointer_set && write_jumped)
+        || (dut.wr_bin == 0 && 4'(old_write_end - dut.rd_bin) <= 4'd8));
+    lemma_read_jumped: assert (!(write_pointer_set && read_pointer_set && read_jumped)
+        || (dut.rd_bin == 0 && dut.rd_hold));
     lemma_write_jumped_held: assert (!(past_power_up && write_jumped) || dut.wr_hold || dut.rd_hold);
     lemma_read_jumped_held: assert (!(past_power_up && read_jumped) || dut.wr_hold || dut.rd_hold);
     lemma_one_jumped: assert (!(write_jumped && read_jumped));
-    lemma_wr_view: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped && !dut.wr_hold) || (4'(dut.wr_bin - read_seen) <= 4'd8 && 4'(dut.rd_bin - read_seen) <= 4'(dut.wr_bin - read_seen)));
-    lemma_rd_view: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped && !dut.rd_hold) || (4'(write_seen - dut.rd_bin) <= 4'(dut.wr_bin - dut.rd_bin)));
+    lemma_wr_view: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped && !dut.wr_hold)
+        || (4'(dut.wr_bin - read_seen) <= 4'd8 && 4'(dut.rd_bin - read_seen) <= 4'(dut.wr_bin - read_seen)));
+    lemma_rd_view: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped && !dut.rd_hold)
+        || (4'(write_seen - dut.rd_bin) <= 4'(dut.wr_bin - dut.rd_bin)));
     if (past_power_up) begin
       lemma_write_seen_bits: assert (((dut.wr_gray_seen ^ write_gray_2) & (dut.wr_gray_seen ^ write_gray_3)) == 4'd0);
       lemma_read_seen_bits: assert (((dut.rd_gray_seen ^ read_gray_now_2) & (dut.rd_gray_seen ^ read_gray_before_2)) == 4'd0);
@@ -474,8 +495,10 @@ module fifo_proof
     lemma_second_taken: assert (!second_taken || first_taken);
     lemma_first_due_taken: assert (!first_due || first_taken);
     lemma_second_due_taken: assert (!second_due || second_taken);
-    lemma_out_first: assert (!(write_pointer_set && read_pointer_set && rd_valid && rd_word[0]) || (first_due && first_read) || rd_rst);
-    lemma_out_second: assert (!(write_pointer_set && read_pointer_set && rd_valid && rd_word[1]) || (second_due && second_read) || rd_rst);
+    lemma_out_first: assert (!(write_pointer_set && read_pointer_set && rd_valid && rd_word[0])
+        || (first_due && first_read) || rd_rst);
+    lemma_out_second: assert (!(write_pointer_set && read_pointer_set && rd_valid && rd_word[1])
+        || (second_due && second_read) || rd_rst);
     if (first_due || second_due) begin
       lemma_pointers_set: assert (write_pointer_set && read_pointer_set);
     end
