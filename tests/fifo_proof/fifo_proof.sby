@@ -4,11 +4,14 @@
 # properties together with the harness's induction lemmas, which make the
 # properties inductive. Without the lemmas, ABC's PDR left two of the
 # eight properties undecided after 9,000 s, and k-induction with z3 had
-# not closed at depth 60 after 25 minutes. The failing tasks use ABC's
-# bit-level BMC, which finds the short traces in seconds.
+# not closed at depth 60 after 25 minutes. The reach task covers the cases
+# that the properties speak of, so that an environment too narrow to reach
+# them shows. The failing tasks use ABC's bit-level BMC, which finds the
+# short traces in seconds.
 
 [tasks]
 induction prove
+reach cover
 release13 bmc release13_rtl
 release13_edge bmc release13_rtl
 first_form bmc
@@ -19,14 +22,18 @@ prove: mode prove
 prove: depth 32
 bmc: mode bmc
 bmc: depth 120
+cover: mode cover
+cover: depth 72
 
 [engines]
 prove: smtbmc yices
+cover: smtbmc yices
 bmc: abc bmc3
 
 [script]
 release13_rtl: read_slang --top fifo_proof fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 induction: read_slang --top fifo_proof -D FIFO_RST_NEXT -D INDUCTION fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
+reach: read_slang --top fifo_proof -D FIFO_RST_NEXT -D REACH fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 first_form: read_slang --top fifo_proof -D FIFO_RST_NEXT fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 margin: read_slang --top fifo_proof -D FIFO_RST_NEXT -G MIN_LOW_EDGES=12 fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 setundef -undriven -anyseq
@@ -44,6 +51,7 @@ release13_edge: chformal -assert -remove c:* c:no_write_at_flush_edge %d
 induction: select -assert-count 8 c:first_only_when_due c:first_before_second c:no_word_lost c:flushed_before_hold c:no_write_at_flush_edge c:no_write_in_reset c:write_when_free c:no_overflow
 induction: select -assert-count 97 t:$check r:FLAVOR=assert %i
 induction: select -assert-count 12 c:*sync_settled
+reach: select -assert-count 5 t:$check r:FLAVOR=cover %i
 release13: select -assert-count 7 t:$check r:FLAVOR=assert %i
 release13_edge: select -assert-count 1 c:no_write_at_flush_edge
 first_form: select -assert-count 8 t:$check r:FLAVOR=assert %i

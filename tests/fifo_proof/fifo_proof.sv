@@ -253,6 +253,19 @@ module fifo_proof
     end
   end
 
+`ifdef REACH
+  // Cases the proof must reach
+  always_comb begin
+    if (core_armed && quad_armed) begin
+      reach_flushed_word: cover (deliver && rd_word[0] && first_due && before_flush);
+      reach_second_word: cover (deliver && rd_word[1] && second_due);
+      reach_slowest_word: cover (first_due && age == 5'd4);
+      reach_word_after_reset: cover (accept_first && dut.wr_rst_q);
+      reach_word_while_held: cover (accept_first && dut.rd_hold);
+    end
+  end
+`endif
+
 `ifdef INDUCTION
   // Induction lemmas
   //

@@ -9,6 +9,7 @@ OUT=${FIFO_PROOF_OUT:-build/fifo_proof}
 TASK_SECONDS=${TASK_SECONDS:-1800}
 PROPERTIES="first_only_when_due first_before_second no_word_lost flushed_before_hold no_write_at_flush_edge
   no_write_in_reset write_when_free no_overflow"
+REACH_CASES="reach_flushed_word reach_second_word reach_slowest_word reach_word_after_reset reach_word_while_held"
 SBY_FILE=tests/fifo_proof/fifo_proof.sby
 FIRST_FORM_PATCH=tests/cases/flush_edge_first_form.patch
 
@@ -72,7 +73,18 @@ if [ "$MODE" = proof ]; then
       || fail "the proof has no assertion $property"
   done
   [ "$verdict" = PASS ] || fail "the k-induction proof ended $verdict (see $OUT/induction.log)"
-  echo "FIFO PROOF PASS: all eight properties and the lemmas hold on $FIFO_RTL"
+
+  # Show that the environment reaches the cases the properties speak of
+  echo "reaching the proof's cases within 72 steps"
+  run_task reach "$FIFO_RTL"
+  read -r verdict seconds < "$OUT/reach.verdict"
+  for case in $REACH_CASES; do
+    step=$(sed -n "s/.*reached cover statement fifo_proof\.$case at .* step \([0-9]*\)$/\1/p" "$OUT/reach.log" | head -1)
+    [ -n "$step" ] || fail "the proof's environment does not reach $case within 72 steps (see $OUT/reach.log)"
+    echo "  $case at step $step"
+  done
+  [ "$verdict" = PASS ] || fail "the reach task ended $verdict (see $OUT/reach.log)"
+  echo "FIFO PROOF PASS: all eight properties and the lemmas hold on $FIFO_RTL, and every case is reached"
   exit 0
 fi
 
