@@ -117,7 +117,7 @@ run equals run r28's.
      - r28
    * - Formal proof of the flag FIFO, every synchronizer free to resolve one edge late (``make fifo-proof``)
      - all eight properties proved
-     - 8 of 8, k-induction over 32 steps in 117 s; release 1.3's FIFO and the fix's first form rejected (``make fifo-proof-fails``)
+     - 8 of 8 by k-induction over 32 steps in 102 s at ``d2ee299``, five covered cases reached; release 1.3's FIFO and the fix's first form rejected (``make fifo-proof-fails``)
      - r31
    * - Nets with new wires (ECO target)
      - under 1% (about 500)

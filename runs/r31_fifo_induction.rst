@@ -5,9 +5,10 @@ Run r30 left two of the flag FIFO proof's eight assertions undecided
 (``first_before_second`` and ``no_word_lost``), and the proof stood in
 ``signoff/pending``. This run proves all eight on release 1.4's FIFO by
 k-induction over 32 steps, with lemmas in the harness that make the
-assertions inductive. ``make fifo-proof`` at ``2586297`` takes 117 s on
-one core, and the proof now runs in CI. The ``fifo_proof`` row leaves the
-pending list.
+assertions inductive. ``make fifo-proof`` at ``d2ee299`` proves them in
+102 s on one core and then shows, with cover statements, that the
+proof's environment reaches the cases the properties speak of (20 s). It
+now runs in CI. The ``fifo_proof`` row leaves the pending list.
 
 Cause
 -----
@@ -79,25 +80,80 @@ already low, and the quad can write with a write pointer that no reset
 has set. The harness no longer promises an order for a word written then.
 Every reachable case after both resets is covered as before.
 
+Reach
+-----
+
+A proof can pass because its environment never reaches the case that
+matters. The reach task (SBY cover mode, ``smtbmc yices``, 72 steps)
+therefore covers five cases on the patched FIFO, and ``make fifo-proof``
+fails when one is not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Cover
+     - Case
+     - Reached at step
+   * - ``reach_word_after_reset``
+     - a marked word written at the first quad edge after a quad reset, with ``wr_rst_q`` still high
+     - 57
+   * - ``reach_word_while_held``
+     - a marked word written while the read side is still held
+     - 57
+   * - ``reach_flushed_word``
+     - a word written before a quad reset's flush edge delivered after that edge
+     - 64
+   * - ``reach_slowest_word``
+     - a marked word still due after four core edges
+     - 65
+   * - ``reach_second_word``
+     - the second marked word delivered
+     - 67
+
+The check was seen to fail once: with the slowest-word cover set to five
+core edges, the script stopped with ``does not reach reach_slowest_word
+within 72 steps``.
+
+Delivery bound
+--------------
+
+``no_word_lost`` allows a marked word 16 core edges. On copies of the
+harness with the bound changed, the same k-induction also closes with a
+bound of 4, 5, 6, 7 or 8 core edges, and ``abc bmc3`` finds a word still
+due after four core edges at step 65 when the bound is 3. A word is thus
+delivered at the fifth core edge after it is written at the latest, and
+the harness keeps 16.
+
 Runs
 ----
 
 .. code-block:: text
 
-   == make fifo-proof at 2586297
+   == make fifo-proof at d2ee299
    proving the flag FIFO of build/eco/flush_edge/rtl by k-induction over 32 steps
-     induction: PASS after 117 s, 97 assertions in the model
-   FIFO PROOF PASS: all eight properties and the lemmas hold on build/eco/flush_edge/rtl
-   == make fifo-proof-fails at 2586297
+     induction: PASS after 102 s, 97 assertions in the model
+   reaching the proof's cases within 72 steps
+     reach_flushed_word at step 64
+     reach_second_word at step 67
+     reach_slowest_word at step 65
+     reach_word_after_reset at step 57
+     reach_word_while_held at step 57
+   FIFO PROOF PASS: all eight properties and the lemmas hold on build/eco/flush_edge/rtl, and every case is reached
+   == make fifo-proof-fails at d2ee299
      failed on flushed_before_hold at step 65 (release13)
      failed on no_write_at_flush_edge at step 57 (release13_edge)
      failed on first_only_when_due at step 70 (first_form)
    checking the k-induction proof on the first form of the fix (induction)
-     UNKNOWN after 27 s: the induction step fails at lemma_region
+     UNKNOWN after 28 s: the induction step fails at lemma_region
    FIFO PROOF FAILS PASS: the proof rejects release 1.3's FIFO on the flush edge, and the first form of the fix
    == make fifo-proof-margin at 2586297
      failed on first_only_when_due at step 63 after 2 s
    FIFO PROOF MARGIN: with 12-edge resets the FIFO fails first_only_when_due; the interface's minimum is 16 edges
+
+The proof alone took 117 s at ``2586297``, before the reach task was
+added. CI (``.ci/run`` on a clean clone of ``6d434c2``, empty ``HOME``)
+passed in 18 minutes with the proof in it.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +161,7 @@ Runs
 
    * - Figure
      - r30 (``839afc4``)
-     - r31 (``2586297``)
+     - r31 (``d2ee299``)
    * - Engine
      - ``abc scorr; dc2; pdr``, seven tasks at once
      - ``smtbmc yices``, k-induction over 32 steps, one task
@@ -114,7 +170,7 @@ Runs
      - 8 of 8, with 89 lemma and model assertions
    * - Wall time
      - about 2.5 h (9,000 s limit a task)
-     - 117 s
+     - 122 s, the reach task included
    * - In CI
      - no (only ``make fifo-proof-fails``)
      - yes, both
@@ -123,7 +179,10 @@ Runs
      - refuted by BMC at step 70, and the induction step fails at ``lemma_region``
    * - 12-edge resets
      - failing trace in 3 s
-     - failing trace in 2 s (``first_only_when_due`` at step 63)
+     - failing trace in 2 s (``first_only_when_due`` at step 63, at ``2586297``)
+   * - Cases covered
+     - none
+     - 5 of 5 reached
 
 The margin trace moved from a word delivered twice to a stale word, since
 the first mark now waits for both resets. It still shows that the margin
@@ -131,8 +190,8 @@ is under four edges (review row F5).
 
 Yices is the solver. The caution for Yices in the project's requirements
 concerns 64-bit sums, and this model has none. The same proof was also
-started with z3 (``smtbmc z3``) on ``2586297``. Its result is in the
-section below.
+started with z3 (``smtbmc z3``), as a check of the solver. Its result is
+given below.
 
 What failed or went unchecked
 -----------------------------

@@ -43,7 +43,7 @@ the erratum are in the *Release notes* (`doc/releases.rst`).
 
 The figures below come from the release run r29 at `73ccf2d`, and equal
 those of the recorded run r28, except the FIFO proof's, which come from
-run r31 at `2586297`. Power, IR drop and paths through the SRAMs
+run r31 at `d2ee299`. Power, IR drop and paths through the SRAMs
 rest on typical-only SRAM views and are estimates. The ECO's own figures
 (frozen items, rerouted nets, equivalence) are in the release notes.
 
@@ -60,7 +60,7 @@ rest on typical-only SRAM views and are estimates. The ECO's own figures
 | Static IR drop per rail | 2% (14 mV) | VDD 0.62% (4.37 mV), VSS 0.60% (4.20 mV) at 90.26 mW (sign-off); own grid analysis 0.69% and 1.03% at 115.0 mW | r29 |
 | Output port edges into 10 fF, SS/TT/FF | 100 ps | worst 76.0 ps (`rec_data[105]`) | r29 |
 | Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | exact, as the interface gives it | 752 of 752 runs pass; release 1.3's RTL fails 27 of 256 (`make sync-jitter-fails`, r28) | r29 |
-| Formal proof of the flag FIFO, every synchronizer free to resolve one edge late (`make fifo-proof`) | all eight properties proved | 8 of 8, k-induction over 32 steps in 117 s at `2586297` | r31 |
+| Formal proof of the flag FIFO, every synchronizer free to resolve one edge late (`make fifo-proof`) | all eight properties proved | 8 of 8 by k-induction over 32 steps in 102 s, and all five covered cases reached, at `d2ee299` | r31 |
 | Hand-off views | built and checked | models within 0.13 ps of the flat block; LEF equal to release 1.1's | r29, views check |
 | Cells | about 50,000 | 91,551 placed and routed (open, see below) | r29, layout report |
 
@@ -96,8 +96,9 @@ Closed:
   FIFO alone through random quad and core resets.
 - Formal proof of the flag FIFO (`make fifo-proof`, run r31): k-induction
   over 32 steps proves all eight of its properties on release 1.4's FIFO
-  in 117 s, with every synchronizer free to resolve a change one edge
-  late. It rejects release 1.3's FIFO and the fix's first form (`make
+  in 102 s, with every synchronizer free to resolve a change one edge
+  late, and cover statements show that its environment reaches the cases
+  the properties speak of. It rejects release 1.3's FIFO and the fix's first form (`make
   fifo-proof-fails`). With the resets' minimum low time cut from 16
   edges to 12 it finds a failing trace, so the margin is under four
   edges (`make fifo-proof-margin`, review row F5).
