@@ -12,6 +12,7 @@
 [tasks]
 induction prove
 reach cover
+margin_proof prove
 release13 bmc release13_rtl
 release13_edge bmc release13_rtl
 first_form bmc
@@ -33,6 +34,7 @@ bmc: abc bmc3
 [script]
 release13_rtl: read_slang --top fifo_proof fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 induction: read_slang --top fifo_proof -D FIFO_RST_NEXT -D INDUCTION fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
+margin_proof: read_slang --top fifo_proof -D FIFO_RST_NEXT -D INDUCTION -G MIN_LOW_EDGES=14 fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 reach: read_slang --top fifo_proof -D FIFO_RST_NEXT -D REACH fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 first_form: read_slang --top fifo_proof -D FIFO_RST_NEXT fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
 margin: read_slang --top fifo_proof -D FIFO_RST_NEXT -G MIN_LOW_EDGES=12 fea_pkg.sv flag_fifo.sv sync_bit.sv reset_sync.sv fifo_proof.sv
@@ -51,6 +53,7 @@ release13_edge: chformal -assert -remove c:* c:no_write_at_flush_edge %d
 induction: select -assert-count 8 c:first_only_when_due c:first_before_second c:no_word_lost c:flushed_before_hold c:no_write_at_flush_edge c:no_write_in_reset c:write_when_free c:no_overflow
 induction: select -assert-count 97 t:$check r:FLAVOR=assert %i
 induction: select -assert-count 12 c:*sync_settled
+margin_proof: select -assert-count 97 t:$check r:FLAVOR=assert %i
 reach: select -assert-count 5 t:$check r:FLAVOR=cover %i
 release13: select -assert-count 7 t:$check r:FLAVOR=assert %i
 release13_edge: select -assert-count 1 c:no_write_at_flush_edge

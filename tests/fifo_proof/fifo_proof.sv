@@ -286,6 +286,17 @@ module fifo_proof
     to_binary[0] = to_binary[1] ^ value[0];
   endfunction
 
+  // Edge counts of a reset pulse
+  //
+  // A synchronized reset lasts at least MIN_LOW_EDGES - 2 edges, and
+  // LONG_EDGES marks a pulse that has passed its pin's release. The
+  // lemmas take both pointers to be zero once the core reset has lasted
+  // 13 core edges or the quad reset 10 quad edges, or LONG_EDGES if that
+  // is fewer.
+  localparam int LONG_EDGES = MIN_LOW_EDGES - 3;
+  localparam int CORE_ZERO_EDGES = LONG_EDGES < 13 ? LONG_EDGES : 13;
+  localparam int QUAD_ZERO_EDGES = LONG_EDGES < 10 ? LONG_EDGES : 10;
+
   // Pin history
   logic quad_pin_released = 1'b0;
   logic core_pin_released = 1'b0;
@@ -313,13 +324,13 @@ module fifo_proof
       core_reset_edges <= !rd_rst ? 5'd0 : core_reset_edges == 5'd31 ? core_reset_edges : core_reset_edges + 5'd1;
       core_free_edges <= rd_rst ? 4'd0 : core_free_edges == 4'd15 ? core_free_edges : core_free_edges + 4'd1;
       if (rd_rst)
-        core_reset_long <= core_reset_edges >= 5'd13;
+        core_reset_long <= core_reset_edges >= 5'(LONG_EDGES);
     end
     if (wr_fire) begin
       quad_reset_edges <= !wr_rst ? 5'd0 : quad_reset_edges == 5'd31 ? quad_reset_edges : quad_reset_edges + 5'd1;
       quad_free_edges <= wr_rst ? 4'd0 : quad_free_edges == 4'd15 ? quad_free_edges : quad_free_edges + 4'd1;
       if (wr_rst)
-        quad_reset_long <= quad_reset_edges >= 5'd13;
+        quad_reset_long <= quad_reset_edges >= 5'(LONG_EDGES);
     end
   end
 
@@ -441,22 +452,22 @@ module fifo_proof
         || (u_core_reset.rst && !u_core_reset.held && !u_core_reset.meta && !u_core_reset.earlier));
 
     // reset pulses
-    lemma_core_pulse: assert (!(started && rd_rst && core_reset_edges < 5'd10)
+    lemma_core_pulse: assert (!(started && rd_rst && core_reset_edges < 5'(MIN_LOW_EDGES - 6))
         || (!rd_rst_n && !core_pin_last && core_low_edges >= core_reset_edges + (core_pin_released ? 5'd2 : 5'd0)));
-    lemma_quad_pulse: assert (!(started && wr_rst && quad_reset_edges < 5'd10)
+    lemma_quad_pulse: assert (!(started && wr_rst && quad_reset_edges < 5'(MIN_LOW_EDGES - 6))
         || (!wr_rst_n && !quad_pin_last && quad_low_edges >= quad_reset_edges + (quad_pin_released ? 5'd2 : 5'd0)));
     lemma_core_gap: assert (rd_rst_n || 6'(core_low_edges) <= 6'(core_reset_edges) + 6'd4);
     lemma_quad_gap: assert (wr_rst_n || 6'(quad_low_edges) <= 6'(quad_reset_edges) + 6'd4);
     lemma_core_release: assert (!(past_power_up && rd_rst && (rd_rst_n || core_pin_last || u_core_reset.meta))
-        || core_reset_edges >= 5'd12);
-    lemma_core_release_late: assert (!(past_power_up && rd_rst && u_core_reset.held) || core_reset_edges >= 5'd13);
+        || core_reset_edges >= 5'(MIN_LOW_EDGES - 4));
+    lemma_core_release_late: assert (!(past_power_up && rd_rst && u_core_reset.held) || core_reset_edges >= 5'(LONG_EDGES));
     lemma_quad_release: assert (!(past_power_up && wr_rst && (wr_rst_n || quad_pin_last || u_quad_reset.meta))
-        || quad_reset_edges >= 5'd12);
-    lemma_quad_release_late: assert (!(past_power_up && wr_rst && u_quad_reset.held) || quad_reset_edges >= 5'd13);
-    lemma_core_fell: assert (!(past_power_up && !rd_rst) || core_reset_edges == 5'd0 || core_reset_edges >= 5'd14);
-    lemma_quad_fell: assert (!(past_power_up && !wr_rst) || quad_reset_edges == 5'd0 || quad_reset_edges >= 5'd14);
-    lemma_core_long: assert (!(past_power_up && rd_rst && core_reset_edges >= 5'd14) || core_reset_long);
-    lemma_quad_long: assert (!(past_power_up && wr_rst && quad_reset_edges >= 5'd14) || quad_reset_long);
+        || quad_reset_edges >= 5'(MIN_LOW_EDGES - 4));
+    lemma_quad_release_late: assert (!(past_power_up && wr_rst && u_quad_reset.held) || quad_reset_edges >= 5'(LONG_EDGES));
+    lemma_core_fell: assert (!(past_power_up && !rd_rst) || core_reset_edges == 5'd0 || core_reset_edges >= 5'(MIN_LOW_EDGES - 2));
+    lemma_quad_fell: assert (!(past_power_up && !wr_rst) || quad_reset_edges == 5'd0 || quad_reset_edges >= 5'(MIN_LOW_EDGES - 2));
+    lemma_core_long: assert (!(past_power_up && rd_rst && core_reset_edges >= 5'(MIN_LOW_EDGES - 2)) || core_reset_long);
+    lemma_quad_long: assert (!(past_power_up && wr_rst && quad_reset_edges >= 5'(MIN_LOW_EDGES - 2)) || quad_reset_long);
     lemma_core_fell_long: assert (!(past_power_up && !rd_rst && core_free_edges < 4'd15) || core_reset_long);
     lemma_quad_fell_long: assert (!(past_power_up && !wr_rst && quad_free_edges < 4'd15) || quad_reset_long);
 
@@ -473,13 +484,13 @@ module fifo_proof
     lemma_quad_delayed_high: assert (!(past_power_up && wr_rst && quad_reset_edges >= 5'd1) || dut.wr_rst_q);
 
     // pointers
-    lemma_pointers_set_early: assert (!(core_pin_released || quad_pin_released || core_low_edges == 5'd16)
+    lemma_pointers_set_early: assert (!(core_pin_released || quad_pin_released || core_low_edges == 5'(MIN_LOW_EDGES))
         || (write_pointer_set && read_pointer_set));
     lemma_wr_gray: assert (!write_pointer_set || dut.wr_gray == to_gray(dut.wr_bin));
     lemma_rd_gray: assert (!read_pointer_set || dut.rd_gray == to_gray(dut.rd_bin));
-    lemma_quad_zero: assert (!(past_power_up && quad_reset_edges >= 5'd10)
+    lemma_quad_zero: assert (!(past_power_up && quad_reset_edges >= 5'(QUAD_ZERO_EDGES))
         || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
-    lemma_core_zero: assert (!(past_power_up && core_reset_edges >= 5'd13)
+    lemma_core_zero: assert (!(past_power_up && core_reset_edges >= 5'(CORE_ZERO_EDGES))
         || (dut.wr_bin == 0 && dut.rd_bin == 0 && dut.wr_gray == 0 && dut.rd_gray == 0));
     lemma_core_tail: assert (!(past_power_up && core_reset_long && !rd_rst && core_free_edges < 4'd8 && !write_jumped && !read_jumped)
         || (dut.wr_bin <= 4'd4 && dut.rd_bin <= dut.wr_bin));

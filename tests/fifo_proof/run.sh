@@ -93,13 +93,20 @@ if [ "$MODE" = margin ]; then
     [ -f "$FIFO_RTL/$file" ] || fail "missing $FIFO_RTL/$file (make flush-edge-rtl writes it)"
   done
 
-  # Shorten both resets' minimum low time from 16 edges to 12 and look for
-  # a failing trace
+  # Prove the FIFO with both resets' minimum low time cut from 16 edges to 14
+  echo "proving the flag FIFO of $FIFO_RTL with 14-edge resets (margin_proof)"
+  run_task margin_proof "$FIFO_RTL"
+  read -r verdict seconds < "$OUT/margin_proof.verdict"
+  grep -q "successful proof by k-induction" "$OUT/margin_proof.log" || verdict="$verdict (no k-induction success line)"
+  echo "  $verdict after $seconds s"
+  [ "$verdict" = PASS ] || fail "the 14-edge proof ended $verdict (see $OUT/margin_proof.log)"
+
+  # Cut it to 12 edges and look for a failing trace
   echo "searching the flag FIFO of $FIFO_RTL with 12-edge resets (margin)"
   run_task margin "$FIFO_RTL"
   read -r verdict seconds < "$OUT/margin.verdict"
   if [ "$verdict" = PASS ]; then
-    echo "FIFO PROOF MARGIN: no failing trace within the task's depth with 12-edge resets, after $seconds s"
+    echo "FIFO PROOF MARGIN: proved with 14-edge resets; no failing trace within the task's depth with 12-edge resets, after $seconds s"
     exit 0
   fi
   [ "$verdict" = FAIL ] || fail "the margin task ended $verdict (see $OUT/margin.log)"
@@ -107,7 +114,7 @@ if [ "$MODE" = margin ]; then
   [ -n "$name" ] || fail "the margin task failed on no named assertion (see $OUT/margin.log)"
   echo "  failed on $name at step $step after $seconds s ($OUT/margin/engine_0/trace.vcd):"
   python3 tests/fifo_proof/trace.py "$OUT/margin/engine_0/trace.vcd" --last "$step" --window "$step" | sed 's/^/  /'
-  echo "FIFO PROOF MARGIN: with 12-edge resets the FIFO fails $name; the interface's minimum is 16 edges"
+  echo "FIFO PROOF MARGIN: proved with 14-edge resets, fails $name with 12-edge resets; the interface's minimum is 16 edges"
   exit 0
 fi
 
