@@ -227,8 +227,10 @@ found later by the formal proof of the FIFO (run r30).
        one such trace the core reset pin is high for 1.5 ns between two
        resets, which the interface allows.
      - low
-     - None needed at the interface's 16 cycles, where no trace was found.
-       The margin is under four edges, so the minimum low times must not
-       be shortened.
-     - ``make fifo-proof-margin`` (runs r30 and r31); ``make
-       fifo-proof`` proves the FIFO at 16 edges (run r31)
+     - None needed at the interface's 16 cycles, where the FIFO is
+       proved. It is proved with 14-edge resets as well, so the interface
+       keeps two edges in hand, and 13 edges are not decided. The minimum
+       low times must not be shortened.
+     - ``make fifo-proof-margin`` (runs r30 and r31: 14 edges proved, 12
+       edges fail); ``make fifo-proof`` proves the FIFO at 16 edges (run
+       r31)

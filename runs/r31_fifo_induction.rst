@@ -34,9 +34,10 @@ been released since power-up, follow each pointer's jump to zero until
 the other pointer jumps, keep each Gray pointer at the edges that its
 synchronizers sample, and keep the slots of the two marked words. The
 harness compiles them only with ``-D INDUCTION``, because they name
-registers of the patched FIFO and their edge counts hold only at the
-interface's 16-edge minimum. The failing tasks and the margin task run
-without them.
+registers of the patched FIFO. Their edge counts follow the resets'
+minimum low time (``MIN_LOW_EDGES``), so the same lemmas serve the
+16-edge proof and the 14-edge proof of the margin below. The failing
+tasks and the 12-edge search run without them.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +126,19 @@ due after four core edges at step 65 when the bound is 3. A word is thus
 delivered at the fifth core edge after it is written at the latest, and
 the harness keeps 16.
 
+Reset margin
+------------
+
+``make fifo-proof-margin`` now proves the FIFO with both resets' minimum
+low time cut from 16 edges to 14 (the ``margin_proof`` task, 114 s at
+``a105e65``) before it searches at 12 edges, where ``abc bmc3`` still
+finds a failing trace at step 63. At 13 edges the lemmas as written fail
+their base case (``lemma_core_zero`` during power-up), and bounded model
+checking of the eight properties (``abc bmc3``, stopped after 1 h 47 min)
+found no failure up to step 131, so 13 edges are not decided. The
+interface's 16 edges thus keep at least two edges in hand, where run r30
+could only say that the margin was under four (review row F5).
+
 Runs
 ----
 
@@ -147,9 +161,12 @@ Runs
    checking the k-induction proof on the first form of the fix (induction)
      UNKNOWN after 28 s: the induction step fails at lemma_region
    FIFO PROOF FAILS PASS: the proof rejects release 1.3's FIFO on the flush edge, and the first form of the fix
-   == make fifo-proof-margin at 2586297
+   == make fifo-proof-margin at a105e65
+   proving the flag FIFO of build/eco/flush_edge/rtl with 14-edge resets (margin_proof)
+     PASS after 114 s
+   searching the flag FIFO of build/eco/flush_edge/rtl with 12-edge resets (margin)
      failed on first_only_when_due at step 63 after 2 s
-   FIFO PROOF MARGIN: with 12-edge resets the FIFO fails first_only_when_due; the interface's minimum is 16 edges
+   FIFO PROOF MARGIN: proved with 14-edge resets, fails first_only_when_due with 12-edge resets; the interface's minimum is 16 edges
 
 The proof alone took 117 s at ``2586297``, before the reach task was
 added. CI (``.ci/run`` on a clean clone of ``6d434c2``, empty ``HOME``)
@@ -177,21 +194,24 @@ passed in 18 minutes with the proof in it.
    * - The fix's first form
      - refuted by BMC at step 70
      - refuted by BMC at step 70, and the induction step fails at ``lemma_region``
-   * - 12-edge resets
-     - failing trace in 3 s
-     - failing trace in 2 s (``first_only_when_due`` at step 63, at ``2586297``)
+   * - Shorter resets
+     - failing trace in 3 s at 12 edges
+     - proved at 14 edges (114 s), failing trace in 2 s at 12 (``first_only_when_due`` at step 63), 13 not decided
    * - Cases covered
      - none
      - 5 of 5 reached
 
-The margin trace moved from a word delivered twice to a stale word, since
-the first mark now waits for both resets. It still shows that the margin
-is under four edges (review row F5).
+The 12-edge trace differs in detail from run r30's, since the first mark
+now waits for both resets, and again delivers the marked word a second
+time (``read again`` at step 63).
 
 Yices is the solver. The caution for Yices in the project's requirements
-concerns 64-bit sums, and this model has none. The same proof was also
-started with z3 (``smtbmc z3``), as a check of the solver. Its result is
-given below.
+concerns 64-bit sums, and this model has none. As a check of the solver,
+the same proof was started with z3 (``smtbmc z3``) on the harness of
+``2586297``. Its base case passed all 32 steps in 18 minutes, but its
+induction step had come down only to step 3 of 32 after 2 h 50 min, each
+step taking about 40 minutes, and it was not finished for this record. The
+proof therefore rests on Yices alone.
 
 What failed or went unchecked
 -----------------------------
@@ -204,6 +224,7 @@ What failed or went unchecked
 * The proof covers the FIFO alone with the clock model of run r30, which
   rounds each quad edge down to a 0.5 ns step. It does not cover the rest
   of the core or the netlist.
-* The margin task and the failing tasks remain bounded model checks. No
-  proof was made at 12 edges or at any minimum other than 16.
+* The failing tasks and the 12-edge search remain bounded model checks.
+  Proofs were made at 16 and 14 edges only, and 13 edges are not decided.
 * PDR was not run again on the new harness.
+* The z3 run of the proof did not finish (see above).

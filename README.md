@@ -98,10 +98,10 @@ Closed:
   over 32 steps proves all eight of its properties on release 1.4's FIFO
   in 102 s, with every synchronizer free to resolve a change one edge
   late, and cover statements show that its environment reaches the cases
-  the properties speak of. It rejects release 1.3's FIFO and the fix's first form (`make
-  fifo-proof-fails`). With the resets' minimum low time cut from 16
-  edges to 12 it finds a failing trace, so the margin is under four
-  edges (`make fifo-proof-margin`, review row F5).
+  the properties speak of. It rejects release 1.3's FIFO and the fix's
+  first form (`make fifo-proof-fails`). It also holds with the resets'
+  minimum low time cut from 16 edges to 14, and fails at 12 (`make
+  fifo-proof-margin`, review row F5).
 
 Open:
 - After a flag FIFO overflow, which the specified clocks never allow, a
