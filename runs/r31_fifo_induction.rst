@@ -169,8 +169,9 @@ Runs
    FIFO PROOF MARGIN: proved with 14-edge resets, fails first_only_when_due with 12-edge resets; the interface's minimum is 16 edges
 
 The proof alone took 117 s at ``2586297``, before the reach task was
-added. CI (``.ci/run`` on a clean clone of ``6d434c2``, empty ``HOME``)
-passed in 18 minutes with the proof in it.
+added. CI (``.ci/run`` on a clean clone, empty ``HOME``) passed with the
+proof in it at ``6d434c2`` in 18 minutes, and with the reach task too at
+``b3522ee`` in 17.5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +209,8 @@ time (``read again`` at step 63).
 Yices is the solver. The caution for Yices in the project's requirements
 concerns 64-bit sums, and this model has none. As a check of the solver,
 the same proof was run with z3 (``smtbmc z3``) on the harness of
-``2586297``, whose lemmas are those of ``d2ee299`` before their names
-were tidied. It passed too (``successful proof by k-induction``, 97
+``2586297``, whose lemmas are the final ones with their edge counts
+written as numbers (the same values at 16 edges). It passed too (``successful proof by k-induction``, 97
 assertions), in 2 h 57 min against Yices's 2 minutes, so z3 stays out of
 ``make fifo-proof``.
 
