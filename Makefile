@@ -294,3 +294,4 @@ include eco/eco.mk
 include eco/flush_edge/flush_edge.mk
 include tests/fifo_resets/fifo_resets.mk
 include tests/fifo_proof/fifo_proof.mk
+include tests/trace_drop/trace_drop.mk

@@ -234,3 +234,62 @@ found later by the formal proof of the FIFO (run r30).
      - ``make fifo-proof-margin`` (runs r30 and r31: 14 edges proved, 12
        edges fail); ``make fifo-proof`` proves the FIFO at 16 edges (run
        r31)
+
+Records dropped at a close
+--------------------------
+
+The outcome of a close that meets unwritten records of its own flow was
+read from ``rtl/trace.sv`` and written into the interface ("Record
+stream" and "Where requests meet"). The text was then reviewed against
+the RTL by working cases cycle by cycle: a second close one, two and
+more cycles after the first, with the other flow's records older or
+closing in the same cycle, a close in the cycle of a record's write or
+choice, each of these with the buffer full under back-pressure and with
+records held in the output stage, a core reset with drops pending, and
+the clock gate. Every case was also simulated in a bench of the trace
+alone, including every close pattern of both flows over seven cycles.
+No case showed the RTL's outcome to be wrong. The cases without a
+finding are listed in the run record (run r32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - Both flows close in cycle t, flow 0 closes again in t+1 and flow 1
+       in t+2. The write cancelled in t+1 still takes that cycle, so flow
+       1's A waits a cycle and is dropped too: four records, where a
+       reading of "one per cycle, older close first" gives three.
+     - low
+     - The interface now says that a record dropped in its write cycle
+       still takes that cycle and the records behind it enter one cycle
+       later. No RTL change, since only a full flag FIFO reaches it.
+     - trace bench of the review (run r32); ``make trace-drop``
+   * - T2
+     - The first text said that a record can wait up to three cycles
+       behind the other flow's, which matches no measured case. The bound
+       that matters is when the last record of a pair enters the buffer.
+     - low
+     - The interface gives that bound: at most four cycles after the
+       close.
+     - trace bench of the review (run r32)
+   * - T3
+     - The dropped counter wraps at 2\ :sup:`32` and does not saturate.
+       With the stream held at line rate every record is dropped, and the
+       counter wraps after about 27 s.
+     - low
+     - The register table now says that it wraps, as the raw error
+       counters do.
+     - trace bench of the review (run r32)
+   * - T4
+     - A drop shows in the counter two cycles after the cycle in which it
+       happens.
+     - none
+     - Stated in the interface. Registers are read over the ring, so the
+       delay cannot be seen there.
+     - trace bench of the review (run r32)

@@ -281,6 +281,22 @@ produced while the buffer holds 256 unsent records, the oldest of them is
 overwritten and the dropped counter counts one. Records already in the
 output stage are never dropped, and the stream keeps its order.
 
+A pair's records enter the buffer one per ``core_clk`` cycle, A and then
+B, from the cycle after the pair closes. The records of the older close
+go first, and flow 0 goes first when both flows close in one cycle, so
+the last record of a pair enters the buffer at most four cycles after
+its close. If a flow closes again before both records of its previous
+pair are in the buffer, each of its records that is not yet in the buffer
+is dropped, and the dropped counter counts one for each of them. A record
+dropped in the cycle in which it was due to enter the buffer still takes
+that cycle, so the records behind it enter one cycle later. The new
+pair's records follow as usual. The stream can then carry A, A, B of one
+flow, or miss a whole pair, and the pair numbers show the gap. This takes
+a second close of one flow no more than four cycles after the first,
+which only words lost to a full flag FIFO can cause. The dropped counter
+counts a record two cycles after the cycle in which it is dropped, and it
+wraps.
+
 Transmit feedthrough
 --------------------
 
@@ -399,7 +415,7 @@ the others through a handshake with their clock domain.
      - DROPPED
      - R
      - core
-     - records dropped from the trace buffer, 32 bits
+     - records dropped from the trace buffer, 32 bits, wrapping
    * - 0x0200 to 0x0203
      - RXA_ERRORS_0 to 3
      - R
@@ -527,6 +543,12 @@ Where requests meet
    * - Stream back-pressure and new records
      - New records never wait. The oldest unsent record in the buffer is
        dropped and counted.
+   * - A pair closing before the records of its flow's previous pair are
+       in the buffer
+     - Each record of that flow that is not yet in the buffer is dropped
+       and counted. Records of the other flow and records already in the
+       buffer are kept. Only a full flag FIFO can bring the two closes
+       this close together.
    * - Configuration written during its own load
      - The new value is loaded after the current load completes.
    * - A request to a domain whose clock is stopped

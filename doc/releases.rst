@@ -580,3 +580,21 @@ offset:
 
 The run record ``runs/r28_flush_edge_eco.rst`` gives the full lines and
 every other failure that the model found.
+
+Records dropped at a close after a flag FIFO overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Affects the interface of releases 1.1 to 1.4. The design is unchanged,
+and the interface now states its behaviour.
+
+When a flag FIFO overflows, which the specified clocks never cause, a
+flow can close a pair within four core cycles of its previous close. The
+trace then drops each record of that flow that is not yet in its buffer
+and counts it in DROPPED, so the stream can carry A, A, B of one flow or
+miss a whole pair, with DROPPED counting one for each missing record
+while ``rec_ready`` is high. The interface of these releases gave for a
+full FIFO only the lost word, the overflow flag and the pair not
+tallied. It now gives the dropped records as well (*Interface of the FEA
+block*, "Record stream" and "Where requests meet"). ``make trace-drop``
+stops the core clock at 200 seeds and checks every drop against the
+DROPPED count, on ``rtl/`` and on release 1.4's copy (run r32).

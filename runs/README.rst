@@ -229,4 +229,5 @@ beside this file give the reports and what each run decided.
 testbench (mutants, and gate-level simulation, power and IR through
 sign-off), and ``r30_fifo_proof`` and ``r31_fifo_induction`` the formal
 proof of the flag FIFO, first by PDR (six of eight properties) and then by
-k-induction (all eight). They are not flow runs and have no row above.
+k-induction (all eight), and ``r32_trace_drop`` the records dropped at a
+close after a FIFO overflow. They are not flow runs and have no row above.

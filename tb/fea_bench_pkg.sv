@@ -147,7 +147,7 @@ package fea_bench_pkg;
     endfunction
   endclass
 
-  // Windows of time with relaxed or forbidden tallies
+  // Windows of time with relaxed or forbidden tallies, or with records dropped at a close
   class timeline;
     real either_start[$];
     real either_stop[$];
@@ -156,6 +156,10 @@ package fea_bench_pkg;
     real lost_stop[$];
     int lost_flows[$];
     real cut_time[$];
+    real overflow_start[$];
+    real overflow_stop[$];
+    int overflow_flows[$];
+    int overflow_used[$];
 
     function void add_either(int flows, real start, real stop);
       either_start.push_back(start);
@@ -171,6 +175,14 @@ package fea_bench_pkg;
 
     function void add_cut(real when);
       cut_time.push_back(when);
+    endfunction
+
+    // Pairs that end in this window can lose records to the close after them, once per flow
+    function void add_overflow(int flows, real start, real stop);
+      overflow_start.push_back(start);
+      overflow_stop.push_back(stop);
+      overflow_flows.push_back(flows);
+      overflow_used.push_back(0);
     endfunction
   endclass
 
@@ -635,7 +647,6 @@ package fea_bench_pkg;
     bit have_number = 1'b0;
     int last_number = 0;
     bit expect_zero = 1'b1;
-    bit allow_jump = 1'b0;
     bit have_a = 1'b0;
     record_t held_a;
     int buffered = 0;
@@ -643,6 +654,7 @@ package fea_bench_pkg;
     longint tallied_cw = 0;
     longint unlocked_cw = 0;
     longint over_cw = 0;
+    longint close_drops = 0;
     int first_tallied = -1;
     int matched[int];
     bit matched_over[int];
@@ -692,18 +704,17 @@ package fea_bench_pkg;
       tallied_cw = 0;
       unlocked_cw = 0;
       over_cw = 0;
+      close_drops = 0;
       first_tallied = -1;
       pages.core_reset();
     endfunction
 
     function void rx_reset(real when);
       lose(LOST_RX_RESET, when);
-      allow_jump = 1'b1;
     endfunction
 
     function void core_stop(real when);
       lose(LOST_CORE_STOP, when);
-      allow_jump = 1'b1;
     endfunction
 
     function real pair_start_time(int g_close);
@@ -714,8 +725,9 @@ package fea_bench_pkg;
       return store.fall[store.slot(g_close)];
     endfunction
 
-    // Tell whether the model requires, forbids or leaves open the tally of a pair
-    function int status(int g_close);
+    // Tell whether the model requires, forbids or leaves open the tally of a pair. Clear windows to leave out the
+    // windows that only relax it.
+    function int status(int g_close, bit windows = 1'b1);
       real start;
       real stop;
       real prior;
@@ -743,7 +755,7 @@ package fea_bench_pkg;
         if ((events.lost_flows[i] & (1 << flow)) && start < events.lost_stop[i] && stop > events.lost_start[i])
           return MUST_NOT;
       foreach (events.either_start[i])
-        if ((events.either_flows[i] & (1 << flow)) && prior < events.either_stop[i] &&
+        if (windows && (events.either_flows[i] & (1 << flow)) && prior < events.either_stop[i] &&
             stop > events.either_start[i])
           open = 1'b1;
       return open ? EITHER : MUST;
@@ -809,6 +821,11 @@ package fea_bench_pkg;
           fail($sformatf("flow %0d pair %0d codeword %0d: total %0d is not the sum %0d of the lane counts",
                          flow, rec.pair, rec.codeword, rec.total, sum));
       end
+      if (close_drop(rec, when)) begin
+        held_a = rec;
+        have_a = 1'b1;
+        return;
+      end
       if (!have_a) begin
         if (rec.codeword != 0) begin
           fail($sformatf("flow %0d pair %0d: record B without A", flow, rec.pair));
@@ -831,6 +848,91 @@ package fea_bench_pkg;
       pair_records(held_a, rec, when);
     endfunction
 
+    // Place of the next record in the flow's stream: twice its pair number, plus one for B
+    function int next_place();
+      if (have_a)
+        return 2 * int'(held_a.pair) + 1;
+      if (expect_zero)
+        return 0;
+      return 2 * ((last_number + 1) % 65536);
+    endfunction
+
+    // Find the unused overflow window of this flow in which pair g ends
+    function int overflow_window(int g);
+      if (!store.valid_pair(g))
+        return -1;
+      foreach (events.overflow_start[i])
+        if ((events.overflow_flows[i] & (1 << flow)) && !(events.overflow_used[i] & (1 << flow)) &&
+            pair_end_time(g) >= events.overflow_start[i] && pair_end_time(g) <= events.overflow_stop[i])
+          return i;
+      return -1;
+    endfunction
+
+    // Take a gap before an A as records dropped at a close. Only words lost to a full flag FIFO bring two closes of
+    // a flow that near, so the dropped pair must be the one after the cursor and end in an overflow window. Any
+    // other gap returns 0 and is rejected by the checks that follow.
+    function bit close_drop(record_t rec, real when);
+      int missing = have_a ? 1 : 2;
+      int gap = ((2 * int'(rec.pair) - next_place()) % 131072 + 131072) % 131072;
+      int g = cursor_g + PAIR;
+      int window;
+      int state;
+      bit tallied;
+      bit over[2];
+      int thresholds_now[$];
+      pair_counts_t counts;
+      record_t a;
+      record_t b;
+
+      // Accept only B of the held pair or the whole next pair. Records enter the buffer A first, so a close never
+      // drops A and keeps B.
+      if (rec.codeword != 0 || gap != missing)
+        return 1'b0;
+
+      // place the dropped pair
+      if (cursor_g < 0 || cursor_uncertain || (lost && buffered != 0)) begin
+        note($sformatf("flow %0d: records missing before pair %0d, but the pair they belong to is not known", flow,
+                       rec.pair));
+        return 1'b0;
+      end
+      window = overflow_window(g);
+      if (window < 0) begin
+        note($sformatf("flow %0d: records missing before pair %0d, and the pair at word %0d ended outside an overflow window",
+                       flow, rec.pair, store.number[store.slot(g)]));
+        return 1'b0;
+      end
+
+      // The dropped pair was read in sequence before the lost words, so its lock alone decides the tally.
+      counts = store.pair_counts(g, applied_ordering(cursor_cfg));
+      if (have_a) begin
+        tallied = held_a.tallied;
+      end else begin
+        state = status(g, 1'b0);
+        if (state == EITHER)
+          fail($sformatf("flow %0d pair %0d: both records dropped at a close, and the model cannot tell its tally",
+                         flow, rec.pair - 1));
+        tallied = state == MUST;
+      end
+
+      // stand in for the dropped records with the model's
+      thresholds.candidates(pair_start_time(g), pair_end_time(g) + 30.0, thresholds_now);
+      for (int codeword = 0; codeword < 2; codeword++)
+        over[codeword] = tallied && int'(counts.total[codeword]) > thresholds_now[thresholds_now.size() - 1];
+      if (!tallied)
+        counts = '0;
+      a = have_a ? held_a : make_record(counts, 0, flow, tallied, over[0], rec.pair - 1);
+      b = make_record(counts, 1, flow, tallied, over[1], a.pair);
+
+      // count the drop and score the pair
+      events.overflow_used[window] |= 1 << flow;
+      close_drops += missing;
+      note($sformatf("flow %0d pair %0d: %0d of its records dropped at the close of pair %0d (tallied %0d, last word at %0.3f ns)",
+                     flow, a.pair, missing, rec.pair, tallied, pair_end_time(g)));
+      have_a = 1'b0;
+      pair_records(a, b, when);
+      return 1'b1;
+    endfunction
+
     function void pair_records(record_t a, record_t b, real when);
       pair_counts_t got;
 
@@ -840,12 +942,8 @@ package fea_bench_pkg;
           fail($sformatf("flow %0d: first pair after the core reset is numbered %0d", flow, a.pair));
         expect_zero = 1'b0;
       end else if (have_number && a.pair != 16'(last_number + 1)) begin
-        if (allow_jump)
-          note($sformatf("flow %0d pair number moves from %0d to %0d", flow, last_number, a.pair));
-        else
-          fail($sformatf("flow %0d: pair number %0d follows %0d", flow, a.pair, last_number));
+        fail($sformatf("flow %0d: pair number %0d follows %0d", flow, a.pair, last_number));
       end
-      allow_jump = 1'b0;
       have_number = 1'b1;
       last_number = a.pair;
       if (a.tallied && first_tallied < 0)
@@ -880,7 +978,10 @@ package fea_bench_pkg;
         bit found = 1'b0;
         bit ambiguous = 1'b0;
         quad_cfg_t list[$];
-        if (cursor_g >= 0 && store.valid_pair(cursor_g + PAIR) &&
+
+        // Try the pair after the cursor first. A record not tallied since then stands for a close in between, so
+        // leave that case to the search.
+        if (cursor_g >= 0 && buffered == 0 && store.valid_pair(cursor_g + PAIR) &&
             (!lost || lost_reason == LOST_CONFIG || lost_reason == LOST_CORE_STOP ||
              pair_start_time(cursor_g) >= lost_since)) begin
           int g = cursor_g + PAIR;

@@ -399,9 +399,12 @@ package fea_bench_tests;
       return field;
     endfunction
 
+    // Compare the counters with the model. DROPPED must equal the records overwritten under back-pressure, given
+    // in dropped, plus those dropped at a close.
     task check_counters(input bit check_dropped = 1'b1, input longint dropped = 0);
       logic [63:0] value;
       longint over_total = flows[0].over_cw + flows[1].over_cw;
+      longint dropped_total = dropped + flows[0].close_drops + flows[1].close_drops;
       for (int flow = 0; flow < 2; flow++) begin
         ring_read(flow == 0 ? ADDR_TALLIED_0 : ADDR_TALLIED_1, value);
         if (value != 64'(flows[flow].tallied_cw))
@@ -415,11 +418,12 @@ package fea_bench_tests;
         fail($sformatf("OVER reads %0d, expected %0d", value, over_total));
       if (check_dropped) begin
         ring_read(ADDR_DROPPED, value);
-        if (value != 64'(dropped))
-          fail($sformatf("DROPPED reads %0d, expected %0d", value, dropped));
+        if (value != 64'(dropped_total))
+          fail($sformatf("DROPPED reads %0d, expected %0d (%0d overwritten, %0d and %0d dropped at a close)", value,
+                         dropped_total, dropped, flows[0].close_drops, flows[1].close_drops));
       end
-      note($sformatf("counters: tallied %0d and %0d, unlocked %0d and %0d, over %0d", flows[0].tallied_cw,
-                     flows[1].tallied_cw, flows[0].unlocked_cw, flows[1].unlocked_cw, over_total));
+      note($sformatf("counters: tallied %0d and %0d, unlocked %0d and %0d, over %0d, dropped %0d", flows[0].tallied_cw,
+                     flows[1].tallied_cw, flows[0].unlocked_cw, flows[1].unlocked_cw, over_total, dropped_total));
     endtask
 
     task swap_pages(input longint start_edge = -1);
@@ -1666,6 +1670,9 @@ package fea_bench_tests;
       pins.core_run = 1'b1;
       events.add_either(3, stop - 10.0, restart + 40.0);
       events.add_lost(3, stop + 20.0, restart - 10.0);
+      // A close can drop the records of a pair whose last word sat in the receive pipeline or the flag FIFO at the
+      // stop, or was written before the FIFO filled. Those 14 words span 21 ns.
+      events.add_overflow(3, stop - 25.0, stop + 20.0);
       for (int flow = 0; flow < 2; flow++)
         flows[flow].event_ends(LOST_CORE_STOP, restart + 40.0);
       triggers.excuse(stop - 60.0, restart + 60.0);

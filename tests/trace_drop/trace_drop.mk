@@ -1,0 +1,49 @@
+# Trace records dropped at a close
+
+TRACE_DROP_OUT ?= build/trace_drop
+TRACE_DROP_SEEDS ?= 200
+TRACE_DROP_FAULT_SEEDS ?= 35 38 66 88 171
+TRACE_DROP_JOBS ?= 4
+TRACE_DROP_FAULT := $(TRACE_DROP_OUT)/uncounted
+TRACE_DROP_RUN = PLUSARGS=+sync_late_off TESTS=core_stop FLUSH_SEEDS=0 JOBS=$(TRACE_DROP_JOBS) tests/sync_jitter/run.sh
+
+.PHONY: trace-drop trace-drop-fails
+
+# Stop the core clock over many seeds, on rtl/ and on release 1.4's copy where it is built. The drops that the
+# bench accepted are listed, and a sweep with none of them fails, since it would not have tried the rule.
+trace-drop:
+	@run() { rtl=$$1; out=$$2; \
+	  echo "trace-drop: core_stop at seeds 1 to $(TRACE_DROP_SEEDS) on $$rtl"; \
+	  SYNC_RTL=$$rtl SEEDS=$(TRACE_DROP_SEEDS) SYNC_OUT=$$out $(TRACE_DROP_RUN) || return 1; \
+	  drops=$$(grep -h "dropped at the close" $$out/runs/*.log | grep -c .); \
+	  grep -H "dropped at the close" $$out/runs/*.log | sed 's#^.*/test=#  test=#; s#\.log:# #'; \
+	  if [ "$$drops" -eq 0 ]; then echo "TRACE DROP FAIL: no seed dropped records at a close on $$rtl"; return 1; fi; \
+	  echo "trace-drop: $$drops drops at a close counted on $$rtl"; }; \
+	run rtl $(TRACE_DROP_OUT)/rtl || exit 1; \
+	if [ -d build/eco/flush_edge/rtl ]; then \
+	  run build/eco/flush_edge/rtl $(TRACE_DROP_OUT)/flush_edge || exit 1; \
+	else \
+	  echo "trace-drop: build/eco/flush_edge/rtl is not built (make flush-edge-rtl), so release 1.4 is not run"; \
+	fi; \
+	echo "TRACE DROP PASS: every core_stop run passed"
+
+# Show the bench failing on a trace that drops the record in its write stage without counting it. Only the DROPPED
+# mismatch counts as the expected failure, so a compile fault or any other error fails the target.
+trace-drop-fails:
+	rm -rf $(TRACE_DROP_FAULT)
+	mkdir -p $(TRACE_DROP_FAULT)
+	cp -r rtl $(TRACE_DROP_FAULT)/rtl
+	patch -p1 -d $(TRACE_DROP_FAULT) < tests/cases/trace_uncounted_drop.patch
+	@if SYNC_RTL=$(TRACE_DROP_FAULT)/rtl SEEDS="$(TRACE_DROP_FAULT_SEEDS)" SYNC_OUT=$(TRACE_DROP_FAULT)/runs \
+	    $(TRACE_DROP_RUN); then \
+	  echo "TRACE DROP FAILS FAIL: the bench passed a trace that drops records without counting them"; exit 1; \
+	fi
+	@summary=$(TRACE_DROP_FAULT)/runs/summary.tsv; \
+	[ -f $$summary ] || { echo "TRACE DROP FAILS FAIL: the runs left no summary"; exit 1; }; \
+	failed=$$(awk -F'\t' 'NR > 1 && $$3 != "PASS"' $$summary | wc -l); \
+	counted=$$(awk -F'\t' 'NR > 1 && $$3 == "FAIL" && $$4 ~ /ERROR: DROPPED reads [0-9]+, expected [0-9]+/' $$summary | wc -l); \
+	awk -F'\t' 'NR > 1 { printf "  seed %-4s %-4s %s\n", $$2, $$3, $$4 }' $$summary; \
+	if [ "$$counted" -eq 0 ] || [ "$$counted" -ne "$$failed" ]; then \
+	  echo "TRACE DROP FAILS FAIL: $$failed runs failed, $$counted of them on the DROPPED count"; exit 1; \
+	fi; \
+	echo "TRACE DROP FAILS PASS: the bench rejected the uncounted drop in $$counted runs, on the DROPPED count"

@@ -102,15 +102,15 @@ Closed:
   first form (`make fifo-proof-fails`). It also holds with the resets'
   minimum low time cut from 16 edges to 14, and fails at 12 (`make
   fifo-proof-margin`, review row F5).
+- Records dropped at a close after a flag FIFO overflow: the interface
+  now gives which records are dropped and that each is counted, and the
+  bench checks the stream and DROPPED exactly. `make trace-drop` passes
+  `test=core_stop` at seeds 1 to 200 on `rtl/` and on release 1.4's copy,
+  and `make trace-drop-fails` shows the bench rejecting a trace that drops
+  a record without counting it (run r32). The interface's omission is an
+  erratum of releases 1.1 to 1.4 in the release notes.
 
 Open:
-- After a flag FIFO overflow, which the specified clocks never allow, a
-  pair can close early and cancel the previous pair's B record: the stream
-  then carries A, A, B and the dropped counter counts one with
-  `rec_ready` high (`test=core_stop`, plain simulation, seeds 35, 38, 66,
-  88 and 171 of 1 to 200, on releases 1.1 to 1.4). The interface gives
-  only the lost word, the overflow flag and the pair not tallied.
-  Listed in `signoff/pending` (`core_stop_overflow`).
 - DRT-1231. A detailed route that keeps the wires can stop at a scan flop's
   SE pin that the ECO never touched. The cause inside the router is not
   known, so the ECO steps route in sessions of their own and retry with
@@ -140,7 +140,10 @@ edge reader failing on a model without transition tables. For release
 1.4 it runs the bench on the patched copy through sign-off, a short
 `make sync-jitter` on it, `make sync-jitter-fails` (the script rejecting
 release 1.3's FIFO), and the FIFO reset bench with its failing case
-(`make flush-edge-ci`). It ends with the formal proof of the flag FIFO
+(`make flush-edge-ci`). It then stops the core clock at 200 seeds on
+both RTLs and checks every record dropped at a close (`make trace-drop`),
+and shows the bench rejecting a drop that is not counted (`make
+trace-drop-fails`). It ends with the formal proof of the flag FIFO
 (`make fifo-proof`) and the proof rejecting release 1.3's FIFO and the
 fix's first form (`make fifo-proof-fails`).
 
