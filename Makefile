@@ -7,7 +7,7 @@ THREADS  := 8
 BUILD    ?= build/flow
 
 .PHONY: all synth floorplan place cts route final ir clocks early signoff signoff-release-1.1 signoff-release-1.2 \
-        signoff-spares-step signoff-release-1.3 signoff-release-1.4 \
+        signoff-spares-step signoff-release-1.3 signoff-release-1.4 signoff-release-1.5 \
         floorplan-check floorplan-check-fails fence-check-fails ci-flow flow-check-fails clean-flow
 all: final
 
@@ -177,23 +177,27 @@ flow-check-fails: $(BUILD)/3_gpl.odb
 
 # The whole sign-off. The releases' databases are built one after another
 # from a clean checkout (release 1.1, then eco/port_slew/port_slew.mk,
-# eco/eco.mk and eco/flush_edge/flush_edge.mk), and each release's
+# eco/eco.mk, eco/flush_edge/flush_edge.mk and
+# eco/hold_recovery/hold_recovery.mk), and each release's
 # sign-off run and own checks start as soon as its database is written,
 # beside the next step. Each part writes a log of its own, printed in
 # order at the end, and make signoff fails if any part fails.
 # SIGNOFF_FLAGS passes --record (write runs/signoff.csv) or --release.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+# Parts that may run at once; a part waits for one of them to end. Each
+# part runs a sign-off on SIGNOFF_CORES cores with its own checks beside it.
+SIGNOFF_PARTS_AT_ONCE ?= 6
 SIGNOFF ?= signoff
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
-SIGNOFF_PARTS := release_1.1 release_1.2 spares release_1.3 release_1.4
+SIGNOFF_PARTS := release_1.1 release_1.2 spares release_1.3 release_1.4 release_1.5
 OWN_CHECKS := floorplan-check scan-shift clock-report capture-skew layout-report views ir
 
 # A make started beside others takes the databases that the chain has
 # built as they are, or each would rewrite the same stage stamps at once.
 # Each part streams its own GDS, which no later step reads.
 keep_dbs = $(foreach folder,$(1),-o $(folder)/6_final.odb -o $(folder)/6_final.gds)
-RELEASE_FOLDERS = $(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL)
+RELEASE_FOLDERS = $(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL) $(HOLD_FINAL)
 GDS_MAKE = $(MAKE) --no-print-directory $(foreach folder,$(RELEASE_FOLDERS),-o $(folder)/6_final.odb)
 OWN_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/2_floorplan.odb -o $(BUILD)/3_dpl.odb \
            $(call keep_dbs,$(BUILD))
@@ -206,7 +210,9 @@ signoff: $(BUILD)/6_final.odb
 	@rm -f $(SIGNOFF_LOGS)/*.rc $(SIGNOFF_LOGS)/part_*.log
 	@$(OWN_MAKE) $(BUILD)/views/fea.lef
 	@note() { echo "[$$(date '+%F %T')] $$*"; }; \
-	part() { name=$$1; shift; note "$$name: sign-off and own checks started"; \
+	part() { name=$$1; shift; \
+	  while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_PARTS_AT_ONCE) ]; do sleep 20; done; \
+	  note "$$name: sign-off and own checks started"; \
 	  { "$$@" > $(SIGNOFF_LOGS)/part_$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/part_$$name.rc; \
 	    note "$$name: sign-off and own checks ended"; } & }; \
 	step() { note "$$1: database"; shift; "$$@"; }; \
@@ -220,7 +226,10 @@ signoff: $(BUILD)/6_final.odb
 	part release_1.3 $(PART_MAKE) signoff-release-1.3 && \
 	step release_1.4 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL)) \
 	  $(FLUSH_FINAL)/6_final.odb $(FLUSH_BUILD)/1_synth.v && \
-	part release_1.4 $(PART_MAKE) signoff-release-1.4 || \
+	part release_1.4 $(PART_MAKE) signoff-release-1.4 && \
+	step release_1.5 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL)) \
+	  $(HOLD_FINAL)/6_final.odb && \
+	part release_1.5 $(PART_MAKE) signoff-release-1.5 || \
 	  { note "FAIL: a database step failed, and the chain stopped there"; status=1; }; \
 	wait; \
 	for name in $(SIGNOFF_PARTS); do \
@@ -281,6 +290,10 @@ signoff-release-1.4:
 	@$(GDS_MAKE) $(FLUSH_FINAL)/6_final.gds
 	@$(PART_MAKE) signoff-flush-edge
 
+signoff-release-1.5:
+	@$(GDS_MAKE) $(HOLD_FINAL)/6_final.gds
+	@$(PART_MAKE) signoff-hold-recovery
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -292,6 +305,7 @@ include flow/views.mk
 include eco/port_slew/port_slew.mk
 include eco/eco.mk
 include eco/flush_edge/flush_edge.mk
+include eco/hold_recovery/hold_recovery.mk
 include tests/fifo_resets/fifo_resets.mk
 include tests/fifo_proof/fifo_proof.mk
 include tests/trace_drop/trace_drop.mk

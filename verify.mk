@@ -25,7 +25,7 @@ fourstate-fails:
 	@echo "four-state check rejected the broken copy, as it must"
 
 ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails fourstate fourstate-fails \
-    port-slew-config port-slew-edges-fails eco-config flush-edge-ci trace-drop trace-drop-fails fifo-proof fifo-proof-fails
+    port-slew-config port-slew-edges-fails eco-config flush-edge-ci hold-recovery-ci trace-drop trace-drop-fails fifo-proof fifo-proof-fails
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------------

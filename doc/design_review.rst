@@ -293,3 +293,78 @@ finding are listed in the run record (run r32).
      - Stated in the interface. Registers are read over the ring, so the
        delay cannot be seen there.
      - trace bench of the review (run r32)
+
+Scan order by clock leaf
+------------------------
+
+The plan of the hold recovery ECO (release 1.5, run r33) was reviewed
+after its restitch step had been run once on release 1.4 to debug the
+script, and before any trial of the whole step. The review timed links
+on release 1.4's database and on that restitched database with sign-off's
+parasitics and placement estimates for the new wires: a link between
+leaves in each arrival order, the first and last link of a chain in shift
+mode, a falling-edge chain, links into and out of a synchronizer's first
+stage, the test inputs in shift mode, chain membership and balance, and
+the cells removed. Cases without a finding: the falling-edge chains (hold
++4.0 ps on ``u_quad_a/g_lane[1].u_cap/fall_q[78]`` to ``fall_q[41]``,
+with SDFL's 13 ps hold time), synchronizer first stages inside a chain
+(blocked in the functional mode, no chain ending on one), the test
+inputs (no scan-enable or test-mode net changes), membership and length
+(every chain keeps its clock, edge and length, the tied spares stay off),
+and no clock-tree dummy load or port buffer among the removed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - SDFH has only QN, so a new link hangs its wire on a functional
+       net. With leaves taken strictly by arrival, ``g_bank[5].u_bank/rd_data[16]``
+       feeds a scan input 129.5 um away, its QN slows to 159 ps, and
+       ``rd_data[55]/D`` falls from +9.3 to -49.0 ps of setup at SS. Seven
+       endpoints fail, and the hold repair does not repair setup.
+     - serious
+     - Leaves whose mean arrivals lie within a 10 ps window are taken
+       nearest first, which keeps links short. The repair step fixes slew
+       against the slew stage's 280 ps and then setup, with every placed
+       cell locked, before it repairs hold.
+     - run r33 (restitch link lengths, repair step report); sign-off timing
+   * - H2
+     - The restitch removed the 20 wire buffers that carried ``scan_in``
+       across the block to the first flops, so chain 9's first scan input
+       hung on a 303 um wire with 728 ps of slew at SS.
+     - serious
+     - The head keeps its scan-in buffer and wire buffers, and only hold
+       cells are taken off it. The final step fails on any net over 280
+       ps or any pin over its Liberty slew limit.
+     - run r33 (restitch log, finish step); sign-off electrical
+   * - H3
+     - The repair step counted only setup misses launched by a clock and
+       hold at FF, so the harm of H1 and H2 had no gate before routing.
+     - serious
+     - The repair step reports slew and capacitance before it repairs,
+       counts hold at SS and FF, and repairs slew and setup first.
+     - run r33 (repair step report)
+   * - H4
+     - A link can meet an earlier capture leaf by arrival and still miss
+       hold: ``u_ft/out_data[957]`` to ``g_bank[3].u_bank/addr_1[0]``
+       shares only the clock input buffer, and OCV on 170 ps of unshared
+       tree leaves it at -2.4 ps at FF.
+     - low
+     - The leaf order removes most of the need for hold cells and does
+       not guarantee hold. The repair on the step's extracted wires pads
+       the few links left, and the plan says so.
+     - run r33 (hold repair figures); sign-off timing
+   * - H5
+     - The repair's 5 ps margin covers the repair's own nets, but the
+       final route also moves neighbouring wires, and TT is not timed.
+     - low
+     - The final step reports hold at SS, TT and FF on its own extraction
+       of the routed and filled database, and sign-off judges all three
+       corners on its own parasitics.
+     - run r33 (finish step); sign-off timing

@@ -111,6 +111,11 @@ Closed:
   erratum of releases 1.1 to 1.4 in the release notes.
 
 Open:
+- Release 1.5, the hold cell recovery ECO on release 1.4
+  (`eco/hold_recovery/`, `signoff/fea_hold_recovery.toml`, record
+  `runs/r33_hold_recovery.rst`), is not yet signed off. `make signoff`
+  now builds its database after release 1.4's and signs it off beside
+  the others.
 - DRT-1231. A detailed route that keeps the wires can stop at a scan flop's
   SE pin that the ECO never touched. The cause inside the router is not
   known, so the ECO steps route in sessions of their own and retry with
