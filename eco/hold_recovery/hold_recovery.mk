@@ -11,7 +11,7 @@ HOLD_FINAL := $(HOLD_BUILD)/final
 HOLD_COMMON := $(ECO_COMMON) eco/hold_recovery/constraints.tcl
 
 .PHONY: eco-hold-recovery hold-recovery-views hold-recovery-settle hold-recovery-chains hold-recovery-census \
-        signoff-hold-recovery hold-recovery-ci
+        hold-recovery-margin signoff-hold-recovery hold-recovery-ci
 
 ifeq ($(filter $(BUILD),$(ECO_FOLDERS) $(FLUSH_FINAL) $(HOLD_FINAL)),)
 
@@ -105,6 +105,22 @@ hold-recovery-census: $(FLUSH_FINAL)/6_final.odb $(HOLD_FINAL)/6_final.odb
 	    { tail -20 $(HOLD_BUILD)/logs/census_$$release.out; echo "FAIL: census of release $$release"; exit 1; }; \
 	  eco/hold_recovery/census_table.py $(HOLD_BUILD)/reports/census_$$release.tsv || exit 1; \
 	done
+
+# The step's own hold timing of release 1.4 against sign-off's, endpoint
+# by endpoint at FF, from which the repair's margin is derived
+hold-recovery-margin: $(FLUSH_FINAL)/6_final.odb
+	@spef=$(FLUSH_BUILD)/signoff/parasitics/FF.spef; \
+	[ -f $$spef ] || { echo "margin: no sign-off parasitics $$spef; run release 1.4's sign-off first"; exit 1; }; \
+	mkdir -p $(HOLD_BUILD)/reports $(HOLD_BUILD)/logs; \
+	BUILD=$(HOLD_BUILD) SETUP=own DB=$(FLUSH_FINAL)/6_final.odb OUT=$(HOLD_BUILD)/reports/margin_own.txt \
+	  THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(HOLD_BUILD)/logs/margin_own.log \
+	  eco/hold_recovery/margin.tcl > $(HOLD_BUILD)/logs/margin_own.out 2>&1 || \
+	  { tail -20 $(HOLD_BUILD)/logs/margin_own.out; exit 1; }; \
+	BUILD=$(HOLD_BUILD) SETUP=signoff DB=$(FLUSH_FINAL)/6_final.odb SPEF=$$spef OWN=$(HOLD_BUILD)/reports/margin_own.txt \
+	  THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(HOLD_BUILD)/logs/margin.log \
+	  eco/hold_recovery/margin.tcl > $(HOLD_BUILD)/logs/margin.out 2>&1 || \
+	  { tail -20 $(HOLD_BUILD)/logs/margin.out; exit 1; }; \
+	grep -E "^\[stage\]" $(HOLD_BUILD)/logs/margin_own.log $(HOLD_BUILD)/logs/margin.log
 
 # Sign-off of release 1.5, with its views, chain list, the own layout
 # scripts and the settle time beside it, each into a log of its own that
