@@ -33,3 +33,7 @@ foreach port [get_ports scan_in*] {
   set_input_delay {*}[at_mean_arrival [flop_clock $flop]] -max 0 $port
   set_input_delay {*}[at_mean_arrival [flop_clock $flop]] -min 0 $port
 }
+
+# Bound the test inputs by the shift period, as the flow's ECO stage does,
+# so that the repair leaves the routed scan-enable trees as they are.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_en test_mode}]
