@@ -297,7 +297,7 @@ global_route -start_incremental
 
 # Find every chain's head net and tail pin before any link moves: the net
 # ahead of the first flop's SI with the hold cells on the way left out,
-# and the input of the first cell between the last flop and scan_out.
+# and the input of the first buffer that serves scan_out alone.
 set heads {}
 set tails {}
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -315,16 +315,42 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   lappend heads $head_net
 
+  # Walk back from scan_out through buffers while each buffer's input net
+  # feeds that buffer alone. The last input so reached moves; a buffer
+  # whose input net has other loads would take them along.
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set tail ""
-  foreach iterm [[[[lindex $old end] findITerm QN] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_buffer $inst] && \
-        [chain_next [[$inst getFirstOutput] getNet]] eq [list port [$block findBTerm "scan_out\[$index\]"]]} {
-      set tail $iterm
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} break
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} break
+  }
+  set source ""
+  while {$tail ne "" && $source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source ne "" && [is_buffer [$source getInst]] && [$source getInst] ne [lindex $old end]} {
+      set net [[[$source getInst] findITerm A] getNet]
+      set source ""
+    } elseif {$source eq ""} {
+      break
     }
   }
-  if {$tail eq ""} {
-    error "chain $index: no cell between [[lindex $old end] getName] and scan_out\[$index\]"
+  if {$tail eq "" || $source eq "" || [$source getInst] ne [lindex $old end] || [[$source getMTerm] getName] ne "QN"} {
+    error "chain $index: scan_out\[$index\] is not reached from [[lindex $old end] getName] through buffers"
+  }
+  if {[$tail getNet] ne [[[lindex $old end] findITerm QN] getNet]} {
+    note "chain $index: [[$tail getInst] getName] serves scan_out alone behind a buffer with functional loads"
   }
   lappend tails $tail
 }
