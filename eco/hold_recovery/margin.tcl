@@ -62,6 +62,19 @@ foreach fraction {0.0 0.01 0.5 0.99 0.999 1.0} {
   set at [expr {min($count - 1, int($fraction * $count))}]
   note [format "own minus sign-off, %5.1f%% point: %+6.2f ps" [expr {$fraction * 100}] [lindex $differences $at 0]]
 }
+set ports 0
+set pins 0
+foreach entry $differences {
+  lassign $entry difference pin
+  if {abs($difference) > 0.01} {
+    if {[string first / $pin] < 0} {
+      incr ports
+    } else {
+      incr pins
+    }
+  }
+}
+note "endpoints that differ by more than 0.01 ps: $ports output ports, $pins cell pins"
 note "most optimistic own figures:"
 foreach entry [lrange [lsort -real -decreasing -index 0 $differences] 0 9] {
   lassign $entry difference pin slack
