@@ -257,6 +257,17 @@ chain length *n* is odd. The flow's scan stitch stage lists each chain's
 length. Chains 15 and 22 shift on the falling edge, so their ``scan_out``
 changes half a cycle after the others.
 
+Release 1.5 orders the flops again by clock leaf. Each chain keeps its
+ports, clock, edge and length, but the flops of a clock and edge are
+dealt to that group's chains anew, and a chain visits one leaf's flops
+together, from later to earlier clock arrival. The order of each release
+is therefore the database's, not the stitch stage's. ``make
+hold-recovery-chains`` writes release 1.5's chains as a scan DEF,
+``build/eco/hold_recovery/final/views/fea_scan.def``, one ``+ ORDERED``
+list a chain from ``scan_in[i]`` to ``scan_out[i]`` with SI in and QN out
+at every flop, and the hand-off views of release 1.5 include it. Load
+that file into the pattern tool rather than the stitch stage's list.
+
 The shift-mode constraints hold ``scan_en`` and ``test_mode`` at 1 and
 give every port the tester's 3 ns maximum and 0 ns minimum from the mean
 arrival of its clock at the registers. A scan port takes the clock of the

@@ -15,6 +15,11 @@ release is an ECO on the one before it.
      - Database
      - Configuration
      - Verdict
+   * - 1.5
+     - r33
+     - ``build/eco/hold_recovery/final``
+     - ``signoff/fea_hold_recovery.toml``
+     - SIGNOFF PASS in the recorded run; release run open
    * - 1.4
      - r28, r29
      - ``build/eco/flush_edge/final``
@@ -40,6 +45,117 @@ release is an ECO on the one before it.
      - ``build/flow`` (flow of ``367d2b7``)
      - ``signoff/fea.toml``
      - withdrawn, not signed off
+
+Release 1.5: hold cell recovery
+-------------------------------
+
+Release 1.5 is release 1.4 with its scan chains ordered again by the
+clock tree that now exists, and without the hold cells that the old
+order needed. It has the function, ports, pins, outline and clock tree
+of release 1.4, and every start cell but the hold cells keeps its place.
+
+Release 1.4 held 11,275 hold cells, 6,738 of them on scan links. The
+chains had been ordered in 5 um rows after global placement, before any
+clock leaf existed, and each hold repair of the flow kept 15 ps of
+margin on top of the specification's uncertainty and OCV. At sign-off's
+own bar only 311 of the 4,036 cells between two leaves, and none of the
+1,831 inside one leaf, guarded a link that would miss (run r33).
+
+The ECO (``eco/hold_recovery/``, run by ``make eco-hold-recovery``)
+deals each clock group's flops to its chains by clock leaf, and each
+chain visits one leaf's flops together, from later to earlier clock
+arrival, with leaves within 10 ps of each other taken nearest first.
+Every chain keeps its ports, clock, edge and length. The 6,156 hold cells
+that the new order leaves without a load are removed, the 13,130 nets
+whose pins changed are routed again with every other wire in place, and
+on the step's own extraction, with every placed cell locked, the step
+repairs slew, setup and hold. That adds 62 cells (36 hold cells and 26
+slew buffers) and routes 116 nets once more. The new chain order is
+handed off as a scan DEF (``views/fea_scan.def``, integration notes,
+"Test and scan").
+
+.. list-table::
+   :widths: 30 70
+
+   * - Run
+     - r33
+   * - Scripts
+     - ``eco/hold_recovery/``, commit ``78e9b87``
+   * - Recorded run
+     - ``make signoff-hold-recovery SIGNOFF_FLAGS=--record RUN=r33`` at ``78e9b87``: ``SIGNOFF PASS fea_hold_recovery: 29 passed``
+   * - Release run
+     - not yet run
+   * - Record
+     - ``runs/r33_hold_recovery.rst``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 34 14
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Sign-off of release 1.5, ``signoff/fea_hold_recovery.toml``
+     - SIGNOFF PASS
+     - **SIGNOFF PASS fea_hold_recovery: 29 passed** in the recorded run at ``78e9b87``
+     - r33
+   * - Hold cells on scan links
+     - at most half of release 1.4's 6,738
+     - 33 (25 between two leaves, 8 shared with functional loads); 5,153 hold cells in all, from 11,275
+     - r33, ``make hold-recovery-census``
+   * - Placed cells
+     - at most 86,400 (the step's goal)
+     - 85,457, from 91,551
+     - r33
+   * - Cell area
+     - at most 12,480 um2 (the step's goal)
+     - 12,372 um2, from 12,988 um2
+     - r33
+   * - Sign-off power at the workload
+     - under release 1.4's 90.264 mW (goal 90.2 mW)
+     - 90.020 mW, from 90.264 mW (0.244 mW less)
+     - r33
+   * - Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV
+     - 0
+     - setup +6.3 ps (core_clk, func, SS), hold +5.3 ps (core_clk and rxclk_b, FF, func and shift); release 1.4: +9.3 and +10.6 ps
+     - r33
+   * - Frozen against release 1.4: ports, pins, pin order, outline, placement, clock tree
+     - pass
+     - pass, 7 of 7 items: cells_added 62 and cells_removed 6,156 (hold cells, under ``except``), cells_moved 0, cells_resized 2 (threshold voltage, same footprint), nets_rerouted 19,442
+     - r33
+   * - Equivalence with release 1.4's patched copy's netlist, and with its RTL
+     - pass
+     - pass (equiv 6 of 6, rtl 7 of 7)
+     - r33
+   * - Every cell pin within the slew stage's 280 ps, SS/TT/FF
+     - 280 ps
+     - 0 nets over, 0 pins over their Liberty limit
+     - r33, step report
+   * - Output port edges into 10 fF, SS / TT / FF
+     - 100 ps
+     - worst 76.1 ps (``rec_data[105]``), ``tx_out_data`` 45.7 ps
+     - r33, electrical check and step report
+   * - Static IR drop per rail
+     - 2%
+     - 0.66% (4.61 mV) at 90.02 mW (sign-off); own grid analysis VDD 1.25%, VSS 1.43% at 151.0 mW, which its activity without vectors gives (record)
+     - r33
+   * - Own layout scripts: floorplan check, scan shift, clock report, capture skew, layout report, IR
+     - pass
+     - all pass: floorplan rules, 24 chains; scan shift through 24 chains in their new order; clock report core_clk skew 56.3 ps and insertion 331.3 ps at SS, capture insertion 199.0 ps, clock-pin slew 55.5 ps at TT; capture skew 24.7 to 32.2 ps at SS, 16.2 to 21.4 ps at FF; layout report 85,457 cells, SLVT 20.5%, utilization 57.2%
+     - r33, ``make eco-own-checks``
+   * - Test inputs settle after a change, SS
+     - one shift period (10 ns)
+     - 1,021.6 ps
+     - r33, ``make hold-recovery-settle``
+   * - Hand-off LEF
+     - unchanged
+     - equal to release 1.1's (``cmp``)
+     - r33, ``make hold-recovery-views``
+   * - Hand-off models against the flat block
+     - 1 ps inputs, 2 ps outputs
+     - inputs 0.00 ps, outputs 0.12 / 0.10 / 0.08 ps at SS / TT / FF
+     - r33, ``make hold-recovery-views``
 
 Release 1.4: flush edge ECO
 ---------------------------

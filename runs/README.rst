@@ -225,6 +225,15 @@ beside this file give the reports and what each run decided.
      - 0 router markers
      - 12,988 (91,551 cells), 59.2% utilization (release 1.4)
 
+   * - r33_hold_recovery
+     - hold cell recovery ECO on release 1.4 (release 1.5), made by ``make eco-hold-recovery`` at ``78e9b87``: scan chains ordered by clock leaf, 6,156 hold cells removed, 62 cells added, 13,130 and 116 nets routed again (0 router markers, no DRT-1231); recorded sign-off run SIGNOFF PASS fea_hold_recovery (29 passed)
+     - +6.3 (core_clk, SS)
+     - 0
+     - +5.3 (rxclk_b, FF)
+     - 0
+     - 0 router markers
+     - 12,372 (85,457 cells), 57.2% utilization
+
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
 sign-off), and ``r30_fifo_proof`` and ``r31_fifo_induction`` the formal

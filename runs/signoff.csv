@@ -29,6 +29,21 @@ fea_flush_edge,setup_slack_ns,0.009292
 fea_flush_edge,synth_cells,72978
 fea_flush_edge,timed_endpoints,59174
 fea_flush_edge,wire_length_um,631056
+fea_hold_recovery,bench_codewords_tallied_pct,100
+fea_hold_recovery,bench_trigger_latency_ns,14.514
+fea_hold_recovery,cell_area_um2,12372.1
+fea_hold_recovery,core_area_um2,29540.5
+fea_hold_recovery,die_area_um2,31057.1
+fea_hold_recovery,excepted_endpoints,1980
+fea_hold_recovery,exceptions,28
+fea_hold_recovery,hold_slack_ns,0.005254
+fea_hold_recovery,max_delays_ns,1
+fea_hold_recovery,period_ns,1
+fea_hold_recovery,power_mw,90.0203
+fea_hold_recovery,setup_slack_ns,0.006346
+fea_hold_recovery,synth_cells,72978
+fea_hold_recovery,timed_endpoints,59174
+fea_hold_recovery,wire_length_um,641417
 fea_metal_slew,bench_codewords_tallied_pct,100
 fea_metal_slew,bench_trigger_latency_ns,14.514
 fea_metal_slew,cell_area_um2,12988.5

@@ -113,9 +113,11 @@ Closed:
 Open:
 - Release 1.5, the hold cell recovery ECO on release 1.4
   (`eco/hold_recovery/`, `signoff/fea_hold_recovery.toml`, record
-  `runs/r33_hold_recovery.rst`), is not yet signed off. `make signoff`
-  now builds its database after release 1.4's and signs it off beside
-  the others.
+  `runs/r33_hold_recovery.rst`), passed its recorded sign-off run
+  (`SIGNOFF PASS fea_hold_recovery: 29 passed`, run r33 at `78e9b87`),
+  with 6,156 hold cells removed and 62 cells added. Its release run, a
+  `make signoff SIGNOFF_FLAGS=--release` that passes every release, has
+  not been made yet, so release 1.4 stays the current release.
 - DRT-1231. A detailed route that keeps the wires can stop at a scan flop's
   SE pin that the ECO never touched. The cause inside the router is not
   known, so the ECO steps route in sessions of their own and retry with
