@@ -102,7 +102,7 @@ handed off as a scan DEF (``views/fea_scan.def``, integration notes,
      - r33
    * - Hold cells on scan links
      - at most half of release 1.4's 6,738
-     - 33 (25 between two leaves, 8 shared with functional loads); 5,153 hold cells in all, from 11,275
+     - 35 (27 between two leaves, 8 shared with functional loads); 5,155 hold cells in all, from 11,275
      - r33, ``make hold-recovery-census``
    * - Placed cells
      - at most 86,400 (the step's goal)

@@ -166,3 +166,178 @@ the repair pads those. The receive capture pads, the feedthrough rank's
 input paths and the SRAM write-data paths keep their cells. Hold cells
 that a restitched link shares with functional loads stay unless no load
 is left.
+
+The repair's margin
+~~~~~~~~~~~~~~~~~~~
+
+``make hold-recovery-margin`` times release 1.4 twice at FF: as the
+step's repair sees it (both corners loaded, the flow's constraints, the
+step's own extraction) and as sign-off does (FF alone, the functional
+mode's files, sign-off's parasitics of run r29), and compares every
+endpoint within 100 ps of a hold miss:
+
+.. code-block:: text
+
+   [stage] own minus sign-off,   0.0% point:  -6.70 ps
+   [stage] own minus sign-off,  50.0% point:  +0.00 ps
+   [stage] own minus sign-off,  99.9% point:  +6.70 ps
+   [stage] endpoints that differ by more than 0.01 ps: 125 output ports, 1025 cell pins
+   [stage] 26383 endpoints compared
+
+The extraction is the same tool with the same rules, so the two agree at
+every register and SRAM endpoint. They differ by 6.70 ps only where the
+port slew ECO's constraints, which sign-off adds to each mode and the flow
+does not read, move the port timing: the step is 6.70 ps pessimistic at
+the feedthrough rank's 1,025 inputs and optimistic at output ports that
+have 59 ps or more. The repair's margin therefore needs to cover only the
+wires of its own nets, which it sees as estimates until the next route.
+It is 5 ps for hold and 5 ps for setup, against the flow's 15 ps.
+
+Trials
+------
+
+Three trials were made, all on release 1.4's database from r29's build
+folder, on 8 threads.
+
+**Trial 1** (scratch folder, restitch only, at the plan's first form).
+Leaves were taken strictly by falling arrival, and the head's wire
+buffers were removed with the hold cells. This run was used to debug the
+script and was what the review timed: it found setup misses of up to
+-49 ps on functional paths that now carried long links, and 728 ps of
+slew on a head link (rows H1 and H2). The plan was changed before the
+next trial.
+
+**Trial 2** (scratch folder, every step, the plan after review). The
+restitch removed 6,156 hold cells and changed 13,130 nets, and the first
+route left 0 markers in 10 minutes. A first repair with the flow's 1 ns
+bound on the test inputs also rebuilt part of the scan-enable tree (16
+load-splitting buffers), which the earlier ECO steps avoid, so the repair
+now bounds the test inputs by the shift period as the flow's ECO stage
+does. The step then ended with setup +8.4 ps and hold +5.2 ps and 85,455
+cells, but its sign-off run failed equivalence (2 of 6 items:
+``tx_out_data[584]`` and ten registers of ``u_quad_b/g_lane[0]``'s
+checker) and gate-level simulation (12 of 24). Chains 3 and 19 reached
+``scan_out`` from their last flop through a repair buffer that also
+drove that flop's functional loads, and the restitch moved that buffer's
+input to the new last flop, taking the loads along. The tail now walks
+back from ``scan_out`` while each buffer's input feeds that buffer alone
+and moves only that input, and the heads and tails are found before any
+link moves. Equivalence of the restitched netlist then passed (``signoff
+run --only equiv``) before anything was routed.
+
+**Trial 3** (``make eco-hold-recovery`` in r29's build folder at
+``78e9b87``, 04:03 to 04:40). This is release 1.5.
+
+.. code-block:: text
+
+   [stage] chain 3: wire2979 serves scan_out alone behind a buffer with functional loads
+   [stage] chain 19: wire2920 serves scan_out alone behind a buffer with functional loads
+   [stage] release 1.4's chains: link length median 1.7 um, longest 64.6 um, 1 over 50 um, 0 over 100 um, 30173 um in all
+   [stage] new chains: link length median 1.6 um, longest 132.6 um, 44 over 50 um, 11 over 100 um, 47516 um in all
+   [stage] 13782 links: 13233 inside one leaf, 120 from a leaf arriving no earlier, 429 from an earlier leaf
+   [stage] 6156 cells removed: 5952 hold HB4xp67_ASAP7_75t_L, 204 hold BUFx2_ASAP7_75t_L
+   [stage] 13130 nets changed pins and lost their wires
+   route:  13130 nets to route, 73671 keep their wires; 0 markers in 9 min 43 s; no DRT-1231
+   [stage] before the repair: 38 endpoints under 5.0 ps of hold at SS or FF, 2 under 5.0 ps of setup at SS
+   [stage] before the repair: 18 pins over 280 ps or their Liberty limit, 0 over their capacitance limit
+   [stage] 2 cells resized
+   [stage] 62 cells added: 36 HB4xp67_ASAP7_75t_L, 24 BUFx2_ASAP7_75t_SL, 1 BUFx2_ASAP7_75t_L, 1 BUFx24_ASAP7_75t_L
+   route:  116 nets to route, 86747 keep their wires; 0 markers in 7 min 13 s; no DRT-1231
+   [stage] after the ECO: 0 nets over 280.0 ps; 0 pins over their Liberty limit
+   [stage] SS, TT and FF: edge rec_data         128 ports  worst   76.1 ps (rec_data[105])
+   [stage] test inputs settle at SS 1021.6 ps after a change
+   [stage] core_clk  setup WNS 6.346257 ps  hold WNS fast 5.568296 slow  9.43351 ps
+   [stage] rxclk_a   setup WNS 167.586273 ps hold WNS fast 5.279222 slow 22.54208 ps
+   [stage] rxclk_b   setup WNS 146.360931 ps hold WNS fast  5.25377 slow 26.629255 ps
+   [stage] cells 85457, area 12372 um2, SLVT 20.5%, utilization 57.2% with macros and taps
+
+Of the 13,782 links, 13,233 stay inside one leaf. The others step between
+leaves, and the 10 ps window lets 429 of them capture a few ps after they
+launch. The repair padded 36 links and slowed 18 pins over the slew limit
+with 26 buffers, where the long links had loaded QN nets.
+
+Release 1.4 against release 1.5
+-------------------------------
+
+Sign-off figures of release 1.4 (run r29) and of release 1.5's recorded
+run (``make signoff-hold-recovery SIGNOFF_FLAGS=--record RUN=r33`` at
+``78e9b87``, 04:41 to 05:00):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Verdict
+     - SIGNOFF PASS fea_flush_edge: 29 passed
+     - SIGNOFF PASS fea_hold_recovery: 29 passed
+   * - Hold cells (census), on scan links
+     - 11,275, 6,738
+     - 5,155, 35
+   * - Placed cells
+     - 91,551
+     - 85,457
+   * - Cell area
+     - 12,988.5 um2
+     - 12,372.1 um2
+   * - Power at the workload (TT)
+     - 90.264 mW
+     - 90.020 mW
+   * - Logic power (internal, switching, leakage)
+     - 15.413, 9.192, 1.659 mW
+     - 15.302, 9.060, 1.658 mW
+   * - Setup, func, SS (core_clk)
+     - +9.3 ps
+     - +6.3 ps
+   * - Hold, func and shift, FF / TT / SS
+     - +10.6 / +18.1 / +28.1 ps
+     - +5.3 / +9.6 / +9.4 ps
+   * - Setup, shift, SS
+     - +550.8 ps
+     - +546.6 ps
+   * - core_clk skew and insertion, SS (clock report)
+     - 52.2 ps, 275.2 to 327.4 ps
+     - 56.3 ps, 275.0 to 331.3 ps
+   * - Clock-pin slew, TT
+     - 53.4 ps
+     - 55.5 ps
+   * - Capture skew, SS / FF
+     - 24.9 to 32.3 / 16.2 to 21.8 ps
+     - 24.7 to 32.2 / 16.2 to 21.4 ps
+   * - Wire length, vias
+     - 631,056 um, 907,899
+     - 641,417 um, 895,785
+   * - Static IR drop (sign-off)
+     - 0.62% (4.37 mV)
+     - 0.66% (4.61 mV)
+   * - Own grid analysis
+     - VDD 0.69%, VSS 1.03% at 115.0 mW
+     - VDD 1.25%, VSS 1.43% at 151.0 mW
+   * - SLVT share, utilization
+     - 19.1%, 59.2%
+     - 20.5%, 57.2%
+   * - Test inputs settle, SS
+     - 1,023.2 ps
+     - 1,021.6 ps
+
+Release 1.5 meets every target of release 1.4 and each target of the
+step: the hold cells on scan links fall from 6,738 to 35, the cells by
+6,094 and the area by 616 um2, and sign-off's power at the same workload
+by 0.244 mW, more than the 0.194 mW that the removed cells drew, since
+the QN nets now drive a scan input where they drove a hold cell and its
+wire. The frozen check counts 62 cells added, 6,156 removed, 2 resized
+to another threshold voltage of the same footprint, and 0 moved, so every
+cell of release 1.4 but the hold cells kept its place. It counts 19,442
+nets with new wires: the 13,130 and 116 changed nets and the neighbours
+that the router moved. The hold margin left at FF is 5.3 ps, where
+release 1.4 had 10.6 ps, since the repair now stops at 5 ps instead of
+15, and setup fell from 9.3 to 6.3 ps where long links load functional
+QN nets.
+
+Every own script passed beside the sign-off run: the floorplan check (24
+chains, each on one clock and edge, none ending on a synchronizer's first
+stage), the scan shift through all 24 chains in their new order, the
+clock report, capture skew, layout report, own IR, views (each corner's
+model within 0.12 ps of the flat block, LEF equal to release 1.1's) and
+the settle time. The scan DEF of the new order is in the views.
