@@ -335,6 +335,40 @@ release 1.4 had 10.6 ps, since the repair now stops at 5 ps instead of
 15, and setup fell from 9.3 to 6.3 ps where long links load functional
 QN nets.
 
+``logic`` is not among the frozen items. A probe run of the frozen check
+with it added (``signoff run --only frozen`` on release 1.5's database)
+failed with ``12550 changes: g_bank[0].u_bank.addr_1[0] (its cell or an
+input differs)``: every flop whose scan input moved counts as a changed
+register, since the check allows sizes, buffers, inverter pairs, clones
+and swaps of like pins only. Equivalence with release 1.4's patched
+copy's netlist, which holds ``scan_en`` and ``test_mode`` low, judges the
+function instead, and the scan shift simulation judges the chains.
+
+The census of release 1.5 (``make hold-recovery-census`` in the
+recorded run, on the parasitics of that run):
+
+.. code-block:: text
+
+   class                                     cells     um2  trees chained         slack       without    <0   <15   skew spread  crpr  unc  hold
+   tx_in into the feedthrough rank            2051   209.4   2050       1   20.6/  34.3  -49.7/ -36.1  2051  2051    nan    nan   nan   10   6.0
+   functional, through logic                  1440   146.9   1204      77   22.5/  61.8  -33.6/  14.0   317   744    1.8   26.0  20.4   10  50.0
+   receive capture pad                        1280   113.2    640     640  129.1/ 142.1   84.0/  93.6     0     0    nan    nan   nan   10  11.8
+   SRAM write data                             318    32.5    318       0   30.0/  69.4  -30.4/   6.3   122   220    9.4   26.1  20.2   10  50.0
+   scan link, two leaves                        27     2.8     27       0   20.8/  39.1  -20.4/   0.5    13    27    6.6   25.9   5.0   10   6.8
+   SRAM input shared with functional loads      18     1.8      8       4   45.0/  52.3  -38.1/ -11.1    13    16   11.6   26.4  20.5   10  50.0
+   SRAM address and control                     11     1.1     11       0   34.5/  61.3  -33.6/ -12.6    10    11   10.4   25.4  18.5   10  50.0
+   scan link shared with functional loads        8     0.8      4       0   39.7/  43.8   -3.6/   0.8     4     8    1.4   26.1   4.8   10   6.6
+   functional, flop input                        2     0.2      2       0   49.6/  50.1   14.0/  14.1     0     2    0.3   19.6  18.9   10   6.3
+   total                                      5155   508.6; 14 cells on no timed hold path
+
+The 868 cells that release 1.4 shared between a scan link and functional
+loads lost their scan input, and those that still pad a functional load
+stayed, as the plan says. The class of functional paths through logic
+therefore grew from 862 to 1,440 cells, and only 317 of them guard a path
+that would miss at 0 ps. Those cells were put there by the flow's 15 ps
+margin too, and removing them would be a hold recovery on functional
+paths, which this step did not attempt.
+
 Every own script passed beside the sign-off run: the floorplan check (24
 chains, each on one clock and edge, none ending on a synchronizer's first
 stage), the scan shift through all 24 chains in their new order, the
