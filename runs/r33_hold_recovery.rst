@@ -64,12 +64,18 @@ would miss at 15 ps. The margin and the order of the links put the cells
 there, not the specification's uncertainty and OCV.
 
 The timer takes off the pessimism of the shared clock path in both the
-flow's stages and sign-off. Both are OpenSTA in its default on-chip
-variation analysis, which removes it; sign-off's scripts set it
-explicitly. The census's report of one link (``u_ring/frame[70]`` to
-``u_ring/frame[69]``, FF) shows the line, and sign-off's own FF hold
-report of release 1.4 (``g_bank[5].u_bank/entry_valid[31]``, slack 10.62
-ps) shows ``-0.0020 clock reconvergence pessimism``:
+flow's stages and sign-off. Both are OpenSTA in on-chip variation
+analysis, which removes it. The flow's scripts set no analysis type and
+get it by default, and their stage reports carry the line (the tree
+stage's ``reports/4_cts.rxclk_a.paths``, ``0.0 1631.4 clock
+reconvergence pessimism``, on a path between the two clock edges, which
+gets no credit). Sign-off's timing scripts set the analysis type
+explicitly, and its FF hold report of release 1.4
+(``g_bank[5].u_bank/entry_valid[31]``, slack 10.62 ps) shows ``-0.0020
+clock reconvergence pessimism``, where the two clock paths share only
+the clock input buffer. The census's own report of one link
+(``u_ring/frame[70]`` to ``u_ring/frame[69]``, FF), in a session that
+sets no analysis type either, gives back 12.23 ps:
 
 .. code-block:: text
 

@@ -147,7 +147,9 @@ edge reader failing on a model without transition tables. For release
 1.4 it runs the bench on the patched copy through sign-off, a short
 `make sync-jitter` on it, `make sync-jitter-fails` (the script rejecting
 release 1.3's FIFO), and the FIFO reset bench with its failing case
-(`make flush-edge-ci`). It then stops the core clock at 200 seeds on
+(`make flush-edge-ci`). For release 1.5 it reads the hold recovery
+configuration and shows the census table's reader rejecting a line that
+it cannot parse (`make hold-recovery-ci`). It then stops the core clock at 200 seeds on
 both RTLs and checks every record dropped at a close (`make trace-drop`),
 and shows the bench rejecting a drop that is not counted (`make
 trace-drop-fails`). It ends with the formal proof of the flag FIFO
@@ -158,11 +160,14 @@ fix's first form (`make fifo-proof-fails`).
 and `make ir` runs the grid analysis. `make signoff` rebuilds the design
 from a clean checkout to GDS and then builds the ECO databases one after
 another: release 1.2 (`make eco-port-slew`), the spare step and release
-1.3 (`make eco-spares`, `make eco-metal-slew`), and release 1.4 (`make
-eco-flush-edge`). Each release's sign-off run starts as soon as its
-database is written, beside the next step, with the project's own layout
-scripts and the hand-off views, and for release 1.4 the settle time and
-`make sync-jitter`. Each part writes its own log under
+1.3 (`make eco-spares`, `make eco-metal-slew`), release 1.4 (`make
+eco-flush-edge`) and release 1.5 (`make eco-hold-recovery`). Each
+release's sign-off run starts as soon as its database is written, beside
+the next step, with the project's own layout scripts and the hand-off
+views, for release 1.4 the settle time and `make sync-jitter`, and for
+release 1.5 the settle time, the scan DEF and the hold cell census of
+releases 1.4 and 1.5. `SIGNOFF_PARTS_AT_ONCE` holds how many releases'
+parts run at once (2 keeps a run of `SIGNOFF_CORES=6` within 48 GB). Each part writes its own log under
 `build/flow/logs/signoff`, and the logs are printed in order at the end.
 Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`, or
 `SIGNOFF_FLAGS=--release` for a release run, and name the run with
