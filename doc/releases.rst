@@ -19,7 +19,7 @@ release is an ECO on the one before it.
      - r33
      - ``build/eco/hold_recovery/final``
      - ``signoff/fea_hold_recovery.toml``
-     - SIGNOFF PASS in the recorded run; release run open
+     - SIGNOFF PASS
    * - 1.4
      - r28, r29
      - ``build/eco/flush_edge/final``
@@ -84,7 +84,7 @@ handed off as a scan DEF (``views/fea_scan.def``, integration notes,
    * - Recorded run
      - ``make signoff-hold-recovery SIGNOFF_FLAGS=--record RUN=r33`` at ``78e9b87``: ``SIGNOFF PASS fea_hold_recovery: 29 passed``
    * - Release run
-     - not yet run
+     - ``make signoff SIGNOFF_FLAGS=--release RUN=r33`` at ``d10de41``, in run r29's build folder with the locked limits beside it: ``SIGNOFF PASS fea_hold_recovery: 30 passed``, and SIGNOFF PASS for every earlier release
    * - Record
      - ``runs/r33_hold_recovery.rst``
 
@@ -98,7 +98,7 @@ handed off as a scan DEF (``views/fea_scan.def``, integration notes,
      - Run
    * - Sign-off of release 1.5, ``signoff/fea_hold_recovery.toml``
      - SIGNOFF PASS
-     - **SIGNOFF PASS fea_hold_recovery: 29 passed** in the recorded run at ``78e9b87``
+     - **SIGNOFF PASS fea_hold_recovery: 30 passed** in the release run at ``d10de41`` (lock judged), and 29 passed in the recorded run at ``78e9b87``
      - r33
    * - Hold cells on scan links
      - at most half of release 1.4's 6,738

@@ -226,7 +226,7 @@ beside this file give the reports and what each run decided.
      - 12,988 (91,551 cells), 59.2% utilization (release 1.4)
 
    * - r33_hold_recovery
-     - hold cell recovery ECO on release 1.4 (release 1.5), made by ``make eco-hold-recovery`` at ``78e9b87``: scan chains ordered by clock leaf, 6,156 hold cells removed, 62 cells added, 13,130 and 116 nets routed again (0 router markers, no DRT-1231); recorded sign-off run SIGNOFF PASS fea_hold_recovery (29 passed)
+     - hold cell recovery ECO on release 1.4 (release 1.5), made by ``make eco-hold-recovery`` at ``78e9b87``: scan chains ordered by clock leaf, 6,156 hold cells removed, 62 cells added, 13,130 and 116 nets routed again (0 router markers, no DRT-1231); recorded sign-off run SIGNOFF PASS fea_hold_recovery (29 passed); release run ``make signoff SIGNOFF_FLAGS=--release`` at ``d10de41`` in r29's build folder with the lock judged: SIGNOFF PASS for fea (29 passed), fea_port_slew, fea_spares, fea_metal_slew, fea_flush_edge and fea_hold_recovery (30 passed each), every own script passing; release 1.5's release run
      - +6.3 (core_clk, SS)
      - 0
      - +5.3 (rxclk_b, FF)

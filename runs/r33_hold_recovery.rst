@@ -381,3 +381,87 @@ stage), the scan shift through all 24 chains in their new order, the
 clock report, capture skew, layout report, own IR, views (each corner's
 model within 0.12 ps of the flat block, LEF equal to release 1.1's) and
 the settle time. The scan DEF of the new order is in the views.
+
+Release run
+-----------
+
+Release 1.5's release run is ``make signoff SIGNOFF_FLAGS=--release
+RUN=r33 THREADS=8 SIGNOFF_CORES=6 SIGNOFF_PARTS_AT_ONCE=2`` at
+``d10de41``, in run r29's checkout and build folder, with the locked
+limits beside the checkout as in CI, so that the lock item was judged
+(``PASS lock``). Every database of releases 1.1 to 1.4 was taken from its
+content stamps, and release 1.5's was the one ``make eco-hold-recovery``
+had made in the same folder at ``78e9b87`` (trial 3), whose inputs no
+later commit changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Part
+     - Verdict
+     - Setup / hold WNS (ps)
+   * - 1.1
+     - 05:14 to 05:36
+     - SIGNOFF PASS fea: 29 passed
+     - +9.0 / +11.9
+   * - 1.2
+     - 05:14 to 05:43
+     - SIGNOFF PASS fea_port_slew: 30 passed
+     - +9.3 / +10.5
+   * - spare step
+     - 05:36 to 06:01
+     - SIGNOFF PASS fea_spares: 30 passed
+     - +9.3 / +10.6
+   * - 1.3
+     - 05:43 to 06:11
+     - SIGNOFF PASS fea_metal_slew: 30 passed
+     - +9.3 / +10.6
+   * - 1.4
+     - 06:01 to 06:24
+     - SIGNOFF PASS fea_flush_edge: 30 passed
+     - +9.3 / +10.6
+   * - 1.5
+     - 06:12 to 06:42
+     - SIGNOFF PASS fea_hold_recovery: 30 passed
+     - +6.3 / +5.3
+
+``make signoff`` ran from 05:14 to 06:42 and ended with status 0. Each
+verdict counts one item more than in run r29, the lock, and
+``report.json`` gives ``release`` true for all six configurations. Every
+figure of releases 1.1 to 1.4 equals run r29's, and release 1.5's equal
+its recorded run's. Every part's own checks passed: views and views
+check, floorplan check, scan shift, clock report, capture skew, layout
+report and IR for each release, the settle time for releases 1.3 to 1.5,
+``make sync-jitter`` for release 1.4, and the scan DEF and the census
+for release 1.5.
+
+What failed or went unchecked
+-----------------------------
+
+* The first release run, started at 05:07 with three parts at once on 5
+  cores each, lost release 1.1's sign-off to the kernel's out-of-memory
+  killer six minutes in (``Killed signoff run signoff/fea.toml``), while
+  a probe run of the frozen check and the census also ran. It was stopped
+  and started again with two parts at once; ``SIGNOFF_PARTS_AT_ONCE`` was
+  added to the Makefile for that. With two parts, used memory stayed at
+  or under 24 GB of 47 GB.
+* Trial 2's sign-off failed equivalence and gate-level simulation on two
+  chains (see the trials); only trial 3 is release 1.5.
+* The census times the functional mode only, so the receive capture
+  pads, which the tree stage sized for shift-mode hold, show 84 ps or
+  more without their cells there and were kept by the plan, not by this
+  table.
+* The own grid analysis read 151.0 mW on release 1.5 against 115.0 mW on
+  release 1.4. It sets activity without vectors and leaves ``scan_en``
+  free, so the scan paths' new order enters its functional estimate.
+  Sign-off's power at the workload fell. The script was not changed,
+  since the earlier releases' figures rest on it.
+* The 578 hold cells that release 1.4's shared trees keep on functional
+  paths, and the other functional cells that only the flow's 15 ps
+  margin put in, were not recovered.
+* The scan DEF is written from the database and read back by no pattern
+  tool here; the scan shift simulation traces the chains independently.
+* ``signoff help closing`` was read again for this session; its new line
+  on timing views, one corner a session, is what ``flow/views.mk``
+  already does.

@@ -12,57 +12,64 @@ streamed east. A trigger output flags codewords over a threshold, the
 pattern generator's 1,025-bit transmit bus passes through one rank of
 flops, and a 100 MHz register ring carries configuration and readout.
 
-![routed layout](runs/r28_routed.png)
+![routed layout](runs/r33_routed.png)
 
-Release 1.4's database (run r28). The receive strip with the eight lane
+Release 1.5's database (run r33). The receive strip with the eight lane
 capture regions is on the west edge, the feedthrough rank in its band
 along the north edge, the histogram banks north and south, and the trace
 and codeword SRAMs in the east column.
 
 ## Releases
 
-**Release 1.4** is the current release, signed off in a release run:
-`SIGNOFF PASS fea_flush_edge: 29 passed` in run r29, a `make signoff
-SIGNOFF_FLAGS=--release` of an empty build folder at `73ccf2d`. That run
-rebuilt release 1.1 from synthesis and every ECO step after it, with no
-step by hand, and gave SIGNOFF PASS for releases 1.1 to 1.3 and the spare
-step as well, with every own script passing (`runs/r29_clean_rebuild.rst`).
+**Release 1.5** is the current release, signed off in a release run:
+`SIGNOFF PASS fea_hold_recovery: 29 passed` in run r33, a `make signoff
+SIGNOFF_FLAGS=--release` at `d10de41` in run r29's build folder, with
+the locked limits beside the checkout. That run took every release's
+database from its content stamps, built release 1.5's, and gave SIGNOFF
+PASS for releases 1.1 to 1.5 and the spare step, with every own script
+passing (`runs/r33_hold_recovery.rst`).
 
-Release 1.4 is a functional ECO on release 1.3 that makes the flush edge
-of a quad reset exact for every resolution of the flag FIFOs'
-synchronizers (*Interface of the FEA block*, "Resets"). In releases 1.1
-to 1.3 the last word's write pointer and the write reset cross to the
-core through separate synchronizers, which can resolve a cycle apart in
-silicon. The fix (`eco/flush_edge/rtl.patch`, applied by make to a copy
-of `rtl/`) takes no word at the edge where the write reset starts and
-lets the reset cross one edge later, so the core reads every word
-written. The ECO makes the same change on release 1.3's database in
-metal only, from eight spare cells (`eco/flush_edge/`, record
-`runs/r28_flush_edge_eco.rst`). Releases 1.1 to 1.3, their tables and
-the erratum are in the *Release notes* (`doc/releases.rst`).
+Release 1.5 is release 1.4 with its scan chains ordered again by the
+clock tree, as an ECO on release 1.4's final database
+(`eco/hold_recovery/`). The chains had been stitched in 5 um rows before
+the clock tree existed, and the flow's 15 ps hold margin padded 6,738
+scan links with hold cells, of which only 311 guarded a link that would
+miss sign-off's bar. Each chain now visits one clock leaf's flops
+together, from later to earlier clock arrival, the 6,156 hold cells left
+without a load are removed, and hold, setup and slew are repaired on the
+step's own extraction with every placed cell locked (62 cells added).
+Release 1.5 has 85,457 cells against 91,551, 35 hold cells on scan links,
+and draws 90.020 mW at the workload against 90.264 mW. The new chain
+order is handed off as a scan DEF. Release 1.4 made the flush edge of a
+quad reset exact for every resolution of the flag FIFOs' synchronizers.
+Earlier releases, their tables and the errata are in the *Release notes*
+(`doc/releases.rst`).
 
-The figures below come from the release run r29 at `73ccf2d`, and equal
-those of the recorded run r28, except the FIFO proof's, which come from
-run r31 at `d2ee299`. Power, IR drop and paths through the SRAMs
-rest on typical-only SRAM views and are estimates. The ECO's own figures
-(frozen items, rerouted nets, equivalence) are in the release notes.
+The figures below come from run r33: release 1.5's recorded run at
+`78e9b87` and its release run at `d10de41`, which agree. The FIFO
+proof's figures come from run r31 at `d2ee299`, and the dropped-record
+check's from run r32. Power, IR drop and paths through the SRAMs rest on
+typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.4, `signoff/fea_flush_edge.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_flush_edge: 29 passed** (release run from an empty build folder) | r29 |
-| Codewords tallied at line rate | 100% | 100% | r29 (bench) |
-| Trigger latency from a codeword's last bit at the pins | 24 ns | 14.5 ns | r29 (bench) |
-| Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +9.3 ps (core_clk, SS), hold +10.6 ps (core_clk, FF) | r29 |
-| core_clk skew and insertion over every sink, SS | 80 ps, 350 ps | 52.2 ps, 275.2 to 327.4 ps | r29, clock report |
-| rxclk_a and rxclk_b skew and insertion, SS | 80 ps, 350 ps | 29.3 ps and 197.7 ps (A), 37.1 ps and 197.9 ps (B) | r29, clock report |
-| Per-lane capture skew, SS and FF | 50 ps | 24.9 to 32.3 ps at SS, 16.2 to 21.8 ps at FF (`doc/capture_table_flush_edge.rst`) | r29, capture skew |
-| SLVT share | 32% | 19.1% | r29, layout report |
-| Static IR drop per rail | 2% (14 mV) | VDD 0.62% (4.37 mV), VSS 0.60% (4.20 mV) at 90.26 mW (sign-off); own grid analysis 0.69% and 1.03% at 115.0 mW | r29 |
-| Output port edges into 10 fF, SS/TT/FF | 100 ps | worst 76.0 ps (`rec_data[105]`) | r29 |
-| Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | exact, as the interface gives it | 752 of 752 runs pass; release 1.3's RTL fails 27 of 256 (`make sync-jitter-fails`, r28) | r29 |
+| Sign-off of release 1.5, `signoff/fea_hold_recovery.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_hold_recovery: 29 passed** (release run, every earlier release passing in it) | r33 |
+| Codewords tallied at line rate | 100% | 100% | r33 (bench) |
+| Trigger latency from a codeword's last bit at the pins | 24 ns | 14.5 ns | r33 (bench) |
+| Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +6.3 ps (core_clk, SS), hold +5.3 ps (rxclk_b, FF) | r33 |
+| core_clk skew and insertion over every sink, SS | 80 ps, 350 ps | 56.3 ps, 275.0 to 331.3 ps | r33, clock report |
+| rxclk_a and rxclk_b skew and insertion, SS | 80 ps, 350 ps | 28.8 ps and 199.0 ps (A), 36.6 ps and 199.6 ps (B) | r33, clock report |
+| Per-lane capture skew, SS and FF | 50 ps | 24.7 to 32.2 ps at SS, 16.2 to 21.4 ps at FF (`doc/capture_table_hold_recovery.rst`) | r33, capture skew |
+| SLVT share | 32% | 20.5% | r33, layout report |
+| Static IR drop per rail | 2% (14 mV) | VDD 0.66% (4.61 mV) at 90.02 mW (sign-off); own grid analysis 1.25% and 1.43% at 151.0 mW | r33 |
+| Output port edges into 10 fF, SS/TT/FF | 100 ps | worst 76.1 ps (`rec_data[105]`) | r33 |
+| Hold cells on scan links (release 1.5) | at most half of release 1.4's 6,738 | 35; 5,155 hold cells in all, from 11,275 | r33, `make hold-recovery-census` |
+| Sign-off power at the workload (release 1.5) | under release 1.4's 90.264 mW | 90.020 mW | r33 |
+| Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | exact, as the interface gives it | 752 of 752 runs pass on release 1.4's RTL, which release 1.5 keeps | r29 |
 | Formal proof of the flag FIFO, every synchronizer free to resolve one edge late (`make fifo-proof`) | all eight properties proved | 8 of 8 by k-induction over 32 steps in 102 s, and all five covered cases reached, at `d2ee299` | r31 |
-| Hand-off views | built and checked | models within 0.13 ps of the flat block; LEF equal to release 1.1's | r29, views check |
-| Cells | about 50,000 | 91,551 placed and routed (open, see below) | r29, layout report |
+| Records dropped at a close after a FIFO overflow (`make trace-drop`) | exact, as the interface gives it | `test=core_stop` 200 of 200 seeds on both RTLs, 5 drops counted; an uncounted drop rejected | r32 |
+| Hand-off views | built and checked | models within 0.12 ps of the flat block; LEF equal to release 1.1's; scan DEF of the chains | r33, views check |
+| Cells | about 50,000 | 85,457 placed and routed (open, see below) | r33, layout report |
 
 ## What is closed and open
 
@@ -76,9 +83,15 @@ Closed:
   to a copy (`eco/flush_edge/rtl.patch`), and `rtl/` stays release 1.1's.
 - Scan with 24 chains, each in one domain and on one edge, shifted clean on
   the final netlist (`make scan-shift`).
-- Sign-off of releases 1.1 to 1.4, each with SIGNOFF PASS in a release
-  run. Release 1.4's release run (r29) is one `make signoff` of an empty
+- Sign-off of releases 1.1 to 1.5, each with SIGNOFF PASS in a release
+  run. Release 1.5's release run (r33) is one `make signoff` in run r29's
   build folder, which passed every release on the way.
+- Hold cell recovery (release 1.5, run r33). The census of release 1.4's
+  11,275 hold cells by the path each pads, with the parts of each hold
+  requirement, is in the run record; the scan chains are ordered by clock
+  leaf, 6,156 hold cells are removed, and the repair on the step's own
+  extraction keeps 5 ps where the flow kept 15 ps, since the two
+  extractions agree at every register endpoint.
 - Slew. Every cell pin is within the slew stage's 280 ps at SS, TT and FF
   since release 1.3, and every output port switches within 100 ps into
   10 fF since release 1.2.
@@ -86,7 +99,8 @@ Closed:
   on every ECO database.
 - Hand-off views (GDS, netlist, LEF, SPEF, Liberty models at SS, TT and FF,
   SDC for both modes), built and checked by `make views-check`. The LEF is
-  unchanged since release 1.1.
+  unchanged since release 1.1. Release 1.5's views add a scan DEF of its
+  chains (`make hold-recovery-chains`).
 - 52 clusters of spare cells for metal-only fixes, described in the
   integration notes ("Spare cells").
 - Synchronizer resolution: `make sync-jitter` runs every test of the bench
@@ -111,24 +125,29 @@ Closed:
   erratum of releases 1.1 to 1.4 in the release notes.
 
 Open:
-- Release 1.5, the hold cell recovery ECO on release 1.4
-  (`eco/hold_recovery/`, `signoff/fea_hold_recovery.toml`, record
-  `runs/r33_hold_recovery.rst`), passed its recorded sign-off run
-  (`SIGNOFF PASS fea_hold_recovery: 29 passed`, run r33 at `78e9b87`),
-  with 6,156 hold cells removed and 62 cells added. Its release run, a
-  `make signoff SIGNOFF_FLAGS=--release` that passes every release, has
-  not been made yet, so release 1.4 stays the current release.
+- Hold cells on functional paths. Release 1.5 keeps 1,440 hold cells on
+  functional paths through logic, 578 more than release 1.4 because the
+  cells that a scan link shared with functional loads stayed. Only 317 of
+  them guard a path that would miss sign-off's bar; the rest were put in
+  by the flow's 15 ps margin and could go in a later recovery step.
+- The own grid analysis (`make ir`) propagates activity without vectors
+  and leaves `scan_en` free, so its power follows the scan paths: it read
+  151.0 mW on release 1.5 against 115.0 mW on release 1.4 (1.43% drop on
+  VSS, within 2%), while sign-off's power at the workload fell from
+  90.264 to 90.020 mW. The script was left as it is.
 - DRT-1231. A detailed route that keeps the wires can stop at a scan flop's
   SE pin that the ECO never touched. The cause inside the router is not
   known, so the ECO steps route in sessions of their own and retry with
-  that pin's net unrouted too. Release 1.4's step did not meet it.
+  that pin's net unrouted too. Neither release 1.4's step nor release
+  1.5's two routes met it.
 - The flow's own 1 ns bound on the test inputs, which no sign-off mode
-  times, is missed by about 92 ps (release 1.4: -92.4 ps at 691
-  endpoints, run r29). The test inputs settle 1,023.2 ps after a change at SS
-  in release 1.4, and the integration notes ask for one shift period
+  times, is missed by about 91 ps (release 1.5: -90.9 ps at 675
+  endpoints, run r33). The test inputs settle 1,021.6 ps after a change at
+  SS in release 1.5, and the integration notes ask for one shift period
   between a change and the next clock edge.
 - The cell count (88,601 routed in release 1.1, 91,551 with the spare
-  cells) is 77% over the planned 50,000, with `NUM_ORDERINGS` at the lower
+  cells in release 1.4, 85,457 in release 1.5) is 71% over the planned
+  50,000, with `NUM_ORDERINGS` at the lower
   end of its range (`runs/r05_orderings.rst`).
 - Mutants 17 and 104 survive. The reason no pin tells them apart is given
   in `runs/r16_mutants.rst`.
