@@ -333,8 +333,9 @@ step: the hold cells on scan links fall from 6,738 to 35, the cells by
 by 0.244 mW, more than the 0.194 mW that the removed cells drew, since
 the QN nets now drive a scan input where they drove a hold cell and its
 wire. The frozen check counts 62 cells added, 6,156 removed, 2 resized
-to another threshold voltage of the same footprint, and 0 moved, so every
-cell of release 1.4 but the hold cells kept its place. It counts 19,442
+to another threshold voltage of the same footprint, and 0 moved, so the
+85,395 cells of release 1.4 that are not removed hold cells all kept
+their place. It counts 19,442
 nets with new wires: the 13,130 and 116 changed nets and the neighbours
 that the router moved. The hold margin left at FF is 5.3 ps, where
 release 1.4 had 10.6 ps, since the repair now stops at 5 ps instead of
