@@ -466,3 +466,10 @@ What failed or went unchecked
 * ``signoff help closing`` was read again for this session; its new line
   on timing views, one corner a session, is what ``flow/views.mk``
   already does.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at
+``7ebbbfa`` (19 minutes) and at ``4b6af19`` (20 minutes, beside release
+1.5's part of the release run), with ``make hold-recovery-ci``, ``make
+trace-drop`` and ``make trace-drop-fails`` in it. The commits after
+``4b6af19`` change only the README, the release notes and the run
+records.
