@@ -22,11 +22,12 @@ and codeword SRAMs in the east column.
 ## Releases
 
 **Release 1.5** is the current release, signed off in a release run:
-`SIGNOFF PASS fea_hold_recovery: 29 passed` in run r33, a `make signoff
+`SIGNOFF PASS fea_hold_recovery: 30 passed` in run r33, a `make signoff
 SIGNOFF_FLAGS=--release` at `d10de41` in run r29's build folder, with
 the locked limits beside the checkout. That run took every release's
-database from its content stamps, built release 1.5's, and gave SIGNOFF
-PASS for releases 1.1 to 1.5 and the spare step, with every own script
+database from its content stamps, release 1.5's as `make
+eco-hold-recovery` had made it in the same folder, and gave SIGNOFF PASS
+for releases 1.1 to 1.5 and the spare step, with every own script
 passing (`runs/r33_hold_recovery.rst`).
 
 Release 1.5 is release 1.4 with its scan chains ordered again by the
@@ -53,7 +54,7 @@ typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.5, `signoff/fea_hold_recovery.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_hold_recovery: 29 passed** (release run, every earlier release passing in it) | r33 |
+| Sign-off of release 1.5, `signoff/fea_hold_recovery.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_hold_recovery: 30 passed** (release run, lock judged, every earlier release passing in it) | r33 |
 | Codewords tallied at line rate | 100% | 100% | r33 (bench) |
 | Trigger latency from a codeword's last bit at the pins | 24 ns | 14.5 ns | r33 (bench) |
 | Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +6.3 ps (core_clk, SS), hold +5.3 ps (rxclk_b, FF) | r33 |
