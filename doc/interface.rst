@@ -136,7 +136,10 @@ phase. The checker of a lane is in one of three states:
 * **Check.** The word is compared with the prediction. An error-free word
   counts towards lock, and the third error-free word in a row makes the
   checker locked from the next word on. A word with any error seeds the
-  checker again, as in search.
+  checker again, as in search. No word counts towards lock while the
+  generator state is all zero (all 31 bits for PRBS31, the 13 used bits
+  for PRBS13), the lock-up state of both generators, so a lane held at
+  zero never locks.
 * **Locked.** The generator runs freely and is never reseeded. A word is
   *bad* when more than 40 of its 160 bits are in error. After 64 bad words
   in a row the checker returns to search within three words. Any other
@@ -208,9 +211,11 @@ Every other codeword that reaches the last word of a pair counts one in the
 unlocked counter of its flow. Its record still shows the counts, with the
 tallied bit clear, over the words that the core saw in sequence up to the
 close: from position 0, or from the first word after a break in the
-sequence. Symbols are flagged only in words whose lane was locked for the
-word and the one before, so errors in other words do not show there. A pair that never
-reaches position 16 (its quad stopped or was reset) gives no record and no
+sequence. A break is a position that does not follow the previous one, or
+the first word written into the flag FIFO after words were lost to it.
+Symbols are flagged only in words whose lane was locked for the word and
+the one before, so errors in other words do not show there. A pair that
+never reaches position 16 (its quad stopped or was reset) gives no record and no
 count. Every pair that the module sends at line rate while the quad is
 locked and nothing is being reset is tallied.
 
@@ -236,8 +241,8 @@ Trigger
 
 ``trigger`` is high for one ``core_clk`` cycle for each closing pair of a
 flow in which codeword A or B is over the threshold. Pulses of the two flows
-in adjacent cycles may merge. Without back-pressure of any kind the pulse
-rises at most 24 ns after the last bit of the codeword at the west pins.
+in adjacent cycles may merge. The pulse rises at most 24 ns after the last
+bit of the codeword at the west pins, and ``rec_ready`` never delays it.
 
 Record stream
 -------------
@@ -260,11 +265,12 @@ Each codeword that reaches the end of its pair gives one 128-bit record:
    * - 108
      - Tallied
    * - 109
-     - Over the threshold
+     - Over the threshold, never set for an untallied codeword
    * - 111 to 110
      - Zero
    * - 127 to 112
-     - Pair number of the flow, counted from the core reset, wrapping
+     - Pair number, the number of the flow's closes since the core reset
+       before this one, wrapping
 
 The records of one pair come in the order A, B. When both flows close in the
 same cycle, flow 0 comes first. Each flow's words reach the core through
@@ -273,7 +279,8 @@ whose last words reach the pins together can close in the same cycle or one
 cycle apart in either order, and their records can then come in either
 order. A record is transferred at a rising edge of
 ``core_clk`` with ``rec_valid`` and ``rec_ready`` both high. While
-``rec_valid`` is high and ``rec_ready`` is low, ``rec_data`` holds.
+``rec_valid`` is high and ``rec_ready`` is low, ``rec_data`` holds. The
+stream sends at most one record every two ``core_clk`` cycles.
 
 Records wait in a 256-entry buffer and in an output stage of at most two
 records. Producing a record never waits for the stream. When a record is
@@ -332,15 +339,19 @@ A node forwards every byte one ``ring_clk`` cycle later. It forwards a
 request whose hop count is not zero with the count reduced by one, and a
 response unchanged. It takes a request with hop count zero: the request's
 bytes leave as idle, and the response is sent when the request is done,
-starting after the request's last byte and never in the middle of a
-forwarded frame. A write's response echoes the data as sent. The ring master must wait for the response to each
-request before it sends the next. A frame that reaches a node while it
-sends a response is lost.
+never in the middle of a forwarded frame. The response starts 3
+``ring_clk`` cycles after the request's last byte for a register of the
+ring domain, and at most 67 cycles after it for the others, later only
+while a forwarded frame passes. A write's response echoes the data as
+sent. The ring master must wait for the response to each request before it
+sends the next. A frame that reaches a node while it sends a response is
+lost.
 
 A response carries the error flag for an unmapped address, a write to a
 read-only register, a read of the swap register, a request to a domain in
 reset, and a request to a domain that does not answer within 64
-``ring_clk`` cycles.
+``ring_clk`` cycles of its hand-over to the domain's channel (the error
+response starts 67 cycles after the request's last byte).
 
 Register map
 ------------
@@ -368,8 +379,9 @@ the others through a handshake with their clock domain.
      - R
      - ring
      - bits 0, 1 and 2: quad A, quad B and core in reset; bits 4, 5 and 6:
-       their configuration not yet loaded; bits 8, 9 and 10: their channel
-       busy with a request that timed out
+       their configuration not yet loaded, which shows the reload after a
+       domain's reset from the end of that reset; bits 8, 9 and 10: their
+       channel busy with a request that timed out
    * - 0x0010
      - RXA_CONFIG
      - RW
@@ -458,7 +470,7 @@ to that domain is answered with the error flag, and RING_STATUS shows the
 channel busy. A read answered late is discarded, and a swap answered late
 has still taken effect. This keeps the request and acknowledge of each
 channel aligned, so a later request is never taken as answered by an old
-acknowledge.
+acknowledge, except across a ring reset (see Resets).
 
 Resets
 ------
@@ -481,8 +493,10 @@ is applied. The other domains continue.
        histograms (both pages read zero, page 0 active), the trace buffer and
        the output stage. ``rec_valid``, ``trigger`` and ``tx_out_valid`` are
        low. The threshold returns to 15 until the ring loads it again. The
-       first pair tallied afterwards is the first that starts after the
-       reset.
+       first pair of a flow tallied afterwards is the first whose word 0
+       the flow's quad writes into its flag FIFO after the reset ends, and
+       the rising edge that samples that word can be up to 5.52 ns before
+       that end.
    * - ``rxa_rst_n``, ``rxb_rst_n``
      - 16 cycles of the quad clock
      - Returns the quad's checkers to search, clears its raw error counts and
@@ -495,8 +509,13 @@ is applied. The other domains continue.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Returns the configuration registers to their reset values, which are
-       then loaded into every domain. ``ring_out`` is idle during the reset,
-       and a request in progress is lost without a response.
+       loaded into every domain after the reset ends. ``ring_out`` is idle
+       during the reset, and a request in progress is lost without a
+       response. It drops a request that timed out and clears the channel's
+       busy bit. The ring master sends no frame that overlaps the reset.
+       A domain that still holds the dropped request answers it once its
+       clock runs, and that answer is taken for the reload, so the domain
+       keeps its earlier configuration while RING_STATUS shows it loaded.
 
 The flush of a receive reset has an exact edge. The quad writes no word
 into its flag FIFO at the edge before its reset acts, so the last word it
@@ -550,10 +569,20 @@ Where requests meet
        buffer are kept. Only a full flag FIFO can bring the two closes
        this close together.
    * - Configuration written during its own load
-     - The new value is loaded after the current load completes.
+     - The new value is loaded after the current load completes, and only
+       the last value loaded before a pair boundary takes effect there.
    * - A request to a domain whose clock is stopped
      - Error after 64 ``ring_clk`` cycles; the channel stays busy until the
        domain answers.
+   * - A request handed to a domain just before its reset acts
+     - It is carried out after the reset ends, without the error flag
+       unless the reset outlasts the time-out. A swap cut this way leaves
+       page 1 active after a core reset.
+   * - Quad clock stopped
+     - The words in its pipeline reach the core, and their pair closes,
+       once the clock runs again.
    * - A flag FIFO that is full
      - The word is lost, the overflow flag sets, and the pair is not
-       tallied. Within the specified clock frequencies this never happens.
+       tallied, whatever number of words is lost. Its record counts from
+       the first word written after the loss. Within the specified clock
+       frequencies this never happens.

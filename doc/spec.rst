@@ -161,7 +161,9 @@ The checker predicts each word from a state of 31 (or 13) bits, the end of
 the previous prediction. PRBS31 is computed as its recurrence within the
 word, six XOR levels deep. PRBS13 would chain 160 levels that way, so each
 of its bits is the XOR of a fixed subset of the 13 state bits. While
-searching, the state is loaded from the received word instead.
+searching, the state is loaded from the received word instead. An all-zero
+state (``stuck``) predicts only zeros, so a word checked from it does not
+count towards lock.
 
 The slip takes up to 159 bits of the previous error vector, which each lane
 keeps. A flags word is therefore locked only when the checker was locked
@@ -334,8 +336,7 @@ jumps while the other side may still be reading it. If the other side's
 clock is stopped, neither pointer moves and the FIFO resumes with its
 contents when that clock returns.
 
-Release 1.4 (``eco/flush_edge/rtl.patch``) orders the quad reset after the
-last word's pointer. A two-flop synchronizer can resolve a change one
+The quad reset is ordered after the last word's pointer. A two-flop synchronizer can resolve a change one
 cycle late, so two changes that leave on one write edge can arrive a
 core cycle apart in either order. The write side therefore takes no word
 at the edge where its reset starts (``reset_sync`` gives the reset's next
@@ -345,6 +346,12 @@ reset by two write periods (3.01 ns), and the read side has read every
 written word before it holds. The write pointer is zeroed only once
 ``wr_hold_q`` is high as well, so that its jump leaves one write edge after
 the delayed reset.
+
+The writer never stalls. A word that finds the FIFO full is lost, and the
+next word written carries a loss mark beside it (``wr_lost``, stored in
+``storage_break`` and read as ``rd_break``). The tally starts a new run at
+a marked word, because a loss of a multiple of 17 words leaves the
+positions in sequence.
 
 The register channels use a level handshake rather than a toggle. A request
 that times out keeps its request high and its operands unchanged until the

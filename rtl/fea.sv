@@ -42,6 +42,8 @@ module fea
   logic core_rst;
   logic rxa_rst;
   logic rxb_rst;
+  logic rxa_rst_next;
+  logic rxb_rst_next;
   logic ring_rst;
   logic test_en;
 
@@ -59,6 +61,7 @@ module fea
   logic [1:0][FIFO_W-1:0] fifo_wr_word;
   logic [1:0]        fifo_overflow;
   logic [1:0]        word_valid;
+  logic [1:0]        word_break;
   logic [1:0][FIFO_W-1:0] word;
 
   logic [1:0]        close;
@@ -88,10 +91,10 @@ module fea
   logic [1:0][1:0]   cw_busy_page;
 
   // reset synchronizers
-  reset_sync u_rst_core (.clk(core_clk), .rst_n(core_rst_n), .rst(core_rst));
-  reset_sync u_rst_rxa (.clk(rxclk_a), .rst_n(rxa_rst_n), .rst(rxa_rst));
-  reset_sync u_rst_rxb (.clk(rxclk_b), .rst_n(rxb_rst_n), .rst(rxb_rst));
-  reset_sync u_rst_ring (.clk(ring_clk), .rst_n(ring_rst_n), .rst(ring_rst));
+  reset_sync u_rst_core (.clk(core_clk), .rst_n(core_rst_n), .rst(core_rst), .rst_next());
+  reset_sync u_rst_rxa (.clk(rxclk_a), .rst_n(rxa_rst_n), .rst(rxa_rst), .rst_next(rxa_rst_next));
+  reset_sync u_rst_rxb (.clk(rxclk_b), .rst_n(rxb_rst_n), .rst(rxb_rst), .rst_next(rxb_rst_next));
+  reset_sync u_rst_ring (.clk(ring_clk), .rst_n(ring_rst_n), .rst(ring_rst), .rst_next());
 
   assign test_en = scan_en | test_mode;
   assign chan_in_reset[CH_RXA] = rxa_rst;
@@ -137,25 +140,29 @@ module fea
   flag_fifo u_fifo_a (
     .wr_clk  (rxclk_a),
     .wr_rst  (rxa_rst),
+    .wr_rst_next(rxa_rst_next),
     .wr_valid(fifo_wr_valid[0]),
     .wr_word (fifo_wr_word[0]),
     .overflow(fifo_overflow[0]),
     .rd_clk  (core_clk),
     .rd_rst  (core_rst),
     .rd_valid(word_valid[0]),
-    .rd_word (word[0])
+    .rd_word (word[0]),
+    .rd_break(word_break[0])
   );
 
   flag_fifo u_fifo_b (
     .wr_clk  (rxclk_b),
     .wr_rst  (rxb_rst),
+    .wr_rst_next(rxb_rst_next),
     .wr_valid(fifo_wr_valid[1]),
     .wr_word (fifo_wr_word[1]),
     .overflow(fifo_overflow[1]),
     .rd_clk  (core_clk),
     .rd_rst  (core_rst),
     .rd_valid(word_valid[1]),
-    .rd_word (word[1])
+    .rd_word (word[1]),
+    .rd_break(word_break[1])
   );
 
   // tally per flow
@@ -165,6 +172,7 @@ module fea
       .rst           (core_rst),
       .in_valid      (word_valid[f]),
       .in_word       (word[f]),
+      .in_break      (word_break[f]),
       .close         (close[f]),
       .tallied       (tallied[f]),
       .lane_counts   (lane_counts[f]),

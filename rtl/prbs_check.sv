@@ -78,6 +78,7 @@ module prbs_check
   logic [WORD_BITS-1:0]            expected;
   logic [WORD_BITS-1:0]            difference;
   logic                            clean;
+  logic                            stuck;
   logic                            unlock;
   logic                            seed;
 
@@ -109,6 +110,11 @@ module prbs_check
   assign difference = word ^ expected;
   assign clean = ~|difference;
 
+  // An all-zero state is the lock-up state of both generators, so it
+  // predicts a stream of zeros. A word checked from it never counts
+  // towards lock, and a lane held at zero never locks.
+  assign stuck = prbs31 ? ~|history : ~|history[STATE_BITS-1:STATE_BITS-SHORT_BITS];
+
   // Unlock on the run of bad words, seen three words late
   assign unlock = (state == LOCK) & total_locked_q & bad_q & (run == RUN_W'(UNLOCK_BAD_WORDS - 1));
   assign seed = restart | unlock | (state != LOCK);
@@ -130,9 +136,9 @@ module prbs_check
             state <= CHECK;
           end
           CHECK: begin
-            if (clean && good == GOOD_W'(LOCK_GOOD_WORDS - 1)) begin
+            if (clean && !stuck && good == GOOD_W'(LOCK_GOOD_WORDS - 1)) begin
               state <= LOCK;
-            end else if (clean) begin
+            end else if (clean && !stuck) begin
               good <= good + 1'b1;
             end
           end

@@ -3,7 +3,8 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_next
 );
 
   logic meta;
@@ -15,5 +16,8 @@ module reset_sync (
     held <= meta;
     rst <= ~held;
   end
+
+  // Tell the logic one edge ahead that the reset will act
+  assign rst_next = ~held;
 
 endmodule

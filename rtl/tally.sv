@@ -7,6 +7,7 @@ module tally
   input  logic                                rst,
   input  logic                                in_valid,
   input  logic [FIFO_W-1:0]                   in_word,
+  input  logic                                in_break,
   output logic                                close,
   output logic                                tallied,
   output logic [2*FEC_LANES*LANE_COUNT_W-1:0] lane_counts,
@@ -77,9 +78,10 @@ module tally
     assign new_sums[c] = {1'b0, sums_of_8[c][0]} + {1'b0, sums_of_8[c][1]};
   end
 
-  // Any position other than the next one starts a new run, so a broken pair
-  // counts only the words since the break and is never tallied.
-  assign continues = run_open & (pos == next_pos);
+  // Any position other than the next one, or a word written after a loss,
+  // starts a new run, so a broken pair counts only the words since the
+  // break and is never tallied.
+  assign continues = run_open & (pos == next_pos) & ~in_break;
   assign good = (continues ? run_good : (pos == '0)) & (&lock);
 
   always_ff @(posedge clk) begin
