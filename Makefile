@@ -6,8 +6,7 @@ OPENROAD ?= openroad
 THREADS  := 8
 BUILD    ?= build/flow
 
-.PHONY: all synth floorplan place cts route final ir clocks early signoff signoff-release-1.1 signoff-release-1.2 \
-        signoff-spares-step signoff-release-1.3 signoff-release-1.4 signoff-release-1.5 \
+.PHONY: all synth floorplan place cts route final ir clocks early signoff \
         floorplan-check floorplan-check-fails fence-check-fails ci-flow flow-check-fails clean-flow
 all: final
 
@@ -89,8 +88,10 @@ place: $(BUILD)/3_dpl.odb
 # ---------------------------------------------------------------------------
 # Clock trees, routing and the final database
 
-$(eval $(call flow_stage,4_cts,$(BUILD)/3_dpl.odb,$(SDC) $(SHIFT_SDC) flow/shift_hold.tcl flow/band.tcl))
-$(eval $(call flow_stage,5_grt,$(BUILD)/4_cts.odb,$(SDC) flow/band.tcl))
+$(eval $(call flow_stage,3_ports,$(BUILD)/3_dpl.odb,$(SDC)))
+$(eval $(call flow_stage,4_cts,$(BUILD)/3_ports.odb,$(SDC) $(SHIFT_SDC) flow/shift_hold.tcl flow/band.tcl flow/scan_order.tcl))
+$(eval $(call flow_stage,4_spares,$(BUILD)/4_cts.odb,$(SDC)))
+$(eval $(call flow_stage,5_grt,$(BUILD)/4_spares.odb,$(SDC) flow/band.tcl))
 $(eval $(call flow_stage,5_drt,$(BUILD)/5_grt.odb,))
 $(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl))
 $(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl flow/6_eco.tcl))
@@ -136,7 +137,7 @@ clocks: $(BUILD)/$(CLOCK_STAGE).odb
 CHECK = BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
 
 early: $(BUILD)/3_dpl.odb
-	signoff run signoff/fea.toml --early $(BUILD)/3_dpl.odb --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_dpl.odb --out $(BUILD)/signoff_early
 
 floorplan-check: $(BUILD)/2_floorplan.odb $(BUILD)/3_dpl.odb
 	STAGE=floorplan $(CHECK) scripts/check_floorplan.tcl
@@ -175,85 +176,37 @@ flow-check-fails: $(BUILD)/3_gpl.odb
 	@grep "FAIL: every supply pin connected" $(BUILD)/logs/flow_check_fails.log
 	@echo "flow check rejected the open supply pin, as it must"
 
-# The whole sign-off. The releases' databases are built one after another
-# from a clean checkout (release 1.1, then eco/port_slew/port_slew.mk,
-# eco/eco.mk, eco/flush_edge/flush_edge.mk and
-# eco/hold_recovery/hold_recovery.mk), and each release's
-# sign-off run and own checks start as soon as its database is written,
-# beside the next step. Each part writes a log of its own, printed in
-# order at the end, and make signoff fails if any part fails.
-# SIGNOFF_FLAGS passes --record (write runs/signoff.csv) or --release.
+# The whole sign-off: the design is built from a clean checkout to GDS,
+# and the sign-off run starts with the project's own layout scripts and
+# the hand-off views beside it, each into a log of its own that is
+# printed once the run ends. The hold cell census reads the sign-off
+# run's parasitics, so it comes last. SIGNOFF_FLAGS passes --record
+# (write runs/signoff.csv) or --release, and RUN names the run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-# Parts that may run at once; a part waits for one of them to end. Each
-# part runs a sign-off on SIGNOFF_CORES cores with its own checks beside it.
-SIGNOFF_PARTS_AT_ONCE ?= 6
 SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/fea_dead_lane.toml
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
-SIGNOFF_PARTS := release_1.1 release_1.2 spares release_1.3 release_1.4 release_1.5
-OWN_CHECKS := floorplan-check scan-shift clock-report capture-skew layout-report views ir
-
-# A make started beside others takes the databases that the chain has
-# built as they are, or each would rewrite the same stage stamps at once.
-# Each part streams its own GDS, which no later step reads.
-keep_dbs = $(foreach folder,$(1),-o $(folder)/6_final.odb -o $(folder)/6_final.gds)
-RELEASE_FOLDERS = $(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL) $(HOLD_FINAL)
-GDS_MAKE = $(MAKE) --no-print-directory $(foreach folder,$(RELEASE_FOLDERS),-o $(folder)/6_final.odb)
+OWN_CHECKS := floorplan-check scan-shift clock-report capture-skew layout-report views ir port-edges settle scan-def
 OWN_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/2_floorplan.odb -o $(BUILD)/3_dpl.odb \
-           $(call keep_dbs,$(BUILD))
-PART_MAKE = $(MAKE) --no-print-directory SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN="$(RUN)" \
-            $(call keep_dbs,$(RELEASE_FOLDERS))
-CHAIN_MAKE = $(MAKE) --no-print-directory
+           -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.gds
 
-signoff: $(BUILD)/6_final.odb
+signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.rc $(SIGNOFF_LOGS)/part_*.log
-	@$(OWN_MAKE) $(BUILD)/views/fea.lef
-	@note() { echo "[$$(date '+%F %T')] $$*"; }; \
-	part() { name=$$1; shift; \
-	  while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_PARTS_AT_ONCE) ]; do sleep 20; done; \
-	  note "$$name: sign-off and own checks started"; \
-	  { "$$@" > $(SIGNOFF_LOGS)/part_$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/part_$$name.rc; \
-	    note "$$name: sign-off and own checks ended"; } & }; \
-	step() { note "$$1: database"; shift; "$$@"; }; \
-	status=0; \
-	part release_1.1 $(PART_MAKE) signoff-release-1.1 && \
-	step release_1.2 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD)) $(ECO_FINAL)/6_final.odb && \
-	part release_1.2 $(PART_MAKE) signoff-release-1.2 && \
-	step spares $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL)) $(SPARES_FINAL)/6_final.odb && \
-	part spares $(PART_MAKE) signoff-spares-step && \
-	step release_1.3 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL)) $(METAL_FINAL)/6_final.odb && \
-	part release_1.3 $(PART_MAKE) signoff-release-1.3 && \
-	step release_1.4 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL)) \
-	  $(FLUSH_FINAL)/6_final.odb $(FLUSH_BUILD)/1_synth.v && \
-	part release_1.4 $(PART_MAKE) signoff-release-1.4 && \
-	step release_1.5 $(CHAIN_MAKE) $(call keep_dbs,$(BUILD) $(ECO_FINAL) $(SPARES_FINAL) $(METAL_FINAL) $(FLUSH_FINAL)) \
-	  $(HOLD_FINAL)/6_final.odb && \
-	part release_1.5 $(PART_MAKE) signoff-release-1.5 || \
-	  { note "FAIL: a database step failed, and the chain stopped there"; status=1; }; \
-	wait; \
-	for name in $(SIGNOFF_PARTS); do \
-	  echo "== $$name ($(SIGNOFF_LOGS)/part_$$name.log)"; \
-	  cat $(SIGNOFF_LOGS)/part_$$name.log 2>/dev/null; \
-	  test "$$(cat $(SIGNOFF_LOGS)/part_$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
-	done; \
-	exit $$status
-
-# Release 1.1's sign-off, and beside it the own checks of its layout and
-# views, each into a log of its own that is printed once the run ends
-signoff-release-1.1:
-	@$(GDS_MAKE) $(BUILD)/6_final.gds
-	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.rc
 	@own() { name=$$1; shift; "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.rc; }; \
 	own floorplan-check $(OWN_MAKE) floorplan-check & \
 	own scan-shift $(OWN_MAKE) scan-shift LAYOUT_STAGE=6_final & \
 	own clock-report $(OWN_MAKE) clock-report LAYOUT_STAGE=6_final & \
 	own capture-skew $(OWN_MAKE) capture-skew LAYOUT_STAGE=6_final & \
 	own layout-report $(OWN_MAKE) layout-report LAYOUT_STAGE=6_final & \
-	own views $(OWN_MAKE) -j 3 views views-check RUN="$(or $(RUN),make signoff)" & \
+	own views $(OWN_MAKE) -j 3 views views-check port-edges-models RUN="$(or $(RUN),make signoff)" & \
 	own ir $(OWN_MAKE) ir IR_STAGE=6_final & \
+	own port-edges $(OWN_MAKE) port-edges & \
+	own settle $(OWN_MAKE) settle & \
+	own scan-def $(OWN_MAKE) scan-def & \
 	status=0; \
-	$(SIGNOFF) run signoff/fea.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	wait; \
 	for name in $(OWN_CHECKS); do \
 	  echo "== $$name ($(SIGNOFF_LOGS)/$$name.log)"; \
@@ -261,38 +214,9 @@ signoff-release-1.1:
 	    $(SIGNOFF_LOGS)/$$name.log | tail -40; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0 || { echo "FAIL: $$name"; status=1; }; \
 	done; \
+	echo "== hold cell census"; \
+	$(OWN_MAKE) hold-census || { echo "FAIL: hold-census"; status=1; }; \
 	exit $$status
-
-# The ECO releases' parts: sign-off, views and own layout scripts
-signoff-release-1.2:
-	@$(GDS_MAKE) $(ECO_FINAL)/6_final.gds
-	@status=0; \
-	$(PART_MAKE) signoff-port-slew || status=1; \
-	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(ECO_FINAL) || status=1; \
-	exit $$status
-
-signoff-spares-step:
-	@$(GDS_MAKE) $(SPARES_FINAL)/6_final.gds
-	@status=0; \
-	$(PART_MAKE) signoff-spares || status=1; \
-	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(SPARES_FINAL) || status=1; \
-	exit $$status
-
-signoff-release-1.3:
-	@$(GDS_MAKE) $(METAL_FINAL)/6_final.gds
-	@status=0; \
-	$(PART_MAKE) signoff-metal-slew || status=1; \
-	$(PART_MAKE) eco-own-checks ECO_CHECK_FOLDER=$(METAL_FINAL) || status=1; \
-	$(PART_MAKE) eco-settle || status=1; \
-	exit $$status
-
-signoff-release-1.4:
-	@$(GDS_MAKE) $(FLUSH_FINAL)/6_final.gds
-	@$(PART_MAKE) signoff-flush-edge
-
-signoff-release-1.5:
-	@$(GDS_MAKE) $(HOLD_FINAL)/6_final.gds
-	@$(PART_MAKE) signoff-hold-recovery
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -302,10 +226,6 @@ clean-flow:
 
 include verify.mk
 include flow/views.mk
-include eco/port_slew/port_slew.mk
-include eco/eco.mk
-include eco/flush_edge/flush_edge.mk
-include eco/hold_recovery/hold_recovery.mk
 include tests/fifo_resets/fifo_resets.mk
 include tests/fifo_proof/fifo_proof.mk
 include tests/trace_drop/trace_drop.mk

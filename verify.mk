@@ -7,11 +7,11 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Run the testbench through signoff, on the RTL
 bench:
-	signoff run signoff/fea.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 # Run the bench, then the mutants, as CI does
 function ci-function:
-	signoff run signoff/fea.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # Check the control outputs for unknowns after reset (Icarus)
 fourstate:
@@ -25,8 +25,13 @@ fourstate-fails:
 	@echo "four-state check rejected the broken copy, as it must"
 
 ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails fourstate fourstate-fails \
-    port-slew-config port-slew-edges-fails eco-config flush-edge-ci hold-recovery-ci trace-drop trace-drop-fails fifo-proof fifo-proof-fails
+    port-edges-fails census-fails fifo-resets fifo-resets-fails ci-sync-jitter sync-jitter-fails \
+    trace-drop trace-drop-fails fifo-proof fifo-proof-fails
 	@echo "ci: every check passed"
+
+# A short lateness run of every bench test
+ci-sync-jitter:
+	$(MAKE) --no-print-directory sync-jitter SEEDS=2 FLUSH_SEEDS=1
 
 # ---------------------------------------------------------------------------
 # Scan shift, clock trees, capture skew and layout figures
@@ -54,6 +59,65 @@ capture-table: $(DB)
 
 layout-report: $(DB)
 	DB=$< $(CHECK) scripts/layout_report.tcl
+
+# Output port edges into the constraints' 10 fF, flat on the extracted
+# wires at each corner, and in each corner's Liberty model
+EDGE_CORNERS := SS TT FF
+port-edges: $(DB)
+	@mkdir -p $(BUILD)/logs
+	@for corner in $(EDGE_CORNERS); do \
+	  { DB=$(DB) CORNER=$$corner $(CHECK) eco/port_slew/measure.tcl > $(BUILD)/logs/edges_$$corner.log 2>&1; \
+	    echo $$? > $(BUILD)/logs/edges_$$corner.rc; } & \
+	done; wait
+	@for corner in $(EDGE_CORNERS); do \
+	  grep -E "^\[stage\]" $(BUILD)/logs/edges_$$corner.log; \
+	  test "$$(cat $(BUILD)/logs/edges_$$corner.rc)" = 0 || { echo "FAIL: edges at $$corner"; tail -5 $(BUILD)/logs/edges_$$corner.log; exit 1; }; \
+	done
+
+port-edges-models: $(foreach corner,$(EDGE_CORNERS),$(BUILD)/views/fea_$(corner).lib)
+	@for corner in $(EDGE_CORNERS); do \
+	  eco/port_slew/lib_edges.py $(BUILD)/views/fea_$$corner.lib || exit 1; \
+	done
+
+# How late the test inputs settle at SS
+settle: $(DB)
+	@mkdir -p $(BUILD)/logs
+	@DB=$(DB) $(CHECK) -log $(BUILD)/logs/settle.log eco/settle.tcl > $(BUILD)/logs/settle.out 2>&1 || \
+	  { tail -20 $(BUILD)/logs/settle.out; exit 1; }
+	@grep -E "^\[stage\]" $(BUILD)/logs/settle.log
+
+# The chains as the database holds them, for the tester: a scan DEF
+scan-def: $(DB)
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	@DB=$(DB) OUT=$(BUILD)/views/fea_scan.def $(CHECK) -log $(BUILD)/logs/scan_def.log \
+	  eco/hold_recovery/chains.tcl > $(BUILD)/logs/scan_def.out 2>&1 || \
+	  { tail -20 $(BUILD)/logs/scan_def.out; exit 1; }
+	@grep -E "^\[stage\]" $(BUILD)/logs/scan_def.log
+
+# Hold cells by the path that they pad, timed at FF on the sign-off run's
+# parasitics
+hold-census: $(DB)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@spef=$(BUILD)/signoff/parasitics/FF.spef; \
+	[ -f $$spef ] || { echo "census: no sign-off parasitics $$spef; run the sign-off first"; exit 1; }; \
+	DB=$(DB) SPEF=$$spef OUT=$(BUILD)/reports/census.tsv $(CHECK) -log $(BUILD)/logs/census.log \
+	  eco/hold_recovery/census.tcl > $(BUILD)/logs/census.out 2>&1 || { tail -20 $(BUILD)/logs/census.out; exit 1; }
+	eco/hold_recovery/census_table.py $(BUILD)/reports/census.tsv
+
+# Show the Liberty edge reader failing on a model without transition
+# tables, and the census table's reader on a line it cannot parse
+port-edges-fails:
+	@if eco/port_slew/lib_edges.py tests/cases/lib_no_transition.lib > /dev/null 2>&1; then \
+	  echo "the edge reader passed a model without transition tables"; exit 1; fi
+	@eco/port_slew/lib_edges.py tests/cases/lib_no_transition.lib 2>&1 | grep "^FAIL: no output transition table"
+	@echo "the edge reader rejected the model without transition tables, as it must"
+
+census-fails:
+	@mkdir -p build
+	@if eco/hold_recovery/census_table.py tests/cases/census_bad_line.tsv > build/census_bad_line.log 2>&1; then \
+	  echo "census table read a line that it cannot parse"; exit 1; fi
+	@grep "^FAIL: unreadable census line" build/census_bad_line.log
+	@echo "census table rejected the unreadable line, as it must"
 
 # Show each of them rejecting its bad input
 scan-shift-fails: $(BUILD)/4_cts.odb

@@ -4,6 +4,13 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Output edges
+# The input budgets assume a BUFx4_ASAP7_75t_L at each input, about 37 ps
+# at SS into 10 fF, so each output gives its neighbour an edge of the same
+# class with room for a short wire from the last buffer to the pin. Units
+# are the libraries' (ps).
+set_max_transition 100 [all_outputs]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -2,7 +2,7 @@
 
 source flow/fea.tcl
 source flow/band.tcl
-load_stage 3_dpl
+load_stage 3_ports
 
 set block [ord::get_db_block]
 
@@ -402,9 +402,13 @@ set_dont_use [get_lib_cells */$rx_pad_cell]
 note "$pads receive pin paths padded with $rx_pad_cell"
 estimate_parasitics -placement
 
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # Repair on the tree
 # The kit's hold cells are freed for hold repair only. Each gives about
-# three buffers' delay, and most hold misses are on scan links.
+# three buffers' delay.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set hold_cells [get_lib_cells */HB*_ASAP7_75t_L]

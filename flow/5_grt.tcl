@@ -2,7 +2,7 @@
 
 source flow/fea.tcl
 source flow/band.tcl
-load_stage 4_cts
+load_stage 4_spares
 
 # Run a routing command and print the overflow it ends with.
 proc route_and_count {label args} {

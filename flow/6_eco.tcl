@@ -184,10 +184,11 @@ proc sram_hold_margin {extra} {
 
 # Tie cells with more than one load
 # Synthesis left single tie cells with up to 156 loads, whose slow output
-# breaks the slew limit. Each load gets a tie cell of its own.
+# breaks the slew limit. Each load gets a tie cell of its own. A spare
+# cluster's tie cell holds only the cluster's inputs, which never switch.
 set tie_loads 0
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]

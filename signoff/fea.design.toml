@@ -67,6 +67,6 @@ reason = "command operands are held by the ring channel from before it raises re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo_a.storage", "u_fifo_b.storage"]
-to = ["u_fifo_a.rd_word", "u_fifo_b.rd_word"]
-reason = "a FIFO word is written before its write pointer moves, and read only once the synchronized Gray pointer shows it"
+from = ["u_fifo_a.storage", "u_fifo_b.storage", "u_fifo_a.storage_break", "u_fifo_b.storage_break"]
+to = ["u_fifo_a.rd_word", "u_fifo_b.rd_word", "u_fifo_a.rd_break", "u_fifo_b.rd_break"]
+reason = "a FIFO word and its loss mark are written before the write pointer moves, and read only once the synchronized Gray pointer shows them"
