@@ -223,6 +223,7 @@ package fea_model_pkg;
     // Check one word; errors holds when the result is not UNLOCKED
     function lock_t step(word_t value, output word_t errors, output int bit_errors);
       word_t predicted;
+      bit stuck;
       errors = '0;
       bit_errors = 0;
       case (state)
@@ -233,8 +234,10 @@ package fea_model_pkg;
           return UNLOCKED;
         end
         CHECK: begin
+          // An all-zero state is the lock-up state of both generators, so a word checked from it never counts
+          stuck = prbs31 ? generator[30:0] == 0 : generator[12:0] == 0;
           predicted = prbs_word(prbs31, generator);
-          if (predicted == value) begin
+          if (predicted == value && !stuck) begin
             good_words++;
             if (good_words == 3) begin
               state = LOCK;

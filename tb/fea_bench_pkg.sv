@@ -26,6 +26,7 @@ package fea_bench_pkg;
   localparam int ERRORS_WORKLOAD = 2;
   localparam int ERRORS_PLACED = 3;
   localparam int ERRORS_OVER = 4;
+  localparam int ERRORS_SCATTER = 5;
 
   // Count failures and keep the first
   int failures = 0;
@@ -196,6 +197,14 @@ package fea_bench_pkg;
     int number[DEPTH];
     real rise[DEPTH];
     real fall[DEPTH];
+    // words lost in a full flag FIFO, and the core edge that samples the trigger of a pair closing with the word,
+    // as the FIFO model gives them
+    bit lost[DEPTH];
+    real due_time[DEPTH];
+    // A lane that has sent zeros since word 0 never locks under either PRBS type, so a load on its way leaves it
+    // unlocked
+    bit zeros[LANES][DEPTH];
+    bit zero_from_start[LANES];
     longint raw_low[LANES][DEPTH];
     longint raw_high[LANES][DEPTH];
     int newest = -1;
@@ -212,6 +221,7 @@ package fea_bench_pkg;
         model_prbs31[lane] = 1'b1;
         raw_low_now[lane] = 0;
         raw_high_now[lane] = 0;
+        zero_from_start[lane] = 1'b0;
       end
     endfunction
 
@@ -241,11 +251,15 @@ package fea_bench_pkg;
       number[index] = word_number;
       rise[index] = time_rise;
       fall[index] = NEVER;
+      lost[index] = 1'b0;
+      due_time[index] = -1.0;
       unsure[index] = time_rise < unsure_until;
       for (int lane = 0; lane < LANES; lane++) begin
         word_t errors;
         int bit_errors;
         truth[lane][index] = lane_truth[lane];
+        zero_from_start[lane] = lane_data[lane] == '0 && (word_number == 0 || zero_from_start[lane]);
+        zeros[lane][index] = word_number >= 0 && zero_from_start[lane];
         if (word_number < 0) begin
           lock[lane][index] = UNLOCKED;
           found[lane][index] = '0;
@@ -293,8 +307,13 @@ package fea_bench_pkg;
     endfunction
 
     function pair_counts_t pair_counts(int g_close, int ordering);
+      return run_counts(g_close, ordering, g_close - 16);
+    endfunction
+
+    // Count the words of a pair from g_first to its close
+    function pair_counts_t run_counts(int g_close, int ordering, int g_first);
       pair_counts_t counts = '0;
-      for (int position = 0; position < PAIR; position++) begin
+      for (int position = g_first - (g_close - 16); position < PAIR; position++) begin
         int g = g_close - 16 + position;
         for (int lane = 0; lane < LANES; lane++) begin
           bit [15:0] flags = lane_flags(errors_of(g - 1, lane), errors_of(g, lane), lane_slip(ordering, lane));
@@ -316,10 +335,167 @@ package fea_bench_pkg;
       return offset >= 80 ? fall[slot(g)] : rise[slot(g)];
     endfunction
 
+    // Find the latest word of a pair lost before its close, or -1
+    function int last_lost(int g_close);
+      for (int g = g_close - 1; g >= g_close - 16; g--)
+        if (lost[slot(g)])
+          return g;
+      return -1;
+    endfunction
+
+    // Tell why a pair cannot be tallied, from its words as the model sees them
+    function string untallied_reason(int g_close);
+      int dropped = last_lost(g_close);
+      if (lost[slot(g_close)])
+        return $sformatf("its last word %0d was lost in a full flag FIFO", number[slot(g_close)]);
+      if (dropped >= 0) begin
+        int first = dropped;
+        while (first > dropped - 4096 && lost[slot(first - 1)])
+          first--;
+        return $sformatf("the %0d words before its position %0d (words %0d to %0d) were lost in a full flag FIFO",
+                         dropped - first + 1, dropped + 1 - (g_close - 16), number[slot(first)],
+                         number[slot(dropped)]);
+      end
+      for (int g = g_close - PAIR; g <= g_close; g++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (lock[lane][slot(g)] == UNLOCKED && (!unsure[slot(g)] || zeros[lane][slot(g)])) begin
+            string reason = $sformatf("lane %0d of quad %s was not locked at word %0d", lane, quad == 0 ? "A" : "B",
+                                      number[slot(g)]);
+            if (zeros[lane][slot(g)])
+              reason = {reason, ", having sent zeros since the reset"};
+            return reason;
+          end
+      return "a reset or a stopped clock cut it";
+    endfunction
+
     // Tell whether word g closes a pair under a frame start
     function bit closes(int g, int frame_start);
       int word_number = number[slot(g)];
       return word_number >= 0 && frame_position(word_number, frame_start) == PAIR - 1;
+    endfunction
+  endclass
+
+  // Flag FIFO of one quad, word by word. Word g is offered at rising edge g + 5 of its quad. Each side sees the
+  // other's pointer as it stood two of its own edges before, the read side takes at most one word per core edge, and
+  // a word that finds 8 unread is lost. A pointer that moves in the same picosecond as the edge that samples it can
+  // be seen either way, so such a tie is recorded wherever it could change a decision.
+  class fifo_model;
+    localparam int WORDS = 8;
+    localparam int PULSE_EDGES = 4;
+    localparam real TIE = 0.0005;
+
+    quad_store store;
+    bit armed = 1'b0;
+    int first_g = 0;
+    int written[$];
+    real written_at[$];
+    real read_at[$];
+    int reads_seen = 0;
+    int writes_seen = 0;
+    real core_edges[$];
+    int due_g[$];
+    longint due_edge[$];
+    real tie_time[$];
+    int lost_first = -1;
+    int lost_last = -1;
+    int lost_words = 0;
+    // the last run of lost words: the word written before it and the first written after it
+    int before_loss = -1;
+    int after_loss = -1;
+
+    function new(quad_store words);
+      store = words;
+    endfunction
+
+    // Start with the FIFO empty at the next word offered. Arm only in steady traffic, where every word is read
+    // before the next one arrives.
+    function void arm();
+      armed = 1'b1;
+      first_g = store.newest - 4;
+      written.delete();
+      written_at.delete();
+      read_at.delete();
+      reads_seen = 0;
+      writes_seen = 0;
+      core_edges.delete();
+      due_g.delete();
+      due_edge.delete();
+      tie_time.delete();
+      clear_loss();
+    endfunction
+
+    function void disarm();
+      armed = 1'b0;
+    endfunction
+
+    function void clear_loss();
+      lost_first = -1;
+      lost_last = -1;
+      lost_words = 0;
+      before_loss = -1;
+      after_loss = -1;
+    endfunction
+
+    function bit tie_between(real start, real stop);
+      foreach (tie_time[i])
+        if (tie_time[i] >= start && tie_time[i] <= stop)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Offer word n - 5 at rising edge n of the quad
+    function void rx_rise(int n, real now);
+      int g = n - 5;
+      real sample;
+      if (!armed || g < first_g || store.number[store.slot(g)] < 0)
+        return;
+      sample = store.rise[store.slot(n - 2)];
+      while (reads_seen < read_at.size() && read_at[reads_seen] < sample - TIE)
+        reads_seen++;
+      if (written.size() - reads_seen >= WORDS) begin
+        if (reads_seen < read_at.size() && read_at[reads_seen] <= sample + TIE)
+          tie_time.push_back(now);
+        store.lost[store.slot(g)] = 1'b1;
+        lost_words++;
+        if (lost_first < 0)
+          lost_first = g;
+        if (lost_last < 0 || after_loss > lost_last)
+          before_loss = written.size() > 0 ? written[written.size() - 1] : -1;
+        lost_last = g;
+        return;
+      end
+      written.push_back(g);
+      written_at.push_back(now);
+      if (lost_last >= 0 && after_loss < lost_last)
+        after_loss = g;
+    endfunction
+
+    // Read at a core edge, and mark the edge that samples the trigger of a word read four edges before
+    function void core_rise(real now, longint edge_index);
+      real sample;
+      if (!armed)
+        return;
+      core_edges.push_back(now);
+      if (core_edges.size() > 3)
+        void'(core_edges.pop_front());
+      while (due_g.size() > 0 && due_edge[0] + PULSE_EDGES <= edge_index) begin
+        store.due_time[store.slot(due_g[0])] = now;
+        void'(due_g.pop_front());
+        void'(due_edge.pop_front());
+      end
+      if (core_edges.size() < 3)
+        return;
+      sample = core_edges[0];
+      while (writes_seen < written_at.size() && written_at[writes_seen] < sample - TIE)
+        writes_seen++;
+      if (read_at.size() == writes_seen) begin
+        if (writes_seen < written_at.size() && written_at[writes_seen] <= sample + TIE)
+          tie_time.push_back(now);
+        return;
+      end
+      due_g.push_back(written[read_at.size()]);
+      due_edge.push_back(edge_index);
+      read_at.push_back(now);
     endfunction
   endclass
 
@@ -659,6 +835,7 @@ package fea_bench_pkg;
     int matched[int];
     bit matched_over[int];
     real matched_arrival[int];
+    bit broken_seen[int];
 
     function new(int index, quad_store quad_words, cfg_history history, threshold_history threshold_list,
                  timeline windows, trigger_book trigger_list);
@@ -739,10 +916,12 @@ package fea_bench_pkg;
       prior = store.rise[store.slot(g_close - PAIR)];
       for (int j = 0; j <= PAIR; j++) begin
         int index = store.slot(g_close - j);
+        if (j < PAIR && store.lost[index])
+          return MUST_NOT;
         if (store.unsure[index])
           open = 1'b1;
         for (int lane = 0; lane < LANES; lane++) begin
-          if (store.lock[lane][index] == UNLOCKED && !store.unsure[index])
+          if (store.lock[lane][index] == UNLOCKED && (!store.unsure[index] || store.zeros[lane][index]))
             return MUST_NOT;
           if (store.lock[lane][index] == UNSURE)
             open = 1'b1;
@@ -759,6 +938,51 @@ package fea_bench_pkg;
             stop > events.either_start[i])
           open = 1'b1;
       return open ? EITHER : MUST;
+    endfunction
+
+    // Find the next pair to give a record. A pair whose last word was lost gives none.
+    function int next_close(int g);
+      int g_next = g + PAIR;
+      while (g_next <= store.newest && store.lost[store.slot(g_next)])
+        g_next += PAIR;
+      return g_next;
+    endfunction
+
+    // Check the records of a pair that lost some of its words: they count from the first word after the loss. The
+    // counts are exact only while every lane was locked from the lost word on.
+    function void check_broken(record_t a, record_t b, int g);
+      int dropped = store.last_lost(g);
+      pair_counts_t counts;
+      if (dropped < 0)
+        return;
+      for (int k = dropped; k <= g; k++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (store.lock[lane][store.slot(k)] != LOCKED || store.unsure[store.slot(k)])
+            return;
+      counts = store.run_counts(g, applied_ordering(cursor_cfg), dropped + 1);
+      for (int codeword = 0; codeword < 2; codeword++) begin
+        record_t seen = codeword ? b : a;
+        record_t expected = make_record(counts, codeword, flow, 1'b0, 1'b0, a.pair);
+        if (seen != expected)
+          fail($sformatf("flow %0d pair %0d codeword %0d: record 0x%032x after lost words, the model counts from word %0d at position %0d and gives 0x%032x (%s)",
+                         flow, a.pair, codeword, seen, store.number[store.slot(dropped + 1)], dropped + 1 - (g - 16),
+                         expected, show_counts(counts, codeword)));
+      end
+      broken_seen[g] = 1'b1;
+    endfunction
+
+    // Tell whether the last two pairs that closed before a record came are both barred from the tally, and why the
+    // later one is. Without back-pressure a record belongs to one of them.
+    function bit recent_barred(real when, output string reason);
+      int g = store.newest;
+      int frame_start = applied_frame_start(cfgs.newest());
+      reason = "";
+      while (g > PAIR && (!store.closes(g, frame_start) || pair_end_time(g) > when - 6.0))
+        g--;
+      if (g - PAIR <= PAIR || status(g) != MUST_NOT || status(g - PAIR) != MUST_NOT)
+        return 1'b0;
+      reason = store.untallied_reason(g);
+      return 1'b1;
     endfunction
 
     // Find the pair that a tallied record pair shows: the latest match that closed before the record came
@@ -874,7 +1098,7 @@ package fea_bench_pkg;
     function bit close_drop(record_t rec, real when);
       int missing = have_a ? 1 : 2;
       int gap = ((2 * int'(rec.pair) - next_place()) % 131072 + 131072) % 131072;
-      int g = cursor_g + PAIR;
+      int g = next_close(cursor_g);
       int window;
       int state;
       bit tallied;
@@ -958,11 +1182,27 @@ package fea_bench_pkg;
           buffered++;
           return;
         end
-        if (status(cursor_g + PAIR) == MUST)
-          fail($sformatf("flow %0d pair %0d: pair closing at word %0d is not tallied, but every lane was locked",
-                         flow, a.pair, store.number[store.slot(cursor_g + PAIR)]));
-        cursor_g += PAIR;
+        begin
+          int g = next_close(cursor_g);
+          if (status(g) == MUST)
+            fail($sformatf("flow %0d pair %0d: pair closing at word %0d is not tallied, but every lane was locked",
+                           flow, a.pair, store.number[store.slot(g)]));
+          check_broken(a, b, g);
+          cursor_g = g;
+        end
         return;
+      end
+
+      // reject a tally that the model forbids for the next pair, and keep following the stream
+      if (!lost && !cursor_uncertain && buffered == 0 && cursor_g >= 0 && !cfgs.pending()) begin
+        int g = next_close(cursor_g);
+        if (store.valid_pair(g) && status(g) == MUST_NOT) begin
+          fail($sformatf("flow %0d pair %0d: tallied, but %s", flow, a.pair, store.untallied_reason(g)));
+          cursor_g = g;
+          tallied_cw += 2;
+          over_cw += a.over + b.over;
+          return;
+        end
       end
 
       // match a tallied pair
@@ -981,10 +1221,10 @@ package fea_bench_pkg;
 
         // Try the pair after the cursor first. A record not tallied since then stands for a close in between, so
         // leave that case to the search.
-        if (cursor_g >= 0 && buffered == 0 && store.valid_pair(cursor_g + PAIR) &&
+        if (cursor_g >= 0 && buffered == 0 && store.valid_pair(next_close(cursor_g)) &&
             (!lost || lost_reason == LOST_CONFIG || lost_reason == LOST_CORE_STOP ||
              pair_start_time(cursor_g) >= lost_since)) begin
-          int g = cursor_g + PAIR;
+          int g = next_close(cursor_g);
           cfgs.candidates(pair_start_time(g), pair_end_time(g), list);
           foreach (list[c])
             if (!found && list[c].frame_start == cursor_cfg.frame_start &&
@@ -1006,7 +1246,11 @@ package fea_bench_pkg;
           end
         end
         if (!found) begin
-          if (excluded)
+          string reason;
+          if (recent_barred(when, reason))
+            fail($sformatf("flow %0d pair %0d: tallied, but the model bars both pairs that closed last, since %s",
+                           flow, a.pair, reason));
+          else if (excluded)
             fail($sformatf("flow %0d pair %0d: tallied, but the only matching pair was not locked throughout or lost words",
                            flow, a.pair));
           else if (cursor_g >= 0 && !lost)
@@ -1104,6 +1348,12 @@ package fea_bench_pkg;
       if (a.over || b.over) begin
         real close = store.last_bit_time(g, applied_ordering(cfg), 1);
         real first = a.over ? store.last_bit_time(g, applied_ordering(cfg), 0) : close;
+
+        // Time the pulse from the core edge that samples it when the FIFO model follows the words, because a
+        // stopped core clock holds the pulse for as long as it stops. The 4 ns keep the latency above the
+        // matcher's floor of 3 ns.
+        if (store.due_time[store.slot(g)] >= 0.0)
+          close = store.due_time[store.slot(g)] - 4.0;
         triggers.add_event(flow, close, first);
       end
 
@@ -1213,6 +1463,8 @@ package fea_bench_pkg;
     int planned_start = -1;
     int over_percent = 10;
     int burst_percent = 5;
+    int scatter_percent = 20;
+    bit dead[LANES];
 
     function new(rng source);
       random = source;
@@ -1220,6 +1472,7 @@ package fea_bench_pkg;
         prbs31[lane] = 1'b1;
         garbage_words[lane] = 0;
         switch_pending[lane] = -1;
+        dead[lane] = 1'b0;
         generator[lane] = random.next();
         if (generator[lane][30:0] == 0)
           generator[lane][0] = 1'b1;
@@ -1343,6 +1596,8 @@ package fea_bench_pkg;
         word_t clean = prbs_word(prbs31[lane], generator[lane]);
         word_t errors = plan[lane][g % PLAN];
         plan[lane][g % PLAN] = '0;
+        if (mode == ERRORS_SCATTER && random.below(100) < scatter_percent)
+          errors = exact_errors(1 + random.below(6));
         if (word_errors[lane].size() > 0)
           errors = exact_errors(word_errors[lane].pop_front());
         if (garbage_words[lane] > 0) begin
@@ -1353,6 +1608,9 @@ package fea_bench_pkg;
             switch_pending[lane] = -1;
           end
         end
+        // a dead lane sends zeros on both edges while its generator runs on
+        if (dead[lane])
+          errors = clean;
         lane_data[lane] = clean ^ errors;
         lane_truth[lane] = errors;
       end

@@ -29,6 +29,7 @@ package fea_bench_tests;
     timeline events;
     trigger_book triggers;
     flow_score flows[2];
+    fifo_model fifos[2];
     quad_cfg_t written_cfg[2];
     int written_threshold = 15;
     string test_name;
@@ -56,8 +57,10 @@ package fea_bench_tests;
         cfgs[q].push(QUAD_CFG_RESET, 0.0, 1'b1);
         written_cfg[q] = QUAD_CFG_RESET;
       end
-      for (int flow = 0; flow < 2; flow++)
+      for (int flow = 0; flow < 2; flow++) begin
         flows[flow] = new(flow, stores[flow], cfgs[flow], thresholds, events, triggers);
+        fifos[flow] = new(stores[flow]);
+      end
     endfunction
 
     // Forbid a tally of the pairs that the reset flushes, up to six words before this edge
@@ -65,6 +68,7 @@ package fea_bench_tests;
       real now = $realtime;
       int first_flushed = stores[q].newest + 1 - RX_FLUSH_WORDS;
       triggers.new_epoch(now);
+      fifos[q].disarm();
       if (first_flushed >= 0)
         events.add_lost(1 << q, stores[q].rise[stores[q].slot(first_flushed)], now);
       flows[q].rx_reset(now);
@@ -89,6 +93,8 @@ package fea_bench_tests;
 
     function void core_reset_acts(real now);
       triggers.new_epoch(now);
+      fifos[0].disarm();
+      fifos[1].disarm();
       events.add_cut(now);
       events.add_either(3, now - 40.0, NEVER);
       triggers.excuse(now - 60.0, now);
@@ -596,7 +602,7 @@ package fea_bench_tests;
     endtask
 
     // Read the raw error counts and status of one quad; its clock must run and its errors be quiet
-    task check_quad_status(int q, bit overflow, bit raw);
+    task check_quad_status(int q, bit overflow, bit raw, logic [3:0] locked = 4'hF);
       logic [63:0] value;
       logic [15:0] base = q == 0 ? ADDR_RXA_BASE : ADDR_RXB_BASE;
       quad_cfg_t in_use = applied_cfg(written_cfg[q]);
@@ -612,10 +618,10 @@ package fea_bench_tests;
                          stores[q].raw_high[lane][stores[q].slot(after)]));
       end
       ring_read(base + 16'(RX_STATUS_OFFSET), value);
-      if (value[3:0] != 4'hF || value[8] != overflow || value[19:16] != 4'(in_use.ordering) ||
+      if (value[3:0] != locked || value[8] != overflow || value[19:16] != 4'(in_use.ordering) ||
           value[28:24] != 5'(in_use.frame_start) || value[35:32] != in_use.prbs31)
-        fail($sformatf("quad %0d status 0x%0x: expected locked 0xf, overflow %0d, ordering %0d, frame start %0d, PRBS 0x%0x",
-                       q, value, overflow, in_use.ordering, in_use.frame_start, in_use.prbs31));
+        fail($sformatf("quad %0d status 0x%0x: expected locked 0x%0x, overflow %0d, ordering %0d, frame start %0d, PRBS 0x%0x",
+                       q, value, locked, overflow, in_use.ordering, in_use.frame_start, in_use.prbs31));
     endtask
 
     task pairs(int count);
@@ -1849,6 +1855,298 @@ package fea_bench_tests;
       full_check(1'b0);
     endtask
 
+    // Send zeros on some lanes of quad q from the next word on, or let their PRBS return; gives that word
+    task set_dead(int q, bit [3:0] lanes, bit dead, output int g_change);
+      rx_edge(q);
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane])
+          sources[q].dead[lane] = dead;
+      g_change = pins.rx_g[q] + 1;
+    endtask
+
+    // Read the lock bits and raw counts of both quads with the errors quiet
+    task check_dead_status(logic [3:0] locked_a, logic [3:0] locked_b, string what);
+      int mode = sources[0].mode;
+      set_errors(ERRORS_NONE);
+      #(100.0);
+      check_quad_status(0, 1'b0, 1'b1, locked_a);
+      check_quad_status(1, 1'b0, 1'b1, locked_b);
+      set_errors(mode);
+      note($sformatf("%s: lanes locked 0x%0x on quad A and 0x%0x on quad B", what, locked_a, locked_b));
+    endtask
+
+    // Check that flow q tallied no pair closing from word g_from to 20 words ago, and gave a record for each
+    task expect_none_tallied(int q, int g_from, string what);
+      int closed = 0;
+      for (int g = pair_closing_after(q, g_from); g < pins.rx_g[q] - 20; g += PAIR) begin
+        closed++;
+        if (flows[q].matched.exists(g))
+          fail($sformatf("flow %0d: the pair closing at word %0d is tallied %s", q, stores[q].number[stores[q].slot(g)],
+                         what));
+      end
+      if (closed < 4)
+        fail($sformatf("flow %0d: only %0d pairs closed %s", q, closed, what));
+    endtask
+
+    // Wait for the model to drop the lock of dead lanes. A lock ends after 64 bad words in a row, and a PRBS31 word
+    // can have fewer than 41 ones, which restarts the run.
+    task wait_unlocked(int q, bit [3:0] lanes, int g_dead, output int g_unlock);
+      bit locked = 1'b1;
+      while (locked) begin
+        rx_edge(q);
+        g_unlock = pins.rx_g[q];
+        locked = 1'b0;
+        for (int lane = 0; lane < LANES; lane++)
+          if (lanes[lane] && stores[q].lock[lane][stores[q].slot(g_unlock)] != UNLOCKED)
+            locked = 1'b1;
+        if (locked && g_unlock > g_dead + 1000) begin
+          fail($sformatf("quad %0d: the model still holds the lock of lanes %b 1000 words after they went to zero",
+                         q, lanes));
+          return;
+        end
+      end
+    endtask
+
+    // Let PRBS return on dead lanes of both quads and check that they lock three words after their first PRBS word
+    task revive(bit [3:0] lanes_a, bit [3:0] lanes_b, string what);
+      int g_back[2];
+      int g_pair;
+      int mode = sources[0].mode;
+
+      // quiet the errors first, because a bad word while the checker counts towards lock seeds it again
+      set_errors(ERRORS_NONE);
+      pairs(2);
+      set_dead(0, lanes_a, 1'b0, g_back[0]);
+      set_dead(1, lanes_b, 1'b0, g_back[1]);
+      for (int q = 0; q < 2; q++) begin
+        if ((q == 0 ? lanes_a : lanes_b) == 0)
+          continue;
+        while (pins.rx_g[q] < g_back[q] + 4 + 2 * PAIR)
+          rx_edge(q);
+        g_pair = pair_closing_after(q, g_back[q] + 4);
+        wait_records(q, g_pair + PAIR);
+        expect_tallied(q, g_pair, 1'b0, $sformatf("in which %s locked again", what));
+        expect_tallied(q, g_pair + PAIR, 1'b1, $sformatf("after %s locked again", what));
+      end
+      set_errors(mode);
+      pairs(8);
+      check_dead_status(4'hF, 4'hF, $sformatf("PRBS back on %s", what));
+    endtask
+
+    task run_dead_lane();
+      quad_cfg_t cfg_a;
+      quad_cfg_t cfg_b;
+      int g_dead[2];
+      int g_unlock[2];
+      longint tallied[2];
+      cfg_a = random_cfg(4'b1011);
+      cfg_b = random_cfg(4'b0011);
+
+      // Put many pairs over the threshold, so that a pulse for a pair not tallied shows, and the trigger latency of
+      // each flow is fitted from many pairs between resets
+      for (int q = 0; q < 2; q++)
+        sources[q].over_percent = 40;
+      set_errors(ERRORS_WORKLOAD);
+
+      // hold lane 1 of quad A (PRBS31) and lane 2 of quad B (PRBS13) at zero from the resets on
+      sources[0].dead[1] = 1'b1;
+      sources[1].dead[2] = 1'b1;
+      power_on(cfg_a, cfg_b, 15);
+      pairs(12);
+      check_dead_status(4'b1101, 4'b1011, "zeros since the resets on lane 1 of quad A and lane 2 of quad B");
+      for (int q = 0; q < 2; q++) begin
+        if (flows[q].tallied_cw != 0)
+          fail($sformatf("flow %0d: %0d codewords tallied while a lane has sent zeros since the reset", q,
+                         flows[q].tallied_cw));
+        expect_none_tallied(q, stores[q].newest - 8 * PAIR, "while a lane sends zeros");
+      end
+      note($sformatf("no pair tallied, %0d and %0d codewords counted unlocked", flows[0].unlocked_cw,
+                     flows[1].unlocked_cw));
+      revive(4'b0010, 4'b0100, "lane 1 of quad A and lane 2 of quad B");
+
+      // zero a locked lane of each pattern on each quad: 64 bad words, then three words to lose the lock
+      for (int round = 0; round < 2; round++) begin
+        bit [3:0] lanes_a = round == 0 ? 4'b0100 : 4'b0001;
+        bit [3:0] lanes_b = round == 0 ? 4'b0001 : 4'b1000;
+        string what = "lane 0 of quad A (PRBS31) and lane 3 of quad B (PRBS13)";
+        if (round == 0)
+          what = "lane 2 of quad A (PRBS13) and lane 0 of quad B (PRBS31)";
+        set_dead(0, lanes_a, 1'b1, g_dead[0]);
+        set_dead(1, lanes_b, 1'b1, g_dead[1]);
+        note($sformatf("zeros on %s after lock", what));
+        for (int q = 0; q < 2; q++) begin
+          wait_unlocked(q, q == 0 ? lanes_a : lanes_b, g_dead[q], g_unlock[q]);
+          note($sformatf("quad %s: lock lost %0d words after the first zero word", q == 0 ? "A" : "B",
+                         g_unlock[q] - g_dead[q]));
+        end
+        for (int q = 0; q < 2; q++)
+          while (pins.rx_g[q] < g_unlock[q] + 10 * PAIR)
+            rx_edge(q);
+        for (int q = 0; q < 2; q++)
+          expect_none_tallied(q, g_unlock[q], "after its lane lost lock on zeros");
+        check_dead_status(~lanes_a, ~lanes_b, $sformatf("zeros on %s", what));
+        pairs(4);
+        for (int q = 0; q < 2; q++)
+          expect_none_tallied(q, g_unlock[q], "after its lane lost lock on zeros");
+        revive(lanes_a, lanes_b, what);
+      end
+
+      // reset each quad with one of its lanes at zero
+      for (int q = 0; q < 2; q++) begin
+        int lane = q == 0 ? 2 : 0;
+        int g_reset;
+        set_dead(q, 4'(1 << lane), 1'b1, g_dead[q]);
+        pairs(2);
+        pulse_rx_reset(q, 16);
+        g_reset = pins.rx_g[q];
+        wait_loaded();
+        tallied[q] = flows[q].tallied_cw;
+        pairs(10);
+        if (flows[q].tallied_cw != tallied[q])
+          fail($sformatf("flow %0d: %0d codewords tallied after the quad reset with lane %0d at zero", q,
+                         flows[q].tallied_cw - tallied[q], lane));
+        expect_none_tallied(q, g_reset + 8, "after the quad reset with a lane at zero");
+        check_dead_status(q == 0 ? 4'b1011 : 4'hF, q == 0 ? 4'hF : 4'b1110,
+                          $sformatf("quad %s reset with lane %0d (%s) at zero", q == 0 ? "A" : "B", lane,
+                                    written_cfg[q].prbs31[lane] ? "PRBS31" : "PRBS13"));
+        revive(q == 0 ? 4'(1 << lane) : 4'h0, q == 0 ? 4'h0 : 4'(1 << lane),
+               $sformatf("lane %0d of quad %s", lane, q == 0 ? "A" : "B"));
+      end
+      full_check(1'b0);
+    endtask
+
+    // Score a core stop by windows, as a plain core stop is, where its lost words are not predicted
+    function void stop_windows(real stop, real restart);
+      if (!fifos[0].armed)
+        triggers.new_epoch(restart);
+      for (int flow = 0; flow < 2; flow++)
+        flows[flow].core_stop(stop);
+      events.add_either(3, stop - 10.0, restart + 40.0);
+      events.add_lost(3, stop + 20.0, restart - 10.0);
+      for (int flow = 0; flow < 2; flow++)
+        flows[flow].event_ends(LOST_CORE_STOP, restart + 40.0);
+      triggers.excuse(stop - 60.0, restart + 60.0);
+    endfunction
+
+    // Stop the core clock once, and tell whether the FIFO model predicted the lost words word by word
+    task stop_core_once(int index, real length, output bit exact);
+      int lost[2];
+      real stop;
+      real restart;
+      fifos[0].clear_loss();
+      fifos[1].clear_loss();
+      wait_falls(CORE, 1);
+      pins.core_run = 1'b0;
+      stop = $realtime;
+
+      // The pair whose last word was in the quad pipeline or the FIFO at the stop can close within four cycles of
+      // the next close and lose records there
+      events.add_overflow(3, stop - 25.0, stop + 20.0);
+      #(length);
+      restart = $realtime;
+      exact = fifos[0].armed && fifos[1].armed && !fifos[0].tie_between(stop - 1.0, restart) &&
+              !fifos[1].tie_between(stop - 1.0, restart);
+      if (!exact)
+        stop_windows(stop, restart);
+      pins.core_run = 1'b1;
+
+      // The first word after the loss is written within five quad cycles of the restart. No record of a pair after
+      // the loss can come before then.
+      #(8.0);
+      if (exact && (fifos[0].tie_between(restart, $realtime) || fifos[1].tie_between(restart, $realtime))) begin
+        exact = 1'b0;
+        stop_windows(stop, restart);
+      end
+      for (int q = 0; q < 2; q++) begin
+        lost[q] = fifos[q].lost_words;
+        if (!exact)
+          for (int g = fifos[q].lost_first; g >= 0 && g <= fifos[q].lost_last; g++)
+            stores[q].lost[stores[q].slot(g)] = 1'b0;
+      end
+      if (exact)
+        note($sformatf("stop %0d: core clock stopped at %0.3f ns for %0.3f ns, %0d words lost on quad A and %0d on quad B",
+                       index, stop, length, lost[0], lost[1]));
+      else if (sync_late)
+        note($sformatf("stop %0d: core clock stopped at %0.3f ns for %0.3f ns, lost words not predicted (synchronizers may be late)",
+                       index, stop, length));
+      else
+        note($sformatf("stop %0d: core clock stopped at %0.3f ns for %0.3f ns, lost words not predicted (a pointer moved at a sampling edge)",
+                       index, stop, length));
+    endtask
+
+    task run_core_stop_join();
+      int joins[2] = '{0, 0};
+      int exact_stops = 0;
+      int index = 0;
+      real length = 240.0;
+      set_errors(ERRORS_SCATTER);
+      power_on(QUAD_CFG_RESET, QUAD_CFG_RESET, 15);
+      pairs(12);
+
+      // Follow both flag FIFOs word by word from here on. A synchronizer that may resolve late leaves the lost words
+      // open, so the stops are then scored by windows alone.
+      if (!sync_late) begin
+        triggers.new_epoch($realtime);
+        fifos[0].arm();
+        fifos[1].arm();
+      end
+      pairs(4);
+
+      // Lengthen the stop by one word each time, so that the lost words run through every residue of 17. Go on
+      // past 34 stops until each flow has joined a pair across the loss.
+      while (index < 34 || (!sync_late && (joins[0] == 0 || joins[1] == 0) && index < 68)) begin
+        bit exact;
+        stop_core_once(index, length + index * RX_PERIOD, exact);
+        #(300.0);
+        for (int q = 0; q < 2 && exact; q++) begin
+          int frame_start = applied_frame_start(written_cfg[q]);
+          int g_before = fifos[q].before_loss;
+          int g_after = fifos[q].after_loss;
+          int position;
+          int g_pair;
+          if (g_before < 0 || g_after < 0) begin
+            fail($sformatf("quad %0d: no word lost in a core stop of %0.0f ns", q, length + index * RX_PERIOD));
+            continue;
+          end
+          position = frame_position(stores[q].number[stores[q].slot(g_after)], frame_start);
+          if (position == 0)
+            continue;
+
+          // The pair in which the words resume gives records not tallied, counted from its first word, unless its
+          // last word was lost as well
+          g_pair = pair_closing_after(q, g_after);
+          if (!stores[q].lost[stores[q].slot(g_pair)] && !flows[q].broken_seen.exists(g_pair))
+            fail($sformatf("flow %0d: no record checked for the pair closing at word %0d, which resumes at position %0d after lost words",
+                           q, stores[q].number[stores[q].slot(g_pair)], position));
+
+          // count the stops where the position alone cannot show the loss
+          if ((g_after - g_before) % PAIR == 1) begin
+            joins[q]++;
+            note($sformatf("flow %0d: %0d words lost in a row, a multiple of 17, so word %0d at position %0d follows word %0d at position %0d",
+                           q, g_after - g_before - 1, stores[q].number[stores[q].slot(g_after)], position,
+                           stores[q].number[stores[q].slot(g_before)], position - 1));
+          end
+        end
+        if (exact)
+          exact_stops++;
+
+        // Match the pulses stop by stop only on the core edges of the FIFO model. Latencies from the pins are fitted
+        // per restart, which takes the pairs of the whole run.
+        if (fifos[0].armed)
+          triggers.match($realtime);
+        index++;
+      end
+      note($sformatf("%0d stops, %0d of them predicted word by word, with %0d and %0d pairs joined across the loss on flows 0 and 1",
+                     index, exact_stops, joins[0], joins[1]));
+      if (!sync_late)
+        for (int flow = 0; flow < 2; flow++)
+          if (joins[flow] == 0)
+            fail($sformatf("flow %0d: no predicted core stop lost a multiple of 17 words in mid-pair", flow));
+      check_quad_status(0, 1'b1, 1'b0);
+      check_quad_status(1, 1'b1, 1'b0);
+      full_check(1'b0);
+    endtask
+
     task run();
       case (test_name)
         "workload": run_workload();
@@ -1863,6 +2161,8 @@ package fea_bench_tests;
         "config_change": run_config_change();
         "quad_flush": run_quad_flush();
         "flush_edge": run_flush_edge();
+        "dead_lane": run_dead_lane();
+        "core_stop_join": run_core_stop_join();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

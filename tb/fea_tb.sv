@@ -149,6 +149,7 @@ module fea_tb;
         pins.rx_number[q]++;
       end
       bench.stores[q].add_word(g, pins.rx_number[q], $realtime, lane_data, lane_truth);
+      bench.fifos[q].rx_rise(g, $realtime);
       pins.rx_g[q] = g;
       pins.rx_rises[q]++;
 
@@ -181,6 +182,8 @@ module fea_tb;
     automatic bit acting_before = pins.core_acting;
     automatic real now = $realtime;
     pins.core_edges++;
+    bench.fifos[0].core_rise(now, pins.core_edges);
+    bench.fifos[1].core_rise(now, pins.core_edges);
     core_samples = {core_samples[2:0], pins.core_rst_n};
     pins.core_acting = !core_samples[3];
 
