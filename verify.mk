@@ -26,7 +26,7 @@ fourstate-fails:
 
 ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails fourstate fourstate-fails \
     port-edges-fails census-fails fifo-resets fifo-resets-fails ci-sync-jitter sync-jitter-fails \
-    trace-drop trace-drop-fails fifo-proof fifo-proof-fails
+    defect-tests-fails trace-drop trace-drop-fails fifo-proof fifo-proof-fails
 	@echo "ci: every check passed"
 
 # A short lateness run of every bench test
@@ -152,3 +152,22 @@ layout-report-fails: $(DB)
 	@grep "^FAIL: SLVT share" $(BUILD)/reports/layout_report_fails.log
 	@echo "layout report rejected the cells swapped to SLVT, as it must"
 include tests/sync_jitter/sync_jitter.mk
+
+# Show dead_lane failing on a checker that locks from the all-zero state,
+# and core_stop_join on a tally that ignores the loss mark. Only the
+# expected error lines count, so a compile fault fails the target.
+DEFECT_OUT := build/defect_fails
+DEFECT_RUN = PLUSARGS=+sync_late_off FLUSH_SEEDS=0 SEEDS=1 JOBS=2 tests/sync_jitter/run.sh
+
+defect-tests-fails:
+	@rm -rf $(DEFECT_OUT)
+	@for case in zero_state_lock:dead_lane loss_mark_ignored:core_stop_join; do \
+	  patch=$${case%%:*}; test=$${case##*:}; copy=$(DEFECT_OUT)/$$patch; \
+	  mkdir -p $$copy && cp -r rtl $$copy/rtl && patch -s -p1 -d $$copy < tests/cases/$$patch.patch || exit 1; \
+	  if SYNC_RTL=$$copy/rtl TESTS=$$test SYNC_OUT=$$copy/runs $(DEFECT_RUN) > $$copy/run.log 2>&1; then \
+	    echo "DEFECT TESTS FAILS FAIL: test=$$test passed on tests/cases/$$patch.patch"; exit 1; fi; \
+	  line=$$(grep -h -m1 -E "ERROR: flow [01] pair [0-9]+: tallied, but" $$copy/runs/runs/*.log 2>/dev/null | head -1); \
+	  [ -n "$$line" ] || { tail -5 $$copy/run.log; echo "DEFECT TESTS FAILS FAIL: test=$$test failed on $$patch without a tallied-pair error"; exit 1; }; \
+	  echo "test=$$test on $$patch: $$line"; \
+	done
+	@echo "DEFECT TESTS FAILS PASS: each test rejected its defect"
