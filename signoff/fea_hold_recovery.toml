@@ -32,8 +32,11 @@ reason = "each quad's reset, delayed by one write edge, reaches its flag FIFO's 
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*hold*"]
-reason = "the scan chains are ordered again by clock leaf: ports, pins and outline are the hand-off's, the clock tree keeps its buffers, nets and sinks, and every other cell keeps its place. The hold cells (*hold*) are the exceptions: those that padded the old scan links are removed, and the hold repair on the new links adds its own. The scan inputs' connections change, so logic is not kept; equivalence with the patched copy's netlist judges the function, in which the scan path is inactive"
+# Hold repair names its cells hold<N>, and * is the only wildcard, so the
+# exception lists hold followed by each digit, at the top and below it.
+except = ["hold0*", "hold1*", "hold2*", "hold3*", "hold4*", "hold5*", "hold6*", "hold7*", "hold8*", "hold9*",
+          "*/hold0*", "*/hold1*", "*/hold2*", "*/hold3*", "*/hold4*", "*/hold5*", "*/hold6*", "*/hold7*", "*/hold8*", "*/hold9*"]
+reason = "the scan chains are ordered again by clock leaf: ports, pins and outline are the hand-off's, the clock tree keeps its buffers, nets and sinks, and every other cell keeps its place. The hold repair's cells (hold followed by digits) are the exceptions: those that padded the old scan links are removed, and the hold repair on the new links adds its own. The scan inputs' connections change, so logic is not kept; equivalence with the patched copy's netlist judges the function, in which the scan path is inactive"
 
 # The step's own targets, set from release 1.4's hold cell census (run
 # r33): 6,156 hold cells on scan links left without a job, 0.1021 um2
