@@ -121,9 +121,14 @@ proc clear_of_regions {x y} {
 }
 
 # Lock every placed cell
+# Only these are unlocked again. The tap and end cells are locked from the
+# floorplan on, and the clock tree stage's detailed placement would move
+# them otherwise.
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 
@@ -188,10 +193,8 @@ note "[llength $added] last buffers and [llength $repeaters] repeaters added"
 connect_supplies
 detailed_placement
 check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # How far detailed placement took each buffer from its pin
