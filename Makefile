@@ -7,7 +7,7 @@ THREADS  := 8
 BUILD    ?= build/flow
 
 .PHONY: all synth floorplan place cts route final ir clocks early signoff \
-        floorplan-check floorplan-check-fails fence-check-fails ci-flow flow-check-fails clean-flow
+        floorplan-check floorplan-check-fails fence-check-fails tap-check-fails floorplan-check-final ci-flow flow-check-fails clean-flow
 all: final
 
 FORCE:
@@ -161,6 +161,19 @@ fence-check-fails: $(BUILD)/3_dpl.odb
 	@grep "FAIL: feedthrough_band holds its members" $(BUILD)/logs/fence_check_fails.log
 	@echo "floorplan check rejected the flop outside its fence, as it must"
 
+# Show the floorplan check rejecting a tap cell moved along its row.
+tap-check-fails: $(BUILD)/3_dpl.odb
+	@mkdir -p $(BUILD)/logs
+	@if CASE=tests/cases/tap_moved.tcl $(CHECK) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/tap_check_fails.log 2>&1; then \
+	  echo "floorplan check passed a moved tap cell"; exit 1; fi
+	@grep "FAIL: tap cells at both ends of every row" $(BUILD)/logs/tap_check_fails.log
+	@echo "floorplan check rejected the moved tap cell, as it must"
+
+# The placed rules on the final database: fences, chains, spares and taps
+floorplan-check-final: $(BUILD)/6_final.odb
+	STAGE=placed DB=$(BUILD)/6_final.odb $(CHECK) scripts/check_floorplan.tcl
+
 # Synthesis and the flow through global placement, then the database's
 # constraints as the flow reads them, its macros and its supplies. The
 # modes' own files are judged by signoff's early run.
@@ -195,7 +208,7 @@ signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.rc
 	@own() { name=$$1; shift; "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.rc; }; \
-	own floorplan-check $(OWN_MAKE) floorplan-check & \
+	own floorplan-check $(OWN_MAKE) floorplan-check floorplan-check-final & \
 	own scan-shift $(OWN_MAKE) scan-shift LAYOUT_STAGE=6_final & \
 	own clock-report $(OWN_MAKE) clock-report LAYOUT_STAGE=6_final & \
 	own capture-skew $(OWN_MAKE) capture-skew LAYOUT_STAGE=6_final & \

@@ -714,3 +714,55 @@ tallied. It now gives the dropped records as well (*Interface of the FEA
 block*, "Record stream" and "Where requests meet"). ``make trace-drop``
 stops the core clock at 200 seeds and checks every drop against the
 DROPPED count, on ``rtl/`` and on release 1.4's copy (run r32).
+
+A lane held at zero locks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Affects releases 1.1 to 1.5. Fixed in the RTL of release 1.6.
+
+The all-zero state is the lock-up state of both generators, and no phase
+of PRBS31 or PRBS13 holds 31 or 13 zeros in a row, so a lane at constant
+zero (a dead transmitter or a squelched receiver) carries no pattern. In
+these releases the checker seeds its state from the word without looking
+at it, and from the all-zero state every zero word matches the
+prediction. A lane at zero from its quad's reset reads locked from its
+fourth word, and a lane that goes to zero after lock loses lock after 64
+bad words and locks again three words later. Its raw error count then
+stops, and the flow's pairs are tallied with lane counts of zero, so the
+analyzer reports a dead lane as an error-free one. With these releases a
+lane that reads locked with a raw error count that never moves must be
+checked for a signal at the pins.
+
+``test=dead_lane`` fails on these releases' RTL at its first pair
+(``ERROR: flow 0 pair 8: tallied, but the model bars both pairs that
+closed last, since lane 1 of quad A was not locked at word 146, having
+sent zeros since the reset``, run r34).
+
+A pair joined across a flag FIFO loss of 17 words or a multiple
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Affects releases 1.1 to 1.5. Fixed in the RTL of release 1.6.
+
+A flag FIFO that is full loses the word, which the specified clocks never
+cause. In these releases the tally sees a loss only as a position that
+does not follow the previous one. When the number of lost words is a
+multiple of 17, the positions stay in sequence, and the words before and
+after the loss are tallied as one pair whose counts belong to no pair at
+the pins. In a run that stopped ``core_clk`` 34 times, about one stop in
+17 did this. ``test=core_stop_join`` fails on these releases' RTL with
+``ERROR: flow 0 pair 223: tallied, but the 170 words before its position
+10 (words 6198 to 6367) were lost in a full flag FIFO`` (run r34).
+
+A ring reset can lose a domain's reload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Affects every release, including release 1.6.
+
+A ring reset drops a request that timed out and clears the channel's busy
+bit. If the domain took that request before its clock stopped, it answers
+the request once its clock runs again, and the ring takes the answer as
+the acknowledge of the reload that follows the ring reset. The domain
+then keeps its earlier configuration while RING_STATUS shows it loaded.
+This was found by working the ring reset through the RTL and shown in a
+simulation that stopped quad A between taking a read and answering it
+(*Interface of the FEA block*, "Resets"). The design is unchanged.

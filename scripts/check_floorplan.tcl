@@ -337,6 +337,51 @@ if {$stage eq "placed"} {
     "($in_chains of $flops; $spares tied spares)"
 }
 
+# Tap and end cells where the floorplan put them
+# Every row segment has one at each end and none further than twice the
+# tap distance from the next.
+if {$stage eq "placed"} {
+  set tap_gap_limit 50.0
+  set taps_by_y [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taps_by_y [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set worst_gap 0.0
+  set wide_gaps 0
+  set open_ends 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    set taps {}
+    if {[dict exists $taps_by_y $y]} {
+      foreach tap [lsort -integer -index 0 [dict get $taps_by_y $y]] {
+        if {[lindex $tap 0] >= [$row_box xMin] && [lindex $tap 1] <= [$row_box xMax]} {
+          lappend taps $tap
+        }
+      }
+    }
+    if {[llength $taps] == 0 || [lindex $taps 0 0] != [$row_box xMin] || [lindex $taps end 1] != [$row_box xMax]} {
+      incr open_ends
+    }
+    set previous ""
+    foreach tap $taps {
+      if {$previous ne ""} {
+        set gap [expr {double([lindex $tap 0] - $previous) / $dbu}]
+        set worst_gap [expr {max($worst_gap, $gap)}]
+        if {$gap > $tap_gap_limit} {
+          incr wide_gaps
+        }
+      }
+      set previous [lindex $tap 1]
+    }
+  }
+  check [expr {$open_ends == 0 && $wide_gaps == 0}] \
+    "tap cells at both ends of every row and at most $tap_gap_limit um apart" \
+    [format "(%d row ends without one, %d gaps over the limit, widest %.1f um)" $open_ends $wide_gaps $worst_gap]
+}
+
 if {$failures > 0} {
   puts "floorplan check: $failures rules failed"
   exit 1
