@@ -368,3 +368,64 @@ and no clock-tree dummy load or port buffer among the removed cells.
        of the routed and filled database, and sign-off judges all three
        corners on its own parasitics.
      - run r33 (finish step); sign-off timing
+
+The change of release 1.6 (run r34) was reviewed after its RTL, bench
+tests and flow stages were written and before the layout's detailed
+route: the lock rule of the checker, the loss mark of the flag FIFO and
+the tally, and the flow stages that took over the ECOs' work. The review
+worked both RTL changes through unit benches and read the flow against a
+clock tree database made with the committed stages. Cases without a
+finding: no phase of PRBS31 or PRBS13 leaves the checked state all zero,
+``stuck`` is taken from the state the prediction is made from, a type
+change reseeds on the word that brings it, a mark that survives a core
+reset lands on a position-0 word and that pair is still tallied, a quad
+reset clears the mark and nothing is dropped or marked on its edge, the
+port buffers survive the clock tree stage (at most 2.2 um of movement),
+the spares' tie nets are left alone by the tie-fanout repair, and the
+chain tails never reconnect a do-not-touch cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Z1
+     - ``3_ports`` locked every placed cell around its detailed placement
+       and then unlocked every locked cell, the floorplan's tap and end
+       cells too. The clock tree stage's detailed placement moved 1,235 of
+       them by up to 16.7 um, and 51 gaps between taps of a row grew over
+       50 um (up to 112.6 um).
+     - serious
+     - The stage unlocks only the cells it locked. A floorplan rule
+       requires a tap cell at both ends of every row and none more than
+       50 um from the next, and ``make signoff`` runs the placed rules on
+       the final database.
+     - ``make tap-check-fails``, ``floorplan-check-final``; run r34
+   * - Z2
+     - The flow's 15 ps hold margin follows the leaf order at once, so the
+       clock tree stage padded 2,487 scan links (2,217 inside one leaf),
+       where release 1.5's repair at 5 ps on routed wires left 35.
+     - minor
+     - None in release 1.6. The margin covers the placement estimate's
+       error, which the 5 ps of release 1.5 did not have to. The count is
+       recorded for a later step.
+     - run r34, ``make hold-census``
+   * - Z3
+     - ``make signoff`` ran the floorplan and scan rules only on the
+       placed database, before the chains are dealt out again, the spares
+       placed and the slew stage's buffers added.
+     - minor
+     - ``floorplan-check-final`` runs them on the final database.
+     - run r34
+   * - Z4
+     - The figures quoted when the flow stages were committed came from a
+       trial database whose clock tree stage loaded ``3_dpl``, not
+       ``3_ports``.
+     - minor
+     - The run record gives run r34's own figures and says which
+       database each comes from.
+     - run r34

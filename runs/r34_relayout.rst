@@ -1,0 +1,116 @@
+Run r34: release 1.6, a new layout with the dead-lane lock rule and the loss mark
+================================================================================
+
+Release 1.5 has two functional errors. A lane held at zero locks, reads
+error-free and has its flow's pairs tallied, because the checker seeds
+its state from the word without looking at it and the all-zero state
+predicts only zeros. A pair joined across words lost in a full flag FIFO
+is tallied when the number of lost words is a multiple of 17, because
+the tally sees a loss only as a break in the positions. Both need RTL
+changes, made together as one change of the laid-out design.
+
+Why a new layout and not an ECO
+-------------------------------
+
+An ECO on release 1.5 needs release 1.5's final database. ``make
+signoff`` rebuilds it only through the whole chain: the flow of release
+1.1, then the port slew step, the spare step, the metal-only slew step,
+the flush edge step and the hold recovery step, each with a full
+detailed route. Run r29 took 08:04 to 14:38 to reach release 1.4 at 8
+threads, and release 1.5's step adds about an hour. The build folders of
+runs r29 and r33 were not on this machine.
+
+A new layout from synthesis takes the flow's time alone, about three and
+a half hours, and a later change starts from the same place. The flow
+therefore takes over what the ECOs did on routed databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Release
+     - ECO on a routed database
+     - Now
+   * - 1.2
+     - last buffers at the output pins (``eco/port_slew/place.tcl``)
+     - ``flow/3_ports.tcl`` after detailed placement, every other cell
+       locked, and ``set_max_transition 100`` on every output in
+       ``constraints/fea_common.sdc``
+   * - 1.3
+     - spare clusters (``eco/spares/place.tcl``), two nets rebuffered
+       from spares (``eco/metal_slew``)
+     - ``flow/4_spares.tcl`` before global routing; the slew stage repairs
+       every net
+   * - 1.4
+     - flush edge, RTL patch on spare cells
+     - in ``rtl/``
+   * - 1.5
+     - chains dealt out by clock leaf, hold cells removed, hold repaired
+       at 5 ps on the step's extraction (``eco/hold_recovery``)
+     - ``flow/scan_order.tcl`` in the clock tree stage, before its hold
+       repair
+
+The output transition limit alone does not do release 1.2's work. On the
+first trial, ``repair_design`` in the placement stages left 1,056 of the
+output ports over 100 ps at SS (``tx_out_data`` at 347 ps median), since
+it does not buffer toward an output port. With ``3_ports`` the trial's
+placed database had every output edge within 80 ps at SS on estimated
+wires (``tx_out_data`` 40.0 ps worst).
+
+The RTL change
+--------------
+
+``prbs_check`` computes ``stuck``, the generator state all zero (all 31
+bits for PRBS31, bits 30 to 18 for PRBS13), from the same ``history``
+the prediction is made from, and a clean word counts towards lock only
+when ``stuck`` is low. ``flag_fifo`` sets ``wr_lost`` on a dropped word
+and clears it on the next write or the write reset; each word is stored
+with the flag beside it (``storage_break``) and read as ``rd_break``.
+``tally`` ends the run at a marked word. The interface states the lock
+rule ("PRBS checking") and the break ("Tally", "Where requests meet").
+
+The synthesis of the new RTL has 74,882 cells against 72,988 for
+release 1.5's RTL with the same settings (run in this session in another
+folder, equal to run r29's figure). The checkers grow by 164 cells each
+and the FIFOs by 132 each. A generic synthesis of ``prbs_check`` alone
+grows by 48 cells, so most of the growth is the mapping's, not the
+logic's.
+
+Tests
+-----
+
+``test=dead_lane`` and ``test=core_stop_join`` are new. Both fail on
+release 1.5's RTL at seed 1:
+
+.. code-block:: text
+
+   dead_lane       [332.137 ns] ERROR: flow 0 pair 8: tallied, but the model bars both pairs that closed last,
+                   since lane 1 of quad A was not locked at word 146, having sent zeros since the reset
+   core_stop_join  [9689.843 ns] ERROR: flow 0 pair 223: tallied, but the 170 words before its position 10
+                   (words 6198 to 6367) were lost in a full flag FIFO
+
+Both pass on ``rtl/`` at seeds 1 to 60, and ``make defect-tests-fails``
+shows each failing again on a copy of ``rtl/`` with its defect put back
+(``tests/cases/zero_state_lock.patch``, ``tests/cases/loss_mark_ignored.patch``).
+``make sync-jitter`` on ``rtl/`` (20 seeds of every test with
+synchronizers that resolve a cycle late at random, and the flush-edge
+sweep) passed 792 of 792 runs, among them 532 of 532 flush-edge runs.
+
+Review
+------
+
+The change was worked through by a review that had no part in it (rows
+Z1 to Z4 in the review table). It found the RTL right in every case it
+tried, and one serious fault in the flow: ``3_ports`` unlocked every
+cell it found locked, the floorplan's tap and end cells too, and the
+clock tree stage's detailed placement then moved 1,235 of them by up to
+16.7 um. The first full run of the flow was stopped in global routing and
+started again from ``3_ports`` with the fix (``43871b5``). A new rule of
+the floorplan check now requires a tap cell at both ends of every row and
+none more than 50 um from the next, and ``make signoff`` runs the placed
+rules on the final database too.
+
+The figures of commit ``6349589`` (53 spare clusters, 13,259 of 13,802
+links inside one leaf) came from a trial database whose clock tree stage
+had loaded ``3_dpl``, not ``3_ports``. The link figure is the same on the
+committed flow; the layout figures below are run r34's own.

@@ -21,32 +21,35 @@ and codeword SRAMs in the east column.
 
 ## Releases
 
-**Release 1.5** is the current release, signed off in a release run:
-`SIGNOFF PASS fea_hold_recovery: 30 passed` in run r33, a `make signoff
-SIGNOFF_FLAGS=--release` at `d10de41` in run r29's build folder, with
-the locked limits beside the checkout. That run took every release's
-database from its content stamps, release 1.5's as `make
-eco-hold-recovery` had made it in the same folder, and gave SIGNOFF PASS
-for releases 1.1 to 1.5 and the spare step, with every own script
-passing (`runs/r33_hold_recovery.rst`).
+**Release 1.5** is the current signed-off release: `SIGNOFF PASS
+fea_hold_recovery: 30 passed` in run r33, a `make signoff
+SIGNOFF_FLAGS=--release` at `d10de41`, which built every release's
+database from release 1.1 through the ECO chain (ports, spares, metal
+slew, flush edge, hold recovery) and gave SIGNOFF PASS for each, with
+every own script passing (`runs/r33_hold_recovery.rst`). That chain and
+its scripts (`eco/*.mk` and the step scripts under `eco/`) run at commit
+`7711c38`. They are kept in the tree, outside the build and CI.
 
-Release 1.5 is release 1.4 with its scan chains ordered again by the
-clock tree, as an ECO on release 1.4's final database
-(`eco/hold_recovery/`). The chains had been stitched in 5 um rows before
-the clock tree existed, and the flow's 15 ps hold margin padded 6,738
-scan links with hold cells, of which only 311 guarded a link that would
-miss sign-off's bar. Each chain now visits one clock leaf's flops
-together, from later to earlier clock arrival, the 6,156 hold cells left
-without a load are removed, and hold, setup and slew are repaired on the
-step's own extraction with every placed cell locked (62 cells added).
-Release 1.5 has 85,457 cells against 91,551, 35 hold cells on scan links,
-and draws 90.020 mW at the workload against 90.264 mW. The new chain
-order is handed off as a scan DEF. Release 1.4 made the flush edge of a
-quad reset exact for every resolution of the flag FIFOs' synchronizers.
-Earlier releases, their tables and the errata are in the *Release notes*
-(`doc/releases.rst`).
+**Release 1.6** is being laid out (run r34). It has two fixes in the RTL,
+so it is a new layout from synthesis rather than an ECO:
+- A lane held at zero no longer locks. The all-zero state is the lock-up
+  state of both generators, and no word checked from it counts towards
+  lock (*Interface of the FEA block*, "PRBS checking").
+- A pair joined across words lost in a full flag FIFO is no longer
+  tallied, also when the number of lost words is a multiple of 17. The
+  first word written after a loss carries a mark, and the tally starts a
+  new run there.
 
-The figures below come from run r33: release 1.5's recorded run at
+Both were errors of releases 1.1 to 1.5 (release notes, "Errata").
+`rtl/` now holds release 1.4's flush edge and both fixes, and the flow
+does in its own stages what the ECOs did on routed databases: a last
+buffer at each far output pin (`flow/3_ports.tcl`), the scan chains
+dealt out by clock leaf before hold repair (`flow/scan_order.tcl`), and
+the spare clusters before global routing (`flow/4_spares.tcl`). Its
+sign-off configuration is `signoff/fea_dead_lane.toml`. Release 1.6 is
+not signed off: see "Open" below for where run r34 stands.
+
+The figures below are release 1.5's and come from run r33: its recorded run at
 `78e9b87` and its release run at `d10de41`, which agree. The FIFO
 proof's figures come from run r31 at `d2ee299`, and the dropped-record
 check's from run r32. Power, IR drop and paths through the SRAMs rest on
