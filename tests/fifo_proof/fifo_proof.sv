@@ -11,7 +11,8 @@ module fifo_proof
   input logic              rd_rst_n,
   input logic              wr_valid,
   input logic [FIFO_W-1:0] wr_word,
-  input logic              wr_stretch
+  input logic              wr_stretch,
+  input logic              core_run
 );
 
   localparam int MAX_AGE = 16;
@@ -30,6 +31,10 @@ module fifo_proof
   // every flop into a step flop with that register as its enable, so a
   // flop costs the proof one state bit. An edge samples the values of the
   // step where its fire signal is high.
+  //
+  // With CORE_STOP the core clock may also skip any edge while core_run is
+  // low, which stands for a stopped core clock. Only a stopped core clock
+  // can fill the FIFO, so the loss marks are proved in that model.
   logic       rd_phase;
   logic [1:0] wr_count;
   logic       rd_fire;
@@ -40,11 +45,15 @@ module fifo_proof
   logic       wr_clk;
 
   always_ff @(posedge step) begin
-    rd_phase <= !rd_phase;
+    rd_phase <= rd_fire;
     wr_count <= wr_count == 2'd0 ? (wr_stretch ? 2'd3 : 2'd2) : wr_count - 2'd1;
   end
 
+`ifdef CORE_STOP
+  assign rd_fire = !rd_phase && core_run;
+`else
   assign rd_fire = !rd_phase;
+`endif
   assign wr_fire = wr_count == 2'd1;
 
   // Register the fire signals for the gates, because a gated flop takes
@@ -64,6 +73,7 @@ module fifo_proof
   logic              overflow;
   logic              rd_valid;
   logic [FIFO_W-1:0] rd_word;
+  logic              rd_break;
   logic              fifo_write;
   logic              fifo_rd_hold;
 
@@ -82,7 +92,8 @@ module fifo_proof
     .rd_clk     (rd_clk),
     .rd_rst     (rd_rst),
     .rd_valid   (rd_valid),
-    .rd_word    (rd_word)
+    .rd_word    (rd_word),
+    .rd_break   (rd_break)
   );
 
   assign fifo_write = dut.write;
@@ -136,6 +147,67 @@ module fifo_proof
     if (wr_fire && wr_rst && quad_low_edges >= 5'd4)
       quad_armed <= 1'b1;
   end
+
+  // Count the edges of each synchronized reset, high and low. LONG_EDGES
+  // marks a pulse that has passed its pin's release.
+  localparam int LONG_EDGES = MIN_LOW_EDGES - 3;
+
+  logic [4:0] core_reset_edges = '0;
+  logic [4:0] quad_reset_edges = '0;
+  logic [3:0] core_free_edges = '0;
+  logic [3:0] quad_free_edges = '0;
+  logic       core_reset_long = 1'b0;
+  logic       quad_reset_long = 1'b0;
+
+  always_ff @(posedge step) begin
+    if (rd_fire) begin
+      core_reset_edges <= !rd_rst ? 5'd0 : core_reset_edges == 5'd31 ? core_reset_edges : core_reset_edges + 5'd1;
+      core_free_edges <= rd_rst ? 4'd0 : core_free_edges == 4'd15 ? core_free_edges : core_free_edges + 4'd1;
+      if (rd_rst)
+        core_reset_long <= core_reset_edges >= 5'(LONG_EDGES);
+    end
+    if (wr_fire) begin
+      quad_reset_edges <= !wr_rst ? 5'd0 : quad_reset_edges == 5'd31 ? quad_reset_edges : quad_reset_edges + 5'd1;
+      quad_free_edges <= wr_rst ? 4'd0 : quad_free_edges == 4'd15 ? quad_free_edges : quad_free_edges + 4'd1;
+      if (wr_rst)
+        quad_reset_long <= quad_reset_edges >= 5'(LONG_EDGES);
+    end
+  end
+
+`ifdef CORE_STOP
+  // Core clock stops
+  //
+  // Let the core clock stop only while no reset pin is low, at least 8
+  // core edges after the core reset, and once the FIFO has left its holds
+  // on both sides. Every clock must run while its own reset is applied, and
+  // the other domains continue. A reset pin falls only after 16 core edges
+  // without a stop, because a quad reset can flush the FIFO only once the
+  // core has drained it.
+  logic       core_held;
+  logic       fifo_idle;
+  logic [4:0] core_run_edges = '0;
+
+  assign core_held = !rd_phase && !core_run;
+  assign fifo_idle = !dut.wr_hold && !dut.wr_hold_q && !dut.rd_hold && !dut.rd_hold_q && !dut.wr_hold_seen
+                     && !dut.rd_hold_seen;
+
+  always_ff @(posedge step) begin
+    if (core_held)
+      core_run_edges <= '0;
+    else if (rd_fire && core_run_edges != 5'd16)
+      core_run_edges <= core_run_edges + 5'd1;
+  end
+
+  always_comb begin
+    if (!(core_armed && quad_armed && wr_rst_n && rd_rst_n && !wr_rst && !rd_rst && core_free_edges >= 4'd8
+          && fifo_idle))
+      assume (!core_held);
+    if (core_run_edges != 5'd16) begin
+      assume (!(quad_pin_last && !wr_rst_n));
+      assume (!(core_pin_last && !rd_rst_n));
+    end
+  end
+`endif
 
   // Marked words
   //
@@ -229,6 +301,31 @@ module fifo_proof
       core_clear_edges <= core_clear_edges + 2'd1;
   end
 
+  // Lost words
+  //
+  // A word is lost when the write side, held by neither reset and not at
+  // the flush edge, does not take it. Note whether a word was lost since
+  // the last word taken or the last edge of a quad reset, which is what
+  // the break of the next word taken must show.
+  logic word_lost;
+  logic loss_pending = 1'b0;
+  logic first_after_loss = 1'b0;
+
+`ifdef FIFO_RST_NEXT
+  assign word_lost = wr_fire && wr_valid && !wr_rst_next && !dut.wr_hold && !fifo_write;
+`else
+  assign word_lost = wr_fire && wr_valid && !dut.wr_hold && !fifo_write;
+`endif
+
+  always_ff @(posedge step) begin
+    if (wr_fire && (wr_rst || fifo_write))
+      loss_pending <= 1'b0;
+    else if (word_lost)
+      loss_pending <= 1'b1;
+    if (accept_first)
+      first_after_loss <= loss_pending;
+  end
+
   // Properties
   always_comb begin
     if (core_armed) begin
@@ -238,23 +335,56 @@ module fifo_proof
       no_word_lost: assert (!first_due || age <= 5'(MAX_AGE));
       flushed_before_hold: assert (!(rd_fire && first_due && released && fifo_rd_hold && !rd_rst
                                      && !(deliver && rd_word[0])));
+
+      // loss marks of delivered words
+      break_only_after_loss: assert (!(deliver && rd_word[0] && first_due && rd_break && !first_after_loss));
+      break_after_loss: assert (!(deliver && rd_word[0] && first_due && !rd_break && first_after_loss));
     end
 
     if (quad_armed) begin
       // accepted words
       no_write_at_flush_edge: assert (!(flush_edge && fifo_write));
       no_write_in_reset: assert (!(wr_fire && wr_rst && fifo_write));
+
+`ifndef CORE_STOP
+      // A stopped core clock fills the FIFO, so these two hold only while
+      // the core clock runs
       write_when_free: assert (!(wr_fire && wr_valid && !wr_rst && !wr_rst_next && core_clear_edges == 2'd3
                                  && !fifo_write));
 
       // A word that finds the FIFO full is dropped and never counts as
       // accepted. Check that this never happens within the clock model.
       no_overflow: assert (!overflow);
+`endif
     end
   end
 
+`ifdef NARROW
+  // Narrow the search for the deep traces of a full FIFO: the quad clock
+  // keeps 1.5 ns and offers a word at every edge, no reset pin falls again
+  // once released, and the models resolve nothing late. Every trace found
+  // is still a trace of the environment.
+  always_comb begin
+    assume (!wr_stretch);
+    assume (wr_valid);
+    if (quad_pin_last)
+      assume (wr_rst_n);
+    if (core_pin_last)
+      assume (rd_rst_n);
+  end
+`endif
+
 `ifdef REACH
   // Cases the proof must reach
+`ifdef CORE_STOP
+  always_comb begin
+    if (core_armed && quad_armed) begin
+      reach_lost_word: cover (word_lost);
+      reach_break_word: cover (deliver && rd_word[0] && first_due && rd_break);
+      reach_word_after_break: cover (deliver && rd_word[1] && second_due && first_after_loss && !rd_break);
+    end
+  end
+`else
   always_comb begin
     if (core_armed && quad_armed) begin
       reach_flushed_word: cover (deliver && rd_word[0] && first_due && before_flush);
@@ -264,6 +394,7 @@ module fifo_proof
       reach_word_while_held: cover (accept_first && dut.rd_hold);
     end
   end
+`endif
 `endif
 
 `ifdef INDUCTION
@@ -288,12 +419,10 @@ module fifo_proof
 
   // Edge counts of a reset pulse
   //
-  // A synchronized reset lasts at least MIN_LOW_EDGES - 2 edges, and
-  // LONG_EDGES marks a pulse that has passed its pin's release. The
+  // A synchronized reset lasts at least MIN_LOW_EDGES - 2 edges. The
   // lemmas take both pointers to be zero once the core reset has lasted
   // 13 core edges or the quad reset 10 quad edges, or LONG_EDGES if that
   // is fewer.
-  localparam int LONG_EDGES = MIN_LOW_EDGES - 3;
   localparam int CORE_ZERO_EDGES = LONG_EDGES < 13 ? LONG_EDGES : 13;
   localparam int QUAD_ZERO_EDGES = LONG_EDGES < 10 ? LONG_EDGES : 10;
 
@@ -310,29 +439,6 @@ module fifo_proof
   end
 
   assign past_power_up = core_pin_released || quad_pin_released || core_low_edges >= 5'd12;
-
-  // Count the edges of each synchronized reset, high and low
-  logic [4:0] core_reset_edges = '0;
-  logic [4:0] quad_reset_edges = '0;
-  logic [3:0] core_free_edges = '0;
-  logic [3:0] quad_free_edges = '0;
-  logic       core_reset_long = 1'b0;
-  logic       quad_reset_long = 1'b0;
-
-  always_ff @(posedge step) begin
-    if (rd_fire) begin
-      core_reset_edges <= !rd_rst ? 5'd0 : core_reset_edges == 5'd31 ? core_reset_edges : core_reset_edges + 5'd1;
-      core_free_edges <= rd_rst ? 4'd0 : core_free_edges == 4'd15 ? core_free_edges : core_free_edges + 4'd1;
-      if (rd_rst)
-        core_reset_long <= core_reset_edges >= 5'(LONG_EDGES);
-    end
-    if (wr_fire) begin
-      quad_reset_edges <= !wr_rst ? 5'd0 : quad_reset_edges == 5'd31 ? quad_reset_edges : quad_reset_edges + 5'd1;
-      quad_free_edges <= wr_rst ? 4'd0 : quad_free_edges == 4'd15 ? quad_free_edges : quad_free_edges + 4'd1;
-      if (wr_rst)
-        quad_reset_long <= quad_reset_edges >= 5'(LONG_EDGES);
-    end
-  end
 
   // Follow the pointer jumps to zero
   //
@@ -400,6 +506,30 @@ module fifo_proof
       read_gray_before_2 <= read_gray_before_1;
     end
   end
+
+`ifdef CORE_STOP
+  // After a stop, the late value of a write pointer bit comes from two
+  // steps before the core edge, not from the edge before
+  logic [3:0] write_gray_step_1;
+  logic [3:0] write_gray_step_2;
+  logic [3:0] write_gray_late_1;
+  logic [3:0] write_gray_late_2;
+
+  logic [3:0] write_meta;
+
+  for (genvar i = 0; i < 4; i++) begin : g_write_meta
+    assign write_meta[i] = dut.g_wr_ptr_sync[i].u_sync.meta;
+  end
+
+  always_ff @(posedge step) begin
+    write_gray_step_1 <= dut.wr_gray;
+    write_gray_step_2 <= write_gray_step_1;
+    if (rd_fire) begin
+      write_gray_late_1 <= write_gray_step_2;
+      write_gray_late_2 <= write_gray_late_1;
+    end
+  end
+`endif
 
   assign write_seen = to_binary(dut.wr_gray_seen);
   assign read_seen = to_binary(dut.rd_gray_seen);
@@ -510,9 +640,35 @@ module fifo_proof
     lemma_rd_view: assert (!(write_pointer_set && read_pointer_set && !write_jumped && !read_jumped && !dut.rd_hold)
         || (4'(write_seen - dut.rd_bin) <= 4'(dut.wr_bin - dut.rd_bin)));
     if (past_power_up) begin
+`ifdef CORE_STOP
+      lemma_write_seen_bits: assert (((dut.wr_gray_seen ^ write_gray_2) & (dut.wr_gray_seen ^ write_gray_late_2)) == 4'd0);
+`else
       lemma_write_seen_bits: assert (((dut.wr_gray_seen ^ write_gray_2) & (dut.wr_gray_seen ^ write_gray_3)) == 4'd0);
+`endif
       lemma_read_seen_bits: assert (((dut.rd_gray_seen ^ read_gray_now_2) & (dut.rd_gray_seen ^ read_gray_before_2)) == 4'd0);
     end
+
+`ifdef CORE_STOP
+    // core clock stops
+    lemma_core_runs_early: assert (core_pin_released || quad_pin_released || core_run_edges >= core_low_edges);
+    lemma_write_meta_bits: assert (!past_power_up
+        || ((write_meta ^ write_gray_1) & (write_meta ^ write_gray_late_1)) == 4'd0);
+    if ((core_pin_released || quad_pin_released) && core_run_edges != 5'd16) begin
+      lemma_write_history: assert (4'(to_binary(write_gray_late_2) - dut.rd_bin) <= 4'(to_binary(write_gray_2) - dut.rd_bin)
+          && 4'(to_binary(write_gray_2) - dut.rd_bin) <= 4'(to_binary(write_gray_late_1) - dut.rd_bin)
+          && 4'(to_binary(write_gray_late_1) - dut.rd_bin) <= 4'(to_binary(write_gray_1) - dut.rd_bin)
+          && 4'(to_binary(write_gray_1) - dut.rd_bin) <= 4'(dut.wr_bin - dut.rd_bin));
+      lemma_write_steps: assert (4'(to_binary(write_gray_1) - to_binary(write_gray_late_1)) <= 4'd1
+          && 4'(to_binary(write_gray_2) - to_binary(write_gray_late_2)) <= 4'd1);
+    end
+    lemma_core_stopped: assert (!((core_pin_released || quad_pin_released) && core_run_edges != 5'd16)
+        || (core_armed && quad_armed && wr_rst_n && rd_rst_n && quad_pin_last && core_pin_last && !wr_rst && !rd_rst
+            && core_free_edges >= 4'd8 && core_reset_edges == 5'd0 && quad_reset_edges == 5'd0 && fifo_idle
+            && u_quad_reset.earlier && u_quad_reset.meta && u_quad_reset.held
+            && u_core_reset.earlier && u_core_reset.meta && u_core_reset.held
+            && !dut.wr_rst_q && !dut.u_wr_rst_sync.meta && !dut.u_wr_hold_sync.meta
+            && !dut.u_rd_rst_sync.meta && !dut.u_rd_hold_sync.meta));
+`endif
 
     // marked words
     lemma_taken: assert (!first_taken || (quad_armed && core_armed));
@@ -530,9 +686,29 @@ module fifo_proof
       lemma_first_stored: assert (dut.storage[first_slot[2:0]][0]);
       lemma_first_inside: assert (first_offset < occupancy);
     end
+`ifdef CORE_STOP
+    // A stop can outlast the proof's steps, so bound the age of the first
+    // marked word by its place in the FIFO
+    if (first_due && !first_read && write_pointer_set && read_pointer_set && !write_jumped && !read_jumped) begin
+      lemma_first_hidden: assert (4'(write_seen - dut.rd_bin) > first_offset || age <= 5'd2);
+      lemma_first_sampled: assert (4'(to_binary(write_gray_1) - dut.rd_bin) > first_offset || age == 5'd0);
+      lemma_first_settling: assert ((4'(to_binary(write_gray_late_1) - dut.rd_bin) > first_offset
+          && 4'(to_binary(write_gray_2) - dut.rd_bin) > first_offset) || age <= 5'd1);
+      lemma_first_age: assert (age + 5'(first_offset) <= 5'd12);
+    end
+    if (first_due && first_read) begin
+      lemma_first_out_age: assert (age <= 5'd13);
+      lemma_one_out: assert (!(second_due && second_read));
+    end
+`endif
     if (first_due && first_read) begin
       lemma_first_out: assert (rd_valid && rd_word[0]);
+      lemma_first_break_out: assert (rd_break == first_after_loss);
     end
+    if (first_due && !first_read) begin
+      lemma_first_break_stored: assert (dut.storage_break[first_slot[2:0]] == first_after_loss);
+    end
+    lemma_loss_pending: assert (!quad_armed || loss_pending == dut.wr_lost);
     if (first_due && !first_read && second_due && !second_read) begin
       lemma_second_stored: assert (dut.storage[second_slot[2:0]][1]);
       lemma_second_inside: assert (second_offset < occupancy);

@@ -23,4 +23,10 @@ module reset_sync (
 
   assign rst_next = ~held;
 
+`ifdef NARROW
+  always_comb begin
+    assume (!late);
+  end
+`endif
+
 endmodule

@@ -101,6 +101,14 @@ def main():
         wr_fire = bit(table, "wr_fire", step)
         rd_fire = bit(table, "rd_fire", step)
 
+        # Core clock stops
+        if "core_held" in table:
+            held = bit(table, "core_held", step)
+            if held and (step == first or not bit(table, "core_held", step - 1)):
+                note(step, "the core clock stops")
+            if rd_fire and step > 0 and bit(table, "core_held", step - 1):
+                note(step, "the core clock runs again")
+
         # Write side
         if wr_fire:
             starting = bit(table, "wr_rst_next", step) and not bit(table, "wr_rst", step)
@@ -114,6 +122,10 @@ def main():
                     marks(table, "wr_word", step), number(table, "dut.wr_bin", step) % 8))
                 if starting:
                     note(step, "quad edge: that word was accepted at the flush edge")
+                if bit(table, "loss_pending", step):
+                    note(step, "quad edge: that word is the first taken after a loss")
+            if bit(table, "word_lost", step):
+                note(step, "quad edge: %s lost, the FIFO is full" % marks(table, "wr_word", step))
 
         # Read side
         if rd_fire and step + 1 < steps:
@@ -128,6 +140,8 @@ def main():
                 note(step, "core edge: the read side reads slot %d" % (number(table, "dut.rd_bin", step) % 8))
             if bit(table, "rd_valid", step) and not bit(table, "rd_rst", step):
                 text = "core edge: %s delivered" % marks(table, "rd_word", step)
+                if "rd_break" in table:
+                    text += " with rd_break %d" % bit(table, "rd_break", step)
                 if bit(table, "rd_word", step, 0) and not bit(table, "first_due", step):
                     text += ", but it is not due (%s)" % (
                         "read again" if bit(table, "first_taken", step) else "never accepted, a stale slot")
@@ -145,7 +159,7 @@ def main():
                 note(step, "%s edge: %s keeps %d, its input is already %d (late)" % (
                     "quad" if fire is wr_fire else "core", sync, old, new))
 
-    if bit(table, "first_due", last):
+    if bit(table, "first_due", last) and "age" in table:
         note(last, "the first marked word is still due, accepted %d core edges ago" % number(table, "age", last))
 
     for step, text in events:

@@ -1,22 +1,22 @@
 # Flag FIFO reset sweep
 
-FIFO_RTL ?= build/eco/flush_edge/rtl
+FIFO_RTL ?= rtl
 FIFO_RESETS := build/fifo_resets
 FIFO_FIRST_FORM := $(FIFO_RESETS)/first_form
 
 .PHONY: fifo-resets fifo-resets-fails
 
-# Sweep the resets on the flush edge copy of the FIFO, or on FIFO_RTL
-fifo-resets: build/eco/flush_edge/design.json
+# Sweep the resets on the FIFO of rtl/, or of FIFO_RTL
+fifo-resets:
 	FIFO_RTL=$(FIFO_RTL) tests/fifo_resets/run.sh
 
 # Show the sweep rejecting the earlier form of the fix, whose write pointer
 # is zeroed without waiting for wr_hold_q. Only stale words count as the
 # expected failure, so a compile fault fails the target.
-fifo-resets-fails: build/eco/flush_edge/design.json
+fifo-resets-fails:
 	rm -rf $(FIFO_FIRST_FORM)
 	mkdir -p $(FIFO_FIRST_FORM)
-	cp -r build/eco/flush_edge/rtl $(FIFO_FIRST_FORM)/rtl
+	cp -r rtl $(FIFO_FIRST_FORM)/rtl
 	patch -p1 -d $(FIFO_FIRST_FORM) < tests/cases/flush_edge_first_form.patch
 	@if FIFO_RTL=$(FIFO_FIRST_FORM)/rtl FIFO_OUT=$(FIFO_FIRST_FORM)/sweep tests/fifo_resets/run.sh \
 	    > $(FIFO_FIRST_FORM)/sweep.log 2>&1; then \

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.." || exit 2
 
-FIFO_RTL=${FIFO_RTL:-build/eco/flush_edge/rtl}
+FIFO_RTL=${FIFO_RTL:-rtl}
 FIFO_OUT=${FIFO_OUT:-build/fifo_resets/sweep}
 MODES=${MODES:-0 1 2 3 4}
 REFILLS=${REFILLS:-0 1 4}

@@ -9,22 +9,15 @@ TRACE_DROP_RUN = PLUSARGS=+sync_late_off TESTS=core_stop FLUSH_SEEDS=0 JOBS=$(TR
 
 .PHONY: trace-drop trace-drop-fails
 
-# Stop the core clock over many seeds, on rtl/ and on release 1.4's copy where it is built. The drops that the
-# bench accepted are listed, and a sweep with none of them fails, since it would not have tried the rule.
+# Stop the core clock over many seeds. The drops that the bench accepted are listed, and a sweep with none of them
+# fails, since it would not have tried the rule.
 trace-drop:
-	@run() { rtl=$$1; out=$$2; \
-	  echo "trace-drop: core_stop at seeds 1 to $(TRACE_DROP_SEEDS) on $$rtl"; \
-	  SYNC_RTL=$$rtl SEEDS=$(TRACE_DROP_SEEDS) SYNC_OUT=$$out $(TRACE_DROP_RUN) || return 1; \
-	  drops=$$(grep -h "dropped at the close" $$out/runs/*.log | grep -c .); \
-	  grep -H "dropped at the close" $$out/runs/*.log | sed 's#^.*/test=#  test=#; s#\.log:# #'; \
-	  if [ "$$drops" -eq 0 ]; then echo "TRACE DROP FAIL: no seed dropped records at a close on $$rtl"; return 1; fi; \
-	  echo "trace-drop: $$drops drops at a close counted on $$rtl"; }; \
-	run rtl $(TRACE_DROP_OUT)/rtl || exit 1; \
-	if [ -d build/eco/flush_edge/rtl ]; then \
-	  run build/eco/flush_edge/rtl $(TRACE_DROP_OUT)/flush_edge || exit 1; \
-	else \
-	  echo "trace-drop: build/eco/flush_edge/rtl is not built (make flush-edge-rtl), so release 1.4 is not run"; \
-	fi; \
+	@echo "trace-drop: core_stop at seeds 1 to $(TRACE_DROP_SEEDS) on rtl"
+	@SYNC_RTL=rtl SEEDS=$(TRACE_DROP_SEEDS) SYNC_OUT=$(TRACE_DROP_OUT)/rtl $(TRACE_DROP_RUN)
+	@drops=$$(grep -h "dropped at the close" $(TRACE_DROP_OUT)/rtl/runs/*.log | grep -c .); \
+	grep -H "dropped at the close" $(TRACE_DROP_OUT)/rtl/runs/*.log | sed 's#^.*/test=#  test=#; s#\.log:# #'; \
+	if [ "$$drops" -eq 0 ]; then echo "TRACE DROP FAIL: no seed dropped records at a close on rtl"; exit 1; fi; \
+	echo "trace-drop: $$drops drops at a close counted on rtl"; \
 	echo "TRACE DROP PASS: every core_stop run passed"
 
 # Show the bench failing on a trace that drops the record in its write stage without counting it. Only the DROPPED

@@ -161,41 +161,34 @@ Open:
     make ci
 
 CI (`.ci/run`) runs this command. It runs the bench, coverage and mutants
-(`signoff run signoff/fea.toml --only lock,design,bench,coverage,mutants`),
-synthesis and the flow through detailed placement with its checks, and
-`signoff run --early` on the placed database. It also runs the floorplan
-check and the four-state simulation, each with its failing cases, reads
-the ECOs' sign-off configurations, and shows the port slew ECO's Liberty
-edge reader failing on a model without transition tables. For release
-1.4 it runs the bench on the patched copy through sign-off, a short
-`make sync-jitter` on it, `make sync-jitter-fails` (the script rejecting
-release 1.3's FIFO), and the FIFO reset bench with its failing case
-(`make flush-edge-ci`). For release 1.5 it reads the hold recovery
-configuration and shows the census table's reader rejecting a line that
-it cannot parse (`make hold-recovery-ci`). It then stops the core clock at 200 seeds on
-both RTLs and checks every record dropped at a close (`make trace-drop`),
-and shows the bench rejecting a drop that is not counted (`make
-trace-drop-fails`). It ends with the formal proof of the flag FIFO
-(`make fifo-proof`) and the proof rejecting release 1.3's FIFO and the
-fix's first form (`make fifo-proof-fails`).
+(`signoff run signoff/fea_dead_lane.toml --only
+lock,design,bench,coverage,mutants`), synthesis and the flow through
+detailed placement with its checks, and `signoff run --early` on the
+placed database. It runs the floorplan check with its failing cases (a
+rotated bank, a flop outside its fence, a moved tap cell), the
+four-state simulation with its failing case, and shows the Liberty edge
+reader and the hold census reader rejecting bad inputs. It runs the FIFO
+reset bench and a short `make sync-jitter` of every bench test with
+their failing cases, shows `test=dead_lane` and `test=core_stop_join`
+failing on the two defects put back into a copy of `rtl/` (`make
+defect-tests-fails`), stops the core clock at 200 seeds and checks every
+record dropped at a close (`make trace-drop`, `make trace-drop-fails`),
+and ends with the formal proof of the flag FIFO and its failing cases
+(`make fifo-proof`, `make fifo-proof-fails`).
 
 `make place` builds through detailed placement, `make final` through GDS,
-and `make ir` runs the grid analysis. `make signoff` rebuilds the design
-from a clean checkout to GDS and then builds the ECO databases one after
-another: release 1.2 (`make eco-port-slew`), the spare step and release
-1.3 (`make eco-spares`, `make eco-metal-slew`), release 1.4 (`make
-eco-flush-edge`) and release 1.5 (`make eco-hold-recovery`). Each
-release's sign-off run starts as soon as its database is written, beside
-the next step, with the project's own layout scripts and the hand-off
-views, for release 1.4 the settle time and `make sync-jitter`, and for
-release 1.5 the settle time, the scan DEF and the hold cell census of
-releases 1.4 and 1.5. `SIGNOFF_PARTS_AT_ONCE` holds how many releases'
-parts run at once (2 keeps a run of `SIGNOFF_CORES=6` within 48 GB). Each part writes its own log under
-`build/flow/logs/signoff`, and the logs are printed in order at the end.
-Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`, or
-`SIGNOFF_FLAGS=--release` for a release run, and name the run with
-`RUN=`. `build/` may be a link to a cache folder, and every stage is
-rebuilt when the content of its inputs changes.
+and `make ir` runs the grid analysis. `make signoff` builds the design
+from a clean checkout to GDS and runs `signoff run
+signoff/fea_dead_lane.toml` with the project's own scripts beside it:
+the floorplan check on the placed and final databases, scan shift, clock
+report, capture skew, layout report, hand-off views with their check and
+the output edges in the models, IR drop, output edges on the extracted
+wires, the test inputs' settle time and the scan DEF, each into a log
+under `build/flow/logs/signoff`, and then the hold cell census on the
+sign-off run's parasitics. Add `SIGNOFF_FLAGS=--record` to write
+`runs/signoff.csv`, or `SIGNOFF_FLAGS=--release` for a release run, and
+name the run with `RUN=`. `build/` may be a link to a cache folder, and
+every stage is rebuilt when the content of its inputs changes.
 
 ## Tools
 
@@ -213,7 +206,7 @@ Verilog and KLayout, with the ASAP7 kit as installed.
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | synthesis settings and the Tcl stages |
-| `eco/` | ECOs on a released database: `port_slew/` (release 1.2), `spares/` and `metal_slew/` (release 1.3), `flush_edge/` (release 1.4, with its RTL patch) |
+| `eco/` | the ECO chain of releases 1.2 to 1.5, run at `7711c38`: `port_slew/` (1.2), `spares/` and `metal_slew/` (1.3), `flush_edge/` (1.4, with its RTL patch), `hold_recovery/` (1.5). The build still uses `eco/eco.tcl`, `eco/settle.tcl`, `eco/port_slew/measure.tcl`, `edges.tcl` and `lib_edges.py`, and `eco/hold_recovery/chains.tcl`, `census.tcl` and `census_table.py` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, one for each release and ECO step, all including `fea.design.toml`, and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, review table, capture tables, release notes |
