@@ -97,9 +97,7 @@
       "+test=core_stop +seed=1",
       "+test=config_change +seed=1",
       "+test=quad_flush +seed=1",
-      "+test=flush_edge +seed=1",
-      "+test=dead_lane +seed=1",
-      "+test=core_stop_join +seed=1"
+      "+test=flush_edge +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,7 +89,18 @@ release 1.5's RTL at seed 1:
    core_stop_join  [9689.843 ns] ERROR: flow 0 pair 223: tallied, but the 170 words before its position 10
                    (words 6198 to 6367) were lost in a full flag FIFO
 
-Both pass on ``rtl/`` at seeds 1 to 60, and ``make defect-tests-fails``
+Both pass on ``rtl/`` at seeds 1 to 60. Sign-off takes at most twelve
+bench runs, and the first CI run of the change failed its design check
+with fourteen (``fail bench/runs: 14 runs (at most 12)``). The ``lock``
+run now resets every domain after the lock test and goes on with
+``dead_lane`` from power-on, and the ``core_stop`` run goes on with
+``core_stop_join`` the same way, so the core-stop part draws the same
+random numbers as before and drops at a close at seeds 35, 38, 66, 88
+and 171 as in run r32. The twelve runs take 21.1 s together at seed 1.
+On release 1.5's RTL the combined runs fail as the separate tests do
+(``lock``: flow 0 pair 9 tallied while lane 1 of quad A sent zeros since
+the reset; ``core_stop``: flow 0 pair 225 tallied after 170 lost words).
+``make defect-tests-fails``
 shows each failing again on a copy of ``rtl/`` with its defect put back
 (``tests/cases/zero_state_lock.patch``, ``tests/cases/loss_mark_ignored.patch``).
 ``make sync-jitter`` on ``rtl/`` (20 seeds of every test with

@@ -1481,6 +1481,23 @@ package fea_bench_pkg;
       end
     endfunction
 
+    // Drop every planned error, garbage run and dead lane, and return the error mix to its defaults
+    function void clear();
+      mode = ERRORS_SIGNATURE;
+      planned_start = -1;
+      over_percent = 10;
+      burst_percent = 5;
+      scatter_percent = 20;
+      for (int lane = 0; lane < LANES; lane++) begin
+        garbage_words[lane] = 0;
+        switch_pending[lane] = -1;
+        word_errors[lane].delete();
+        dead[lane] = 1'b0;
+        for (int i = 0; i < PLAN; i++)
+          plan[lane][i] = '0;
+      end
+    endfunction
+
     // Switch a lane's pattern, at a new random phase
     function void set_pattern(int lane, bit pattern31);
       prbs31[lane] = pattern31;

@@ -372,6 +372,35 @@ package fea_bench_tests;
       note("configuration loaded");
     endtask
 
+    // Put every domain back in reset and return the stimulus and the model's configuration to their values at time
+    // 0, so that the next test starts as from power-on. The core reset acts before the quads run again, so that no
+    // record of a pair that closes meanwhile reaches the flows.
+    task reset_for_test(string name);
+      // free the stream and run the core clock
+      pins.ready_random = 1'b0;
+      pins.ready_hold = 1'b0;
+      pins.ready_percent = 70;
+      pins.keep_stream = 1'b0;
+      pins.stream_log.delete();
+      pins.core_run = 1'b1;
+      triggers.limit = 0.0;
+
+      // reset the core and the ring
+      pins.core_reset = 1'b1;
+      pins.ring_reset = 1'b1;
+      wait (pins.core_acting && pins.ring_acting);
+      ring_reset_model();
+
+      // reset both quads with their clocks running
+      for (int q = 0; q < 2; q++) begin
+        sources[q].clear();
+        pins.rx_reset[q] = 1'b1;
+        pins.rx_run[q] = 1'b1;
+      end
+      wait (pins.rx_number[0] < 0 && pins.rx_number[1] < 0);
+      note($sformatf("every domain in reset, test %s follows", name));
+    endtask
+
     // Stop both receive clocks so that no pair closes, and let the stream drain
     task quiesce(input bit complete = 1'b1);
       pins.rx_run[0] = 1'b0;
@@ -2151,13 +2180,21 @@ package fea_bench_tests;
       case (test_name)
         "workload": run_workload();
         "orderings": run_orderings();
-        "lock": run_lock();
+        "lock": begin
+          run_lock();
+          reset_for_test("dead_lane");
+          run_dead_lane();
+        end
         "histograms": run_histograms();
         "trace": run_trace();
         "ring": run_ring();
         "reset_alone": run_reset_alone();
         "reset_together": run_reset_together();
-        "core_stop": run_core_stop();
+        "core_stop": begin
+          run_core_stop();
+          reset_for_test("core_stop_join");
+          run_core_stop_join();
+        end
         "config_change": run_config_change();
         "quad_flush": run_quad_flush();
         "flush_edge": run_flush_edge();

@@ -10,14 +10,21 @@ TRACE_DROP_RUN = PLUSARGS=+sync_late_off TESTS=core_stop FLUSH_SEEDS=0 JOBS=$(TR
 .PHONY: trace-drop trace-drop-fails
 
 # Stop the core clock over many seeds. The drops that the bench accepted are listed, and a sweep with none of them
-# fails, since it would not have tried the rule.
+# in the core_stop test fails, since it would not have tried the rule. The core_stop run goes on with the join
+# test after every domain is reset, which drops at a close in every seed, so its drops are counted apart.
 trace-drop:
 	@echo "trace-drop: core_stop at seeds 1 to $(TRACE_DROP_SEEDS) on rtl"
 	@SYNC_RTL=rtl SEEDS=$(TRACE_DROP_SEEDS) SYNC_OUT=$(TRACE_DROP_OUT)/rtl $(TRACE_DROP_RUN)
-	@drops=$$(grep -h "dropped at the close" $(TRACE_DROP_OUT)/rtl/runs/*.log | grep -c .); \
-	grep -H "dropped at the close" $(TRACE_DROP_OUT)/rtl/runs/*.log | sed 's#^.*/test=#  test=#; s#\.log:# #'; \
-	if [ "$$drops" -eq 0 ]; then echo "TRACE DROP FAIL: no seed dropped records at a close on rtl"; exit 1; fi; \
-	echo "trace-drop: $$drops drops at a close counted on rtl"; \
+	@drops=0; joined=0; \
+	for log in $(TRACE_DROP_OUT)/rtl/runs/*.log; do \
+	  grep -q "every domain in reset" $$log || { echo "TRACE DROP FAIL: $$log never reached the join test"; exit 1; }; \
+	  first=$$(sed '/every domain in reset/,$$d' $$log | grep -c "dropped at the close"); \
+	  second=$$(sed -n '/every domain in reset/,$$p' $$log | grep -c "dropped at the close"); \
+	  sed '/every domain in reset/,$$d' $$log | grep "dropped at the close" | sed "s#^#  $$(basename $$log .log) #"; \
+	  drops=$$((drops + first)); joined=$$((joined + second)); \
+	done; \
+	if [ "$$drops" -eq 0 ]; then echo "TRACE DROP FAIL: no seed dropped records at a close in core_stop on rtl"; exit 1; fi; \
+	echo "trace-drop: $$drops drops at a close counted in core_stop, $$joined in the join test that follows it"; \
 	echo "TRACE DROP PASS: every core_stop run passed"
 
 # Show the bench failing on a trace that drops the record in its write stage without counting it. Only the DROPPED

@@ -80,11 +80,16 @@ typical-only SRAM views and are estimates.
 Closed:
 - Specification, interface, integration notes, review table and release
   notes, in `doc/`.
-- Reference model, RTL and top-level testbench (twelve runs). The bench
-  passes on the RTL and, through sign-off's gate-level simulation, on both
-  netlists. Coverage and mutants run in CI.
-- RTL freeze at the content of `f580f48`. Release 1.4's change is a patch
-  to a copy (`eco/flush_edge/rtl.patch`), and `rtl/` stays release 1.1's.
+- Reference model, RTL and top-level testbench (twelve runs, the most
+  that sign-off takes; the `lock` run goes on with `test=dead_lane` and
+  the `core_stop` run with `test=core_stop_join`). The bench
+  passed on release 1.5's RTL and, through sign-off's gate-level
+  simulation, on both of its netlists. Coverage and mutants run in CI.
+- RTL of release 1.6: `rtl/` holds release 1.4's flush edge and the two
+  fixes. `test=dead_lane` and `test=core_stop_join` fail on release 1.5's
+  RTL and pass on `rtl/` (run r34), and `make defect-tests-fails` shows
+  them failing again with each defect put back. `make sync-jitter` passes
+  792 of 792 runs on `rtl/` (run r34).
 - Scan with 24 chains, each in one domain and on one edge, shifted clean on
   the final netlist (`make scan-shift`).
 - Sign-off of releases 1.1 to 1.5, each with SIGNOFF PASS in a release
@@ -99,31 +104,34 @@ Closed:
 - Slew. Every cell pin is within the slew stage's 280 ps at SS, TT and FF
   since release 1.3, and every output port switches within 100 ps into
   10 fF since release 1.2.
-- The project's own layout scripts pass on the main flow's database and
-  on every ECO database.
+- The project's own layout scripts pass on every database of releases
+  1.1 to 1.5 (run r33).
 - Hand-off views (GDS, netlist, LEF, SPEF, Liberty models at SS, TT and FF,
   SDC for both modes), built and checked by `make views-check`. The LEF is
   unchanged since release 1.1. Release 1.5's views add a scan DEF of its
   chains (`make hold-recovery-chains`).
-- 52 clusters of spare cells for metal-only fixes, described in the
-  integration notes ("Spare cells").
+- Spare cells for metal-only fixes (release 1.5: 52 clusters), described
+  in the integration notes ("Spare cells").
 - Synchronizer resolution: `make sync-jitter` runs every test of the bench
   with synchronizers that resolve a cycle late at random, and sweeps the
   flush edge over offsets, phases and seeds. It fails on release 1.3's RTL
-  and passes on release 1.4's (run r28). `make fifo-resets` drives the
+  and passes on release 1.4's (run r28) and on `rtl/` (run r34). `make fifo-resets` drives the
   FIFO alone through random quad and core resets.
-- Formal proof of the flag FIFO (`make fifo-proof`, run r31): k-induction
-  over 32 steps proves all eight of its properties on release 1.4's FIFO
-  in 102 s, with every synchronizer free to resolve a change one edge
-  late, and cover statements show that its environment reaches the cases
-  the properties speak of. It rejects release 1.3's FIFO and the fix's
-  first form (`make fifo-proof-fails`). It also holds with the resets'
+- Formal proof of the flag FIFO (`make fifo-proof`): k-induction over 32
+  steps proves all its properties on `rtl/`'s FIFO, with every
+  synchronizer free to resolve a change one edge late, and cover
+  statements show that its environment reaches the cases the properties
+  speak of. A second proof lets the core clock stop and proves that the
+  word after a loss, and only that word, carries the loss mark (run r34,
+  8 min 2 s on 4 cores; release 1.4's FIFO in 102 s in run r31). It
+  rejects release 1.3's FIFO, the fix's first form and a FIFO that never
+  marks a loss (`make fifo-proof-fails`). It also holds with the resets'
   minimum low time cut from 16 edges to 14, and fails at 12 (`make
   fifo-proof-margin`, review row F5).
 - Records dropped at a close after a flag FIFO overflow: the interface
   now gives which records are dropped and that each is counted, and the
   bench checks the stream and DROPPED exactly. `make trace-drop` passes
-  `test=core_stop` at seeds 1 to 200 on `rtl/` and on release 1.4's copy,
+  `test=core_stop` at seeds 1 to 200 on `rtl/`,
   and `make trace-drop-fails` shows the bench rejecting a trace that drops
   a record without counting it (run r32). The interface's omission is an
   erratum of releases 1.1 to 1.4 in the release notes.
