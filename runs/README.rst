@@ -234,6 +234,15 @@ beside this file give the reports and what each run decided.
      - 0 router markers
      - 12,372 (85,457 cells), 57.2% utilization
 
+   * - r34_relayout
+     - release 1.6, a new layout from synthesis of the RTL with the dead-lane lock rule and the loss mark, ``make build/flow/6_final.gds`` at ``43871b5``: detailed route with 0 markers, first closing round started; not signed off
+     - +13.3 (core_clk, SS, global route)
+     - 0
+     - +14.1 (core_clk, FF, global route)
+     - 0
+     - 0 router markers
+     - 12,663 (88,843 cells) at global route, 57.3% utilization
+
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
 sign-off), and ``r30_fifo_proof`` and ``r31_fifo_induction`` the formal

@@ -1,5 +1,5 @@
 Run r34: release 1.6, a new layout with the dead-lane lock rule and the loss mark
-================================================================================
+=================================================================================
 
 Release 1.5 has two functional errors. A lane held at zero locks, reads
 error-free and has its flow's pairs tallied, because the checker seeds
@@ -125,3 +125,52 @@ The figures of commit ``6349589`` (53 spare clusters, 13,259 of 13,802
 links inside one leaf) came from a trial database whose clock tree stage
 had loaded ``3_dpl``, not ``3_ports``. The link figure is the same on the
 committed flow; the layout figures below are run r34's own.
+
+The layout
+----------
+
+Run r34 is a clone of the repository in ``/var/cache/fea-r34`` with
+``build`` linked to an empty folder, ``make build/flow/6_final.gds
+THREADS=8`` at ``6349589`` from 20:06, stopped in global routing and
+started again at ``43871b5`` from ``3_ports`` at 20:49. The commits after
+it change no stage input. Its stage lines, from the logs of each stage:
+
+.. code-block:: text
+
+   3_ports   1079 output ports with their driver more than 10 um away; 1079 last buffers and 1024 repeaters,
+             the furthest 18.2 um from its pin (tx_out_data[860])
+   4_cts     13802 links: 13259 inside one leaf, 173 from a leaf arriving no earlier, 370 from an earlier leaf
+             link length 29458 um in all as stitched, 52283 um by clock leaf (longest 161.6 um)
+             5313 hold buffers inserted
+             core_clk setup +43.8 ps, hold +11.9 ps (FF); cells 87,618, area 12,497 um2, SLVT 19.1%
+   4_spares  53 clusters: 873 spare cells with their tie cells; every register within 23.4 um of a cluster
+   5_grt     overflow 0; 240 hold buffers inserted; core_clk setup +13.3 ps, hold +14.1 ps (FF)
+             path delay -27.1 ps at 260 endpoints (the flow's own bound on the test inputs)
+             cells 88,843, area 12,663 um2, SLVT 18.9%, utilization 57.3%
+   5_drt     detailed routing left 0 markers (20:49 to 22:30)
+   6_eco     2108 cells new, resized or moved; 88,994 nets routed again on their guides (from 22:30)
+
+``runs/r34_routed_5_drt.png`` is the database after detailed routing.
+
+The floorplan check's placed rules, with the new tap rule, pass on
+``3_dpl``. The cell count at global routing is already above release
+1.5's 85,457, and the hold recovery step's goals (at most 86,400 cells
+and 12,480 um2, under 90.2 mW) are not carried into
+``signoff/fea_dead_lane.toml``. They measured that step against release
+1.4, and release 1.6 starts from a synthesis 1,894 cells larger.
+
+What is left
+------------
+
+The flow's two closing rounds, the slew stage and the final stage had not
+run when the session that started run r34 had to stop, and nothing of
+release 1.6 has been signed off. The stamps are content hashes, so a
+``make signoff SIGNOFF_FLAGS=--record`` in the same build folder resumes
+from the last stage written. The recorded run must come before the
+release run, since ``signoff`` refuses to record in a release run ("CI
+and releases compare figures with the record; write it in a run of your
+own").
+
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at
+``b7d3c13``. The first CI run of the change, at ``e4b8aa8``, failed the
+design check with fourteen bench runs.

@@ -137,6 +137,29 @@ Closed:
   erratum of releases 1.1 to 1.4 in the release notes.
 
 Open:
+- Release 1.6 is not signed off. Run r34 laid it out through detailed
+  routing with 0 router markers (global route: overflow 0, core_clk setup
+  +13.3 ps, hold +14.1 ps at FF, 88,843 cells) and had started the first
+  closing round when work stopped. Its recorded sign-off run and its
+  release run are still to come, and until then the targets table above
+  is release 1.5's (`runs/r34_relayout.rst`).
+- In release 1.6 the flow's 15 ps hold margin follows the leaf order
+  directly, so the clock tree stage padded about 2,487 scan links where
+  release 1.5's repair at 5 ps on routed wires left 35 (review row Z2).
+  The census of the final database (`make hold-census`) will count them.
+- Release 1.5's frozen check with the exception narrowed to the hold
+  repair's cells (hold followed by a digit) has not been run. Release
+  1.5's database comes only from the ECO chain of `7711c38`, about seven
+  hours from an empty build folder (run r29), and it was not rebuilt.
+  The exception was `*hold*`, which also matched the flag FIFOs'
+  `wr_hold_q` and `rd_hold_q` flops and their hold synchronizers, so
+  release 1.5's `cells_moved 0` does not show that those cells stayed.
+- A ring reset can lose a domain's reload: a domain that took a request
+  and stopped its clock answers it after the ring reset, and that answer
+  is taken for the reload, so the domain keeps its earlier configuration
+  while RING_STATUS shows it loaded. This was found by working the ring
+  reset through the RTL and shown in a simulation outside the bench. The
+  interface and the release notes state it; the design is unchanged.
 - Hold cells on functional paths. Release 1.5 keeps 1,440 hold cells on
   functional paths through logic, 578 more than release 1.4 because the
   cells that a scan link shared with functional loads stayed. Only 317 of
