@@ -418,18 +418,27 @@ LVT is the base flavour. SLVT is used only where timing needs it, at most
 32% of cells.
 
 Full scan uses 24 chains, each inside one clock domain and one clock edge,
-stitched by location after global placement. No chain ends on the first
-stage of a synchronizer. The clock gates are ICG cells with the test
+stitched by location after global placement and dealt out again by clock
+leaf once the trees are built, each chain visiting a leaf's flops
+together from later to earlier clock arrival, before hold repair. No
+chain ends on the first stage of a synchronizer.
+
+Each output port whose driver lies more than 10 µm from its pin gets a
+last buffer at the pin after detailed placement, and each transmit bit a
+repeater midway, so that every output switches within 100 ps into 10 fF.
+Spare cell clusters with their own tie cells are placed before global
+routing for later metal-only changes. The clock gates are ICG cells with the test
 enable.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the content it had in commit f580f48, which the
+The RTL was frozen at the content it had in commit f580f48, which the
 first whole sign-off run of the routed design (run r12) was made on. An
-RTL change from now on needs a reason from a report, a review finding or
+RTL change from then on needs a reason from a report, a review finding or
 a failing test, named in its commit message, and the layout is then
-rebuilt from synthesis.
+rebuilt from synthesis. Release 1.6's RTL adds the flush edge of release
+1.4 and the two fixes of run r34, each with its failing test.
 
 Derivations
 -----------
