@@ -107,6 +107,20 @@ shows each failing again on a copy of ``rtl/`` with its defect put back
 synchronizers that resolve a cycle late at random, and the flush-edge
 sweep) passed 792 of 792 runs, among them 532 of 532 flush-edge runs.
 
+The flag FIFO's proof keeps the core clock running, so it can never fill
+the FIFO (``no_overflow`` is one of its properties), and there the loss
+mark's properties hold only because no word is lost. A second k-induction
+task, ``stop_induction``, lets the core clock stop and proves
+``break_only_after_loss`` and ``break_after_loss`` with the eight
+properties that allow a full FIFO (``make fifo-proof``, 8 min 2 s on 4
+cores); ``make fifo-proof-fails`` rejects a FIFO that never marks a loss
+(``break_after_loss`` at step 101). Its environment leaves out a core
+clock stop while a reset pin is low, a stop within 8 core edges of the
+core reset or before the FIFO's holds are idle (a condition read from
+inside the FIFO), and a reset pin falling within 16 core edges of a stop;
+its cover traces have no late synchronizer and no second reset. ``lost``
+is defined with the FIFO's own ``wr_hold``.
+
 Review
 ------
 

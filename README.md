@@ -123,7 +123,9 @@ Closed:
   statements show that its environment reaches the cases the properties
   speak of. A second proof lets the core clock stop and proves that the
   word after a loss, and only that word, carries the loss mark (run r34,
-  8 min 2 s on 4 cores; release 1.4's FIFO in 102 s in run r31). It
+  8 min 2 s on 4 cores; release 1.4's FIFO in 102 s in run r31). That
+  proof leaves out a stop while a reset pin is low or close to a reset
+  (the run record lists what). It
   rejects release 1.3's FIFO, the fix's first form and a FIFO that never
   marks a loss (`make fifo-proof-fails`). It also holds with the resets'
   minimum low time cut from 16 edges to 14, and fails at 12 (`make
