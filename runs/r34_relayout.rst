@@ -162,7 +162,10 @@ it change no stage input. Its stage lines, from the logs of each stage:
              path delay -27.1 ps at 260 endpoints (the flow's own bound on the test inputs)
              cells 88,843, area 12,663 um2, SLVT 18.9%, utilization 57.3%
    5_drt     detailed routing left 0 markers (20:49 to 22:30)
-   6_eco     2108 cells new, resized or moved; 88,994 nets routed again on their guides (from 22:30)
+   6_eco     2108 cells new, resized or moved; 88,994 nets routed again on their guides (22:30 to about 01:10)
+             after the ECO: 0 setup and 0 hold endpoints miss; core_clk setup +26.2 ps, hold +7.7 ps (FF)
+             test inputs settle at SS after 1053.4 ps; cells 90,865, area 12,823 um2, SLVT 18.7%, utilization 57.9%
+   6_eco2    started about 01:10
 
 ``runs/r34_routed_5_drt.png`` is the database after detailed routing.
 
