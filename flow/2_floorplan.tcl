@@ -38,7 +38,7 @@ proc insts_named {pattern} {
   return $found
 }
 
-# Size the core from synthesis
+# Frozen core
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -50,11 +50,9 @@ foreach inst [$block getInsts] {
 }
 set macro_area [cell_area $macros]
 set std_area [cell_area $cells]
-set core_area [expr {($std_area + $macro_area) / $utilization}]
 set site_w 0.054
 set row_h 0.270
-set core_w [snap [expr {sqrt($core_area * $aspect)}] $site_w]
-set core_h [snap [expr {$core_w / $aspect}] $row_h]
+lassign $core_size core_w core_h
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
 note [format "cells %d, %.0f um2; macros %d, %.0f um2" \
@@ -122,10 +120,11 @@ foreach {quad data clock} {0 rxa_data rxclk_a 1 rxb_data rxclk_b} {
   }
 }
 
-# Size the receive strip from the quads' own logic.
+# Frozen receive strip
 set rx_area [cell_area [concat [insts_named u_quad_a*] [insts_named u_quad_b*]]]
-set rx_w [snap [expr {$rx_area / ($core_h * $rx_density)}] $site_w]
-note [format "receive strip %.1f um wide for %.0f um2 of named quad cells" $rx_w $rx_area]
+set rx_w $rx_width
+note [format "receive strip %.3f um wide for %.0f um2 of named quad cells, %.1f%% full" \
+  $rx_w $rx_area [expr {100 * $rx_area / ($core_h * $rx_w)}]]
 
 # North and south pins: transmit feedthrough
 # Bit i enters on the north edge and leaves on the south edge at the same

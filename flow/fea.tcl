@@ -13,12 +13,14 @@ set srams {fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 # Floorplan
-set utilization 0.48
-set aspect 1.3
+# The outline and the receive strip are frozen at the sizes that the
+# first synthesis gave at 48% and 1.3:1. A later synthesis keeps the die,
+# every pin and the LEF, and fills the core a little more.
+set core_size {196.074 150.660}
+set rx_width 61.236
 set core_margin 2.16
 set macro_halo 2.0
 set sram_pin_halo 4.0
-set rx_density 0.55
 # The fences are sized from their flops and pin buffers at the floorplan.
 # Scan flops, pin pads and repair add about half again, and a lane held
 # at 0.5 ended 77% full, which global routing could not clear.

@@ -28,12 +28,27 @@ read_db $file
 read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   puts "applying $::env(CASE)"
   source $::env(CASE)
 }
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Frozen outline and receive strip
+lassign $core_size core_w core_h
+set want_die [list 0 0 [expr {round(($core_w + 2 * $core_margin) * $dbu)}] \
+  [expr {round(($core_h + 2 * $core_margin) * $dbu)}]]
+set want_core [list [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
+  [expr {round(($core_margin + $core_w) * $dbu)}] [expr {round(($core_margin + $core_h) * $dbu)}]]
+set have_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set have_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+check [expr {$have_die eq $want_die && $have_core eq $want_core}] \
+  [format "die %.3f x %.3f um and core %.3f x %.3f um, as frozen" \
+    [expr {$core_w + 2 * $core_margin}] [expr {$core_h + 2 * $core_margin}] $core_w $core_h] \
+  [format "(die %.3f x %.3f um, core %.3f x %.3f um)" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 
 # Utilization at the floorplan
 # Cells and macros over the core, before taps, scan and repair.
@@ -46,8 +61,8 @@ if {$stage eq "floorplan"} {
     }
   }
   set percent [expr {100.0 * $used / [$core dx] / [$core dy]}]
-  check [expr {abs($percent - 48.0) <= 1.0 && $utilization == 0.48}] \
-    "utilization near 48% at the floorplan" [format "(%.1f%%, setting %s)" $percent $utilization]
+  check [expr {abs($percent - 48.0) <= 1.0}] \
+    "utilization near 48% at the floorplan" [format "(%.1f%%)" $percent]
   set shape [expr {double([$core dx]) / [$core dy]}]
   check [expr {abs($shape - 1.3) <= 0.02}] "core 1.3:1, long edges north and south" \
     [format "(%.3f)" $shape]
