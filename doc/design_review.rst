@@ -429,3 +429,18 @@ chain tails never reconnect a do-not-touch cell.
      - The run record gives run r34's own figures and says which
        database each comes from.
      - run r34
+   * - Z5
+     - The floorplan stage sized the core from each synthesis at 48% and
+       the receive strip from the quads' cells. Release 1.6's synthesis is
+       larger, so run r34's die came out 201.744 × 156.060 um
+       (31,484 um²), over the frozen 31,058 um², and the transmit pins
+       moved east with the wider strip. No rule before sign-off's goal
+       and the layout report compared the die with the frozen outline,
+       and the review did not find it. Sign-off's goals check failed on
+       it in run r34's recorded run.
+     - serious
+     - The stage takes the frozen core (196.074 × 150.660 um) and receive
+       strip (61.236 um). The floorplan check requires the frozen die and
+       core at every stage. Run r35 lays release 1.6 out again from the
+       floorplan.
+     - ``make outline-check-fails`` (in ``make ci``); run r35

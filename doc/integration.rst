@@ -11,7 +11,7 @@ margins quoted here are derived in the *FEA design specification*.
 These notes describe release 1.5, the current signed-off release. Its
 databases, views and the ``make`` targets named below for releases 1.2
 to 1.5 are built at commit ``7711c38``. Release 1.6, being laid out in
-run r34 by the same floorplan and pin scripts, has two functional fixes
+run r35 inside the same frozen outline and with the same pins, has two functional fixes
 (release notes, "Errata"). Release 1.5 keeps both errors: a lane held at zero can read
 locked, and a pair joined across a flag FIFO loss of a multiple of 17
 words is tallied.

@@ -457,7 +457,11 @@ between core and die on each side, the die is 200.4 × 155.0 µm. The receive
 strip is 61.2 µm wide, sized from the area of the two quads' cells. This
 outline is frozen: die 200.394 × 154.980 µm (31,057 µm²), core
 196.074 × 150.660 µm (29,540 µm²). The sign-off configuration holds the
-die area to it as a goal.
+die area to it as a goal. The floorplan stage takes the core and the
+receive strip (61.236 µm) as these fixed figures rather than sizing them
+from each synthesis, so that die, pins and LEF stay the same when the RTL
+changes. Release 1.6's synthesis fills the core to 48.7% at the floorplan
+and the receive strip to 56.5% of its area.
 
 DDR capture window
 ~~~~~~~~~~~~~~~~~~

@@ -235,13 +235,21 @@ beside this file give the reports and what each run decided.
      - 12,372 (85,457 cells), 57.2% utilization
 
    * - r34_relayout
-     - release 1.6, a new layout from synthesis of the RTL with the dead-lane lock rule and the loss mark, ``make build/flow/6_final.gds`` at ``43871b5``: detailed route with 0 markers, first closing round started; not signed off
-     - +13.3 (core_clk, SS, global route)
+     - release 1.6, a new layout from synthesis of the RTL with the dead-lane lock rule and the loss mark, ``make build/flow/6_final.gds`` at ``43871b5``, recorded sign-off at ``f1c7591``: SIGNOFF FAIL on the die area goal (31,484 um2 over 31,058), 27 passed; superseded by r35
+     - +8.9 (core_clk, func, SS, sign-off)
      - 0
-     - +14.1 (core_clk, FF, global route)
+     - +8.6 (shift, FF, sign-off)
      - 0
-     - 0 router markers
-     - 12,663 (88,843 cells) at global route, 57.3% utilization
+     - 0 (sign-off drc)
+     - 12,844 (91,063 cells), 57.9% utilization, die 201.744 x 156.060 um
+   * - r35_relayout
+     - release 1.6 again from the floorplan, with the frozen core and receive strip, ``make build/flow/6_final.gds`` at ``544b5a7``: in progress
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through

@@ -165,7 +165,12 @@ it change no stage input. Its stage lines, from the logs of each stage:
    6_eco     2108 cells new, resized or moved; 88,994 nets routed again on their guides (22:30 to about 01:10)
              after the ECO: 0 setup and 0 hold endpoints miss; core_clk setup +26.2 ps, hold +7.7 ps (FF)
              test inputs settle at SS after 1053.4 ps; cells 90,865, area 12,823 um2, SLVT 18.7%, utilization 57.9%
-   6_eco2    started about 01:10
+   6_eco2    before the ECO: 2 setup and 0 hold endpoints miss; 985 cells new, resized or moved;
+             91,285 nets routed again on their guides (23:55 to 01:11); the session stopped during its report
+   6_slew    2 nets over 280.0 ps at a load pin on the routed wires, each split; whole block routed again,
+             0 markers; after the repair 1 net over 280.0 ps (net9950, a scan-enable net, 285.5 ps) (02:17 to 03:33)
+   6_final   core_clk setup +8.9 ps, hold +11.2 ps (FF); path delay -152.0 ps at 1,616 endpoints
+             cells 91,063, area 12,844 um2, SLVT 18.6%, utilization 57.9%
 
 ``runs/r34_routed_5_drt.png`` is the database after detailed routing.
 
@@ -176,17 +181,68 @@ and 12,480 um2, under 90.2 mW) are not carried into
 ``signoff/fea_dead_lane.toml``. They measured that step against release
 1.4, and release 1.6 starts from a synthesis 1,894 cells larger.
 
+Recorded sign-off
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record RUN=r34 THREADS=8 SIGNOFF_CORES=8``
+in the same folder at ``f1c7591`` resumed at ``6_slew`` (02:17) and ended
+at 04:24:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL fea_dead_lane (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   die area, um2               31484    31058 max  FAIL
+   die 201.744 x 156.060 um, core 197.424 x 151.740 um (29957 um2)
+
+Every other check passed, ``gatesim`` with 24 of 24 runs, so the twelve
+bench runs, ``dead_lane`` and ``core_stop_join`` among them, passed on
+this synthesis netlist and on run r34's final netlist. The die is the
+fault. The floorplan stage sized the core from the synthesis at 48%, and
+release 1.6's synthesis has 10,043 um2 of cells against 9,847 um2 at the
+outline's freeze, so the core grew by 1.350 um (25 sites) in width and
+1.080 um (four rows) in height, and the transmit pins moved
+east with the receive strip, which the stage also sized from the cells
+(62.5 um for 5,214 um2 against 61.236 um). No rule compared the die with
+the frozen outline before sign-off (review row Z5). The sign-off figures
+of this run were not committed to ``runs/signoff.csv``, since no release
+is made from this database.
+
+Beside sign-off the own scripts gave, on run r34's final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Result
+   * - floorplan check (floorplan, placed and final)
+     - every rule passed (it had no outline rule then)
+   * - scan shift
+     - 24 chains pass
+   * - clock report
+     - pass; rxclk_a and rxclk_b insertion 197.5 and 200.3 ps at SS
+   * - capture skew
+     - pass; spread 25.8 to 42.2 ps at SS (B2 worst), 15.4 to 23.5 ps at FF
+   * - layout report
+     - FAIL, die area 31,484 um2 over 31,058
+   * - views and views check
+     - every rule passed at SS, TT and FF
+   * - output edges
+     - 0 ports over 100 ps, worst 77.5 ps (``rec_data[117]``, SS); 9 pins over 280 ps at FF, worst 285.5 ps
+   * - settle
+     - test inputs settle at SS 1,082.9 ps after a change; the flow's 1 ns bound missed at 1,616 endpoints
+   * - own grid analysis
+     - 1.19% (VDD) and 1.20% (VSS) at 136.0 mW, without vectors
+
+Sign-off read setup +8.9 ps (core_clk, func, SS), hold +8.6 ps (shift,
+FF), 89.86 mW at the workload and 0.65% IR drop.
+
 What is left
 ------------
 
-The flow's two closing rounds, the slew stage and the final stage had not
-run when the session that started run r34 had to stop, and nothing of
-release 1.6 has been signed off. The stamps are content hashes, so a
-``make signoff SIGNOFF_FLAGS=--record`` in the same build folder resumes
-from the last stage written. The recorded run must come before the
-release run, since ``signoff`` refuses to record in a release run ("CI
-and releases compare figures with the record; write it in a run of your
-own").
+Run r35 lays release 1.6 out again from the floorplan, with the frozen
+core and receive strip (``runs/r35_relayout.rst``).
 
 CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at
 ``b7d3c13``. The first CI run of the change, at ``e4b8aa8``, failed the

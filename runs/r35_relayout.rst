@@ -1,0 +1,33 @@
+Run r35: release 1.6 laid out again inside the frozen outline
+=============================================================
+
+Run r34's recorded sign-off failed the die area goal: its floorplan
+stage had sized the core from release 1.6's synthesis, which is larger
+than the one the outline was frozen on (``runs/r34_relayout.rst``,
+review row Z5). The floorplan stage now takes the frozen core
+(196.074 × 150.660 um) and receive strip (61.236 um) from
+``flow/fea.tcl``, and the floorplan check requires the frozen die and
+core on every database it reads. ``make outline-check-fails`` shows the
+check rejecting a die grown as run r34's was.
+
+Run r35 is a clone at ``544b5a7`` in ``/var/cache/fea-r35`` with
+``build`` linked to a new folder. Synthesis was not run again: its stamp
+(the RTL, ``flow/config.mk`` and the cells kept out) is unchanged from
+run r34, whose synthesis result was copied in. Every later stage reads
+``flow/fea.tcl`` and runs again, from ``make build/flow/6_final.gds
+THREADS=8`` started at 04:46.
+
+.. code-block:: text
+
+   2_floorplan  cells 74872, 10043 um2; macros 10, 4354 um2
+                die 200.394 x 154.980 um, core 196.074 x 150.660 um, utilization 48.7%
+                receive strip 61.236 um wide for 5214 um2 of named quad cells, 56.5% full
+                feedthrough pins from x 64.40 um at a 0.096 um pitch
+                FIFO column 10.4 um, bank channel 14.8 um, pairs 14.3 um apart, SRAM column at 167.4 um
+
+The transmit pins start at x = 64.380 um, where release 1.2's record
+puts them (64.4 um), and the receive pins depend only on the core
+height, so the pins should be release 1.1's. Release 1.1's LEF is not on
+this machine, so that was not compared file to file. The FIFO column,
+the bank pairs and the fences are still sized from the cells, and their
+positions were not compared with release 1.1's.

@@ -30,7 +30,7 @@ every own script passing (`runs/r33_hold_recovery.rst`). That chain and
 its scripts (`eco/*.mk` and the step scripts under `eco/`) run at commit
 `7711c38`. They are kept in the tree, outside the build and CI.
 
-**Release 1.6** is being laid out (run r34). It has two fixes in the RTL,
+**Release 1.6** is being laid out (run r35). It has two fixes in the RTL,
 so it is a new layout from synthesis rather than an ECO:
 - A lane held at zero no longer locks. The all-zero state is the lock-up
   state of both generators, and no word checked from it counts towards
@@ -47,7 +47,7 @@ buffer at each far output pin (`flow/3_ports.tcl`), the scan chains
 dealt out by clock leaf before hold repair (`flow/scan_order.tcl`), and
 the spare clusters before global routing (`flow/4_spares.tcl`). Its
 sign-off configuration is `signoff/fea_dead_lane.toml`. Release 1.6 is
-not signed off: see "Open" below for where run r34 stands.
+not signed off: see "Open" below for where runs r34 and r35 stand.
 
 The figures below are release 1.5's and come from run r33: its recorded run at
 `78e9b87` and its release run at `d10de41`, which agree. The FIFO
@@ -139,12 +139,23 @@ Closed:
   erratum of releases 1.1 to 1.4 in the release notes.
 
 Open:
-- Release 1.6 is not signed off. Run r34 laid it out through detailed
-  routing with 0 router markers (global route: overflow 0, core_clk setup
-  +13.3 ps, hold +14.1 ps at FF, 88,843 cells) and had started the first
-  closing round when work stopped. Its recorded sign-off run and its
-  release run are still to come, and until then the targets table above
-  is release 1.5's (`runs/r34_relayout.rst`).
+- Release 1.6 is not signed off. Run r34 laid it out to GDS, and its
+  recorded sign-off (at `f1c7591`) ended `SIGNOFF FAIL fea_dead_lane:
+  27 passed; failed: goals`: the die was 201.744 x 156.060 um (31,484
+  um2) against the frozen 31,058 um2, because the floorplan stage sized
+  the core from release 1.6's larger synthesis (review row Z5). Every
+  other check passed, gate-level simulation among them, so `dead_lane`
+  and `core_stop_join` pass on release 1.6's synthesis netlist and on run
+  r34's final netlist. The floorplan stage now takes the frozen core and
+  receive strip, and the floorplan check requires them (`make
+  outline-check-fails`). Run r35 lays the block out again from the
+  floorplan at `544b5a7` and had not finished when this README was
+  written (`runs/r35_relayout.rst`). Until release 1.6 is signed off,
+  the targets table above is release 1.5's.
+- Run r34's slew stage left one scan-enable net (`net9950`) at 285.5 ps
+  at FF, under the libraries' 320 ps but over the slew stage's own 280 ps
+  threshold, which releases 1.3 to 1.5 met everywhere. The stage splits
+  each slow net once and does not check again.
 - In release 1.6 the flow's 15 ps hold margin follows the leaf order
   directly, so the clock tree stage padded about 2,487 scan links where
   release 1.5's repair at 5 ps on routed wires left 35 (review row Z2).
@@ -198,7 +209,7 @@ CI (`.ci/run`) runs this command. It runs the bench, coverage and mutants
 lock,design,bench,coverage,mutants`), synthesis and the flow through
 detailed placement with its checks, and `signoff run --early` on the
 placed database. It runs the floorplan check with its failing cases (a
-rotated bank, a flop outside its fence, a moved tap cell), the
+rotated bank, a flop outside its fence, a moved tap cell, a die grown past the frozen outline), the
 four-state simulation with its failing case, and shows the Liberty edge
 reader and the hold census reader rejecting bad inputs. It runs the FIFO
 reset bench and a short `make sync-jitter` of every bench test with
