@@ -234,6 +234,8 @@ Beside sign-off the own scripts gave, on run r34's final database:
      - test inputs settle at SS 1,082.9 ps after a change; the flow's 1 ns bound missed at 1,616 endpoints
    * - own grid analysis
      - 1.19% (VDD) and 1.20% (VSS) at 136.0 mW, without vectors
+   * - hold cell census
+     - 7,910 hold cells (779.6 um2); 3,388 on scan links (2,663 inside one leaf, 315 between two leaves, 408 shared with functional loads, 2 at chain heads), against 35 in release 1.5 (review row Z2)
 
 Sign-off read setup +8.9 ps (core_clk, func, SS), hold +8.6 ps (shift,
 FF), 89.86 mW at the workload and 0.65% IR drop.

@@ -14,8 +14,14 @@ Run r35 is a clone at ``544b5a7`` in ``/var/cache/fea-r35`` with
 ``build`` linked to a new folder. Synthesis was not run again: its stamp
 (the RTL, ``flow/config.mk`` and the cells kept out) is unchanged from
 run r34, whose synthesis result was copied in. Every later stage reads
-``flow/fea.tcl`` and runs again, from ``make build/flow/6_final.gds
-THREADS=8`` started at 04:46.
+``flow/fea.tcl`` and runs again. ``make build/flow/6_final.gds
+THREADS=8`` started at 04:25 and was stopped in ``3_gpl``; it was
+started again from there at 04:30 as ``make build/flow/6_final.gds
+THREADS=14``, since run r34's three closing rounds, each a detailed route
+of the whole block, took about 75 minutes each at 8 threads. The stages
+``2_floorplan``, ``3_pdn`` and ``3_scan_swap`` are kept from the 8-thread
+start; that they give the same database at 14 threads was not tried.
+Run r35 is to be repeated at ``THREADS=14``.
 
 .. code-block:: text
 

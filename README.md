@@ -159,7 +159,8 @@ Open:
 - In release 1.6 the flow's 15 ps hold margin follows the leaf order
   directly, so the clock tree stage padded about 2,487 scan links where
   release 1.5's repair at 5 ps on routed wires left 35 (review row Z2).
-  The census of the final database (`make hold-census`) will count them.
+  On run r34's final database `make hold-census` counted 3,388 hold cells
+  on scan links among 7,910 in all.
 - Release 1.5's frozen check with the exception narrowed to the hold
   repair's cells (hold followed by a digit) has not been run. Release
   1.5's database comes only from the ECO chain of `7711c38`, about seven
