@@ -7,7 +7,7 @@ THREADS  := 8
 BUILD    ?= build/flow
 
 .PHONY: all synth floorplan place cts route final ir clocks early signoff \
-        floorplan-check floorplan-check-fails fence-check-fails tap-check-fails outline-check-fails floorplan-check-final ci-flow flow-check-fails clean-flow
+        floorplan-check floorplan-check-fails fence-check-fails tap-check-fails outline-check-fails utilization-check-fails floorplan-check-final ci-flow flow-check-fails clean-flow
 all: final
 
 FORCE:
@@ -169,6 +169,15 @@ tap-check-fails: $(BUILD)/3_dpl.odb
 	  echo "floorplan check passed a moved tap cell"; exit 1; fi
 	@grep "FAIL: tap cells at both ends of every row" $(BUILD)/logs/tap_check_fails.log
 	@echo "floorplan check rejected the moved tap cell, as it must"
+
+# Show the floorplan check rejecting a floorplan filled past 50%.
+utilization-check-fails: $(BUILD)/2_floorplan.odb
+	@mkdir -p $(BUILD)/logs
+	@if STAGE=floorplan CASE=tests/cases/floorplan_overfull.tcl $(CHECK) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/utilization_check_fails.log 2>&1; then \
+	  echo "floorplan check passed an overfull floorplan"; exit 1; fi
+	@grep "FAIL: utilization 47% to 50% at the floorplan" $(BUILD)/logs/utilization_check_fails.log
+	@echo "floorplan check rejected the overfull floorplan, as it must"
 
 # Show the floorplan check rejecting a die grown past the frozen outline.
 outline-check-fails: $(BUILD)/3_dpl.odb

@@ -24,7 +24,7 @@ fourstate-fails:
 	@grep "^FOURSTATE FAIL" build/fourstate_broken.log
 	@echo "four-state check rejected the broken copy, as it must"
 
-ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails tap-check-fails outline-check-fails fourstate fourstate-fails \
+ci: ci-function ci-flow early floorplan-check floorplan-check-fails fence-check-fails tap-check-fails outline-check-fails utilization-check-fails fourstate fourstate-fails \
     port-edges-fails census-fails fifo-resets fifo-resets-fails ci-sync-jitter sync-jitter-fails \
     defect-tests-fails trace-drop trace-drop-fails fifo-proof fifo-proof-fails
 	@echo "ci: every check passed"

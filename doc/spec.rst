@@ -461,7 +461,10 @@ die area to it as a goal. The floorplan stage takes the core and the
 receive strip (61.236 µm) as these fixed figures rather than sizing them
 from each synthesis, so that die, pins and LEF stay the same when the RTL
 changes. Release 1.6's synthesis fills the core to 48.7% at the floorplan
-and the receive strip to 56.5% of its area.
+and the receive strip to 56.5% of its area. The floorplan check requires
+the frozen die and core at every stage, and a fill of 47% to 50% at the
+floorplan (49.4% for release 1.6, counting the floorplan's own cells),
+since the core no longer grows with the logic.
 
 DDR capture window
 ~~~~~~~~~~~~~~~~~~

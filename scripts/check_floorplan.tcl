@@ -51,7 +51,9 @@ check [expr {$have_die eq $want_die && $have_core eq $want_core}] \
     [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 
 # Utilization at the floorplan
-# Cells and macros over the core, before taps, scan and repair.
+# Cells and macros over the core, before taps, scan and repair. The core
+# is frozen, so a larger synthesis fills it further: 50% is the most the
+# placement stages were shown to route from.
 if {$stage eq "floorplan"} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -61,8 +63,8 @@ if {$stage eq "floorplan"} {
     }
   }
   set percent [expr {100.0 * $used / [$core dx] / [$core dy]}]
-  check [expr {abs($percent - 48.0) <= 1.0}] \
-    "utilization near 48% at the floorplan" [format "(%.1f%%)" $percent]
+  check [expr {$percent >= 47.0 && $percent <= 50.0}] \
+    "utilization 47% to 50% at the floorplan" [format "(%.1f%%)" $percent]
   set shape [expr {double([$core dx]) / [$core dy]}]
   check [expr {abs($shape - 1.3) <= 0.02}] "core 1.3:1, long edges north and south" \
     [format "(%.3f)" $shape]

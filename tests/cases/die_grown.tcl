@@ -2,6 +2,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] \
-  [expr {[$die xMax] + round(1.35 * $dbu)}] [expr {[$die yMax] + round(1.08 * $dbu)}]]
+set grown [odb::Rect]
+$grown init [$die xMin] [$die yMin] \
+  [expr {int([$die xMax] + round(1.35 * $dbu))}] [expr {int([$die yMax] + round(1.08 * $dbu))}]
+$block setDieArea $grown
 puts "grew the die to [expr {[[$block getDieArea] dx] / double($dbu)}] x [expr {[[$block getDieArea] dy] / double($dbu)}] um"
