@@ -52,8 +52,8 @@ check [expr {$have_die eq $want_die && $have_core eq $want_core}] \
 
 # Utilization at the floorplan
 # Cells and macros over the core, before taps, scan and repair. The core
-# is frozen, so a larger synthesis fills it further: 50% is the most the
-# placement stages were shown to route from.
+# is frozen, so a larger synthesis fills it further. The 50% bound leaves
+# a little room over release 1.6's 49.4%.
 if {$stage eq "floorplan"} {
   set used 0.0
   foreach inst [$block getInsts] {
