@@ -352,20 +352,29 @@ scan_link_lengths "chains by clock leaf" $new_chains
 note "$links links: $same_leaf inside one leaf, $later_launch from a leaf arriving no earlier, [expr {$links - $same_leaf - $later_launch}] from an earlier leaf"
 
 # Remove the buffers left without a load
+# The resizer removes them, since it has run in this session and keeps
+# their pins; an odb delete left it pointing at freed pins (ORD-2018).
 set removed 0
 set found 1
 while {$found} {
-  set found 0
+  set names {}
   foreach inst [$block getInsts] {
     if {![scan_is_buffer $inst]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} continue
     if {![dict exists $pins_before [$net getName]] || [llength [dict get $pins_before [$net getName]]] < 2} continue
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-    set found 1
+    lappend names [$inst getName]
+  }
+  set found [llength $names]
+  if {$found} {
+    remove_buffers {*}[get_cells $names]
+    foreach name $names {
+      if {[$block findInst $name] ne "NULL"} {
+        error "buffer $name without a load was not removed"
+      }
+    }
+    incr removed $found
   }
 }
 note "$removed buffers left without a load removed"
