@@ -368,6 +368,7 @@ while {$found} {
   }
   set found [llength $names]
   if {$found} {
+    estimate_parasitics -placement
     remove_buffers {*}[get_cells $names]
     foreach name $names {
       if {[$block findInst $name] ne "NULL"} {
