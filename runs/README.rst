@@ -243,7 +243,7 @@ beside this file give the reports and what each run decided.
      - 0 (sign-off drc)
      - 12,844 (91,063 cells), 57.9% utilization, die 201.744 x 156.060 um
    * - r35_relayout
-     - release 1.6 again from the floorplan, with the frozen core and receive strip, ``make build/flow/6_final.gds`` at ``544b5a7``: in progress
+     - release 1.6 again from the floorplan, with the frozen core and receive strip, ``make build/flow/6_final.gds THREADS=14`` at ``544b5a7``, from ``4_cts`` at ``556fddf``: in progress
      - not yet
      - not yet
      - not yet

@@ -31,6 +31,26 @@ Run r35 is to be repeated at ``THREADS=14``.
                 feedthrough pins from x 64.40 um at a 0.096 um pitch
                 FIFO column 10.4 um, bank channel 14.8 um, pairs 14.3 um apart, SRAM column at 167.4 um
 
+The clock tree stage stopped twice. The scan order left two buffers
+without a load, where run r34's had left none, and the odb delete of
+them left the resizer, which had run earlier in the session, with freed
+pins (``ORD-2018`` in ``repair_design``, at 04:48; the stop went unseen
+for an hour). The resizer's ``remove_buffers`` then stopped on the
+rewired chains' stale parasitics (``EST-0104``). With the parasitics
+estimated first it removed both (``14bb162``, ``556fddf``), and the run
+went on from ``4_cts`` at 06:04:
+
+.. code-block:: text
+
+   3_dpl     cells 78,349, area 11,444 um2, SLVT 21.3%, utilization 54.0%
+   3_ports   1083 output ports with their driver more than 10 um away; 1083 last buffers and 1024 repeaters,
+             the furthest 17.3 um from its pin (tx_out_data[860])
+   4_cts     13802 links: 13262 inside one leaf, 171 from a leaf arriving no earlier, 369 from an earlier leaf
+             2 buffers left without a load removed
+             core_clk setup +12.8 ps, hold +11.4 ps (FF); path delay +26.6 ps
+             cells 87,813, area 12,517 um2, SLVT 19.1%, utilization 57.6%
+   4_spares  52 clusters: 870 spare cells with their tie cells; every register within 23.7 um of a cluster
+
 The transmit pins start at x = 64.380 um, where release 1.2's record
 puts them (64.4 um), and the receive pins depend only on the core
 height, so the pins should be release 1.1's. Release 1.1's LEF is not on

@@ -148,9 +148,11 @@ Open:
   and `core_stop_join` pass on release 1.6's synthesis netlist and on run
   r34's final netlist. The floorplan stage now takes the frozen core and
   receive strip, and the floorplan check requires them (`make
-  outline-check-fails`). Run r35 lays the block out again from the
-  floorplan at `544b5a7` and had not finished when this README was
-  written (`runs/r35_relayout.rst`). Until release 1.6 is signed off,
+  outline-check-fails`), with a fill of 47% to 50% at the floorplan
+  (49.4% for release 1.6). Run r35 lays the block out again from the
+  floorplan at `544b5a7` with `THREADS=14`, from the clock tree stage at
+  `556fddf` after a fix to the scan order's buffer removal, and had not
+  finished when this README was written (`runs/r35_relayout.rst`). Until release 1.6 is signed off,
   the targets table above is release 1.5's.
 - Run r34's slew stage left one scan-enable net (`net9950`) at 285.5 ps
   at FF, under the libraries' 320 ps but over the slew stage's own 280 ps
@@ -210,7 +212,8 @@ CI (`.ci/run`) runs this command. It runs the bench, coverage and mutants
 lock,design,bench,coverage,mutants`), synthesis and the flow through
 detailed placement with its checks, and `signoff run --early` on the
 placed database. It runs the floorplan check with its failing cases (a
-rotated bank, a flop outside its fence, a moved tap cell, a die grown past the frozen outline), the
+rotated bank, a flop outside its fence, a moved tap cell, a die grown past the frozen outline, a floorplan
+filled past 50%), the
 four-state simulation with its failing case, and shows the Liberty edge
 reader and the hold census reader rejecting bad inputs. It runs the FIFO
 reset bench and a short `make sync-jitter` of every bench test with
