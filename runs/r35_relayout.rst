@@ -50,6 +50,20 @@ went on from ``4_cts`` at 06:04:
              core_clk setup +12.8 ps, hold +11.4 ps (FF); path delay +26.6 ps
              cells 87,813, area 12,517 um2, SLVT 19.1%, utilization 57.6%
    4_spares  52 clusters: 870 spare cells with their tie cells; every register within 23.7 um of a cluster
+   5_grt     overflow 0; core_clk setup -8.5 ps at 1 endpoint, hold +14.4 ps (FF)
+             path delay -49.3 ps at 339 endpoints (the flow's own bound on the test inputs)
+             cells 89,008, area 12,671 um2, SLVT 18.9%, utilization 58.2%
+   5_drt     detailed routing left 0 markers (about 06:37 to 07:11 at 14 threads; run r34 took 68 min at 8)
+
+``runs/r35_routed_5_drt.png`` is the database after detailed routing.
+The one core_clk miss at global routing is left to the closing rounds,
+which in run r34 turned +13.3 ps at global routing into +26.2 ps.
+
+The first closing round, ``6_eco``, started at 07:13. The closing rounds,
+the slew stage, the final stage and both sign-off runs had not run when
+the session had to stop, so nothing of run r35 has been signed off. The
+stamps are content hashes, so ``make signoff SIGNOFF_FLAGS=--record
+RUN=r35 THREADS=14`` in the same folder resumes from ``5_drt``.
 
 The transmit pins start at x = 64.380 um, where release 1.2's record
 puts them (64.4 um), and the receive pins depend only on the core

@@ -151,8 +151,11 @@ Open:
   outline-check-fails`), with a fill of 47% to 50% at the floorplan
   (49.4% for release 1.6). Run r35 lays the block out again from the
   floorplan at `544b5a7` with `THREADS=14`, from the clock tree stage at
-  `556fddf` after a fix to the scan order's buffer removal, and had not
-  finished when this README was written (`runs/r35_relayout.rst`). Until release 1.6 is signed off,
+  `556fddf` after a fix to the scan order's buffer removal. It reached
+  detailed routing with 0 markers inside the frozen outline (global
+  route: overflow 0, core_clk setup -8.5 ps at one endpoint, left to the
+  closing rounds) and had started the first closing round when work
+  stopped (`runs/r35_relayout.rst`). Until release 1.6 is signed off,
   the targets table above is release 1.5's.
 - Run r34's slew stage left one scan-enable net (`net9950`) at 285.5 ps
   at FF, under the libraries' 320 ps but over the slew stage's own 280 ps
