@@ -39,7 +39,15 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set setup_margin 0
-set hold_margin 15
+# Hold repair keeps 5 ps of slack above the specification's 10 ps hold
+# uncertainty and 5% OCV. A 15 ps margin put hold cells on 3,388 scan
+# links of run r34, where the chains are dealt out by clock leaf and a
+# link inside one leaf has about 18 ps to meet against some 36 ps of data
+# path at FF (the hold cell census of run r33). The closing rounds repair
+# hold on the extracted routed wires with the same margin and route only
+# the nets that they change, so the margin covers the wires of the
+# repaired nets alone, as in release 1.5's hold repair (run r33).
+set hold_margin 5
 
 # Scan
 set scan_chains 24
