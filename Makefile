@@ -88,14 +88,17 @@ place: $(BUILD)/3_dpl.odb
 # ---------------------------------------------------------------------------
 # Clock trees, routing and the final database
 
+# The closing rounds route only the nets that they change.
+ECO_ROUTE := flow/eco_route.tcl flow/route_changed.tcl
+
 $(eval $(call flow_stage,3_ports,$(BUILD)/3_dpl.odb,$(SDC)))
 $(eval $(call flow_stage,4_cts,$(BUILD)/3_ports.odb,$(SDC) $(SHIFT_SDC) flow/shift_hold.tcl flow/band.tcl flow/scan_order.tcl))
 $(eval $(call flow_stage,4_spares,$(BUILD)/4_cts.odb,$(SDC)))
 $(eval $(call flow_stage,5_grt,$(BUILD)/4_spares.odb,$(SDC) flow/band.tcl))
 $(eval $(call flow_stage,5_drt,$(BUILD)/5_grt.odb,))
-$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl))
-$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl flow/6_eco.tcl))
-$(eval $(call flow_stage,6_slew,$(BUILD)/6_eco2.odb,flow/extract.tcl))
+$(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl $(ECO_ROUTE)))
+$(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl flow/6_eco.tcl $(ECO_ROUTE)))
+$(eval $(call flow_stage,6_slew,$(BUILD)/6_eco2.odb,flow/extract.tcl $(ECO_ROUTE)))
 $(eval $(call flow_stage,6_final,$(BUILD)/6_slew.odb,))
 
 cts: $(BUILD)/4_cts.odb

@@ -10,9 +10,13 @@
 # output slew was 12 ps. This stage reads the extracted wires at SS, TT
 # and FF, and gives each net whose slew at a load pin is over
 # slew_threshold at any corner a second buffer for the loads furthest from
-# its driver, placed among them, and routes the block again.
+# its driver, placed among them, and routes the changed nets. A split can
+# leave a net over the threshold, so the stage looks again on the new
+# wires, in a session of its own, and splits again, for at most four
+# rounds; a net still over the threshold after the fourth stops the stage.
 
 source flow/fea.tcl
+source flow/eco_route.tcl
 
 # 12.5% under the libraries' limit of 0.32 ns (ps, as the libraries state it)
 set slew_limit 320.0
@@ -20,8 +24,12 @@ set slew_threshold 280.0
 set split_cell BUFx16f_ASAP7_75t_L
 set corners {slow SS typ TT fast FF}
 
+# Round N reads round N-1's routed database, round 1 the ECO's.
+set round [expr {[info exists ::env(SLEW_ROUND)] ? $::env(SLEW_ROUND) : 1}]
+set max_rounds 4
+set from [expr {$round == 1 ? "6_eco2" : "6_slew_[expr {$round - 1}]_routed"}]
 read_libraries $corners
-read_db $build/6_eco2.odb
+read_db $build/$from.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -76,7 +84,7 @@ proc count_electrical {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-read_extracted 6_eco2
+read_extracted $from
 set before_electrical [count_electrical]
 set nets [slow_nets $slew_threshold]
 note "on the routed wires: $before_electrical pins over their slew or capacitance limit, [llength $nets] nets over $slew_threshold ps at a load pin at SS, TT or FF"
@@ -96,6 +104,7 @@ proc region_at {x y} {
 # Split each listed net, place the new buffers and route the changed nets.
 proc split_nets {nets} {
   global block dbu split_cell build signal_layers clock_layers
+  set ::before_split [eco_snapshot]
   global_route -start_incremental
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -141,7 +150,7 @@ proc split_nets {nets} {
     # insert_buffer appends a number to the names that it is given.
     set made [insert_buffer -buffer_cell $split_cell -net [get_nets [$net getName]] -load_pins $pins \
       -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
-      -buffer_name slew_split_ -net_name slew_split_net_]
+      -buffer_name slew_split_${::round}_ -net_name slew_split_net_${::round}_]
     set name [get_full_name $made]
     set buffer [$block findInst $name]
     if {$buffer eq "NULL"} {
@@ -165,48 +174,37 @@ proc split_nets {nets} {
       $inst setPlacementStatus PLACED
     }
   }
+  lassign [eco_unroute_changed $::before_split] changed changed_nets
   global_route -end_incremental
   connect_supplies
-
-  # Route the whole block again on the global route's guides
-  # With only the changed nets unrouted, detailed routing of r23's database
-  # stopped 10 minutes in with DRT-1231 (no access point) at the scan
-  # enable pin of an untouched flop, u_quad_a/g_lane[2].u_rev/previous[43],
-  # the same pin at which the ECO's partial routes of runs r20 and r21
-  # stopped. So every signal wire is taken off, as the ECO does.
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  note "$unrouted nets unrouted, routing the whole block on its guides"
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $build/reports/6_slew_drc.rpt -drc_report_iter_step 5 -verbose 1
-  set markers 0
-  if {[file exists $build/reports/6_slew_drc.rpt]} {
-    set file [open $build/reports/6_slew_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
-  note "$split nets split; detailed routing left $markers markers"
-  connect_supplies
-  save_stage 6_slew
+  note "round $::round: $split nets split; $changed cells new or moved, $changed_nets nets lost their wires"
+  save_stage 6_slew_$::round
+  eco_route 6_slew_$::round
 }
 
 if {[llength $nets] == 0} {
-  note "nothing to repair, the database passes unchanged"
-  save_stage 6_slew
+  note "round $round: no net over $slew_threshold ps at a load pin; the stage's database is $from"
+  if {$round == 1} {
+    save_stage 6_slew
+  } else {
+    file copy -force $build/$from.odb $build/6_slew.odb
+  }
+  note "after the repair: [count_electrical] pins over their slew or capacitance limit, 0 nets over $slew_threshold ps at a load pin"
+} elseif {$round > $max_rounds} {
+  foreach entry $nets {
+    lassign $entry net worst
+    note [format "  %s: %.1f ps" [$net getName] $worst]
+  }
+  error "[llength $nets] nets still over $slew_threshold ps after $max_rounds rounds of splits"
 } else {
   split_nets $nets
-}
-
-# Judge the new wires
-read_extracted 6_slew
-set nets [slow_nets $slew_threshold]
-note "after the repair: [count_electrical] pins over their slew or capacitance limit, [llength $nets] nets over $slew_threshold ps at a load pin"
-foreach entry $nets {
-  lassign $entry net worst
-  note [format "  %s: %.1f ps" [$net getName] $worst]
+  # Look again on the new wires in a session of its own
+  set next [expr {$round + 1}]
+  exec env BUILD=$build THREADS=$threads SLEW_ROUND=$next openroad -exit -no_init -threads $threads \
+    -log $build/logs/6_slew_round_$next.log flow/6_slew.tcl >@ stdout 2>@ stderr
+  set file [open $build/logs/6_slew_round_$next.log]
+  foreach line [regexp -all -inline -line {^\[stage\] .*$} [read $file]] {
+    puts $line
+  }
+  close $file
 }
