@@ -139,7 +139,9 @@ if {$report_only} {
 
   source flow/report.tcl
   report_stage $eco_to
-  return
+  # The report session ends here. A return would fail where this file is
+  # the session's own script (6_eco), not a sourced one (6_eco2).
+  exit
 }
 
 
