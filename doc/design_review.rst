@@ -410,10 +410,11 @@ chain tails never reconnect a do-not-touch cell.
        clock tree stage padded 2,487 scan links (2,217 inside one leaf),
        where release 1.5's repair at 5 ps on routed wires left 35.
      - minor
-     - None in release 1.6. The margin covers the placement estimate's
-       error, which the 5 ps of release 1.5 did not have to. The count is
-       recorded for a later step.
-     - run r34, ``make hold-census``
+     - The flow's hold repair keeps 5 ps, and the closing rounds repair
+       hold on the extracted routed wires and route only the nets that
+       they change, so the margin covers only the repaired nets' own
+       wires.
+     - runs r34 and r36, ``make hold-census``
    * - Z3
      - ``make signoff`` ran the floorplan and scan rules only on the
        placed database, before the chains are dealt out again, the spares

@@ -243,13 +243,21 @@ beside this file give the reports and what each run decided.
      - 0 (sign-off drc)
      - 12,844 (91,063 cells), 57.9% utilization, die 201.744 x 156.060 um
    * - r35_relayout
-     - release 1.6 again from the floorplan, with the frozen core and receive strip, ``make build/flow/6_final.gds THREADS=14`` at ``544b5a7``, from ``4_cts`` at ``556fddf``: detailed route with 0 markers, first closing round started; not signed off
+     - release 1.6 again from the floorplan, with the frozen core and receive strip, ``make build/flow/6_final.gds THREADS=14`` at ``544b5a7``, from ``4_cts`` at ``556fddf``: detailed route with 0 markers, first closing round started; not signed off, and its build folder did not survive into the next session; superseded by r36
      - -8.5 (core_clk, SS, global route, 1 endpoint)
      - -8.5
      - +14.4 (core_clk, FF, global route)
      - 0
      - 0 router markers
      - 12,671 (89,008 cells) at global route, 58.2% utilization, die 200.394 x 154.980 um
+   * - r36_release16
+     - release 1.6 from synthesis with hold repair at 5 ps, closing rounds that route only their changes, slew rounds and the tie stage, ``THREADS=12``; recorded sign-off at ``d7bd982``: SIGNOFF PASS fea_dead_lane, 27 passed; release run at ``1f652f7``
+     - +13.5 (core_clk, func, SS, sign-off)
+     - 0
+     - +1.7 (func and shift, FF, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 12,450 (86,798 cells), 57.4% utilization, die 200.394 x 154.980 um
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
