@@ -236,3 +236,31 @@ notes ask for one shift period between a change and the next clock edge.
 
 Hold at FF is +1.7 ps at the feedthrough rank's inputs, where the flow's
 own timing read +4.6 ps; release 1.5 had +5.3 ps.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release RUN=r36 THREADS=12
+SIGNOFF_CORES=8`` at ``1f652f7`` (which adds the recorded figures to
+``runs/signoff.csv``), on the same database, from 20:27 to 21:06, with
+the views folder removed first so that the own views check built the
+views again from the final database:
+
+.. code-block:: text
+
+   SIGNOFF PASS fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` ended with status 0. Every own script passed: the
+floorplan check, scan shift, clock report, capture skew, layout report,
+views and views check (each corner's model within 0.12 ps of the flat
+block; LEF size, pins, supplies and obstructions equal to the database),
+the output edges in the models, own IR, output edges, settle and the
+scan DEF, and the hold cell census printed the table above again. The
+capture table ``doc/capture_table.rst`` is the one this run wrote. The
+lock item is not applicable in both runs, as the run's checkout had no
+lock beside it; ``signoff lock`` in the project gave ``LOCK PASS``.
+
+CI (``make ci THREADS=3`` on a clean clone with an empty ``HOME``, as
+``.ci/run`` calls it) passed at ``3eddcad`` and at ``1f652f7``, the
+release run's commit. The commits after it change documents and run
+records only.

@@ -12,26 +12,20 @@ streamed east. A trigger output flags codewords over a threshold, the
 pattern generator's 1,025-bit transmit bus passes through one rank of
 flops, and a 100 MHz register ring carries configuration and readout.
 
-![routed layout](runs/r33_routed.png)
+![routed layout](runs/r36_routed.png)
 
-Release 1.5's database (run r33). The receive strip with the eight lane
+Release 1.6's database (run r36). The receive strip with the eight lane
 capture regions is on the west edge, the feedthrough rank in its band
 along the north edge, the histogram banks north and south, and the trace
 and codeword SRAMs in the east column.
 
 ## Releases
 
-**Release 1.5** is the current signed-off release: `SIGNOFF PASS
-fea_hold_recovery: 30 passed` in run r33, a `make signoff
-SIGNOFF_FLAGS=--release` at `d10de41`, which built every release's
-database from release 1.1 through the ECO chain (ports, spares, metal
-slew, flush edge, hold recovery) and gave SIGNOFF PASS for each, with
-every own script passing (`runs/r33_hold_recovery.rst`). That chain and
-its scripts (`eco/*.mk` and the step scripts under `eco/`) run at commit
-`7711c38`. They are kept in the tree, outside the build and CI.
-
-**Release 1.6** is being laid out (run r35). It has two fixes in the RTL,
-so it is a new layout from synthesis rather than an ECO:
+**Release 1.6** is the current signed-off release: `SIGNOFF PASS
+fea_dead_lane: 28 passed` in run r36's release run, `make signoff
+SIGNOFF_FLAGS=--release RUN=r36` at `1f652f7`, with every own script
+passing (`runs/r36_release16.rst`). It is a new layout from synthesis of
+`rtl/`, which holds release 1.4's flush edge and two fixes:
 - A lane held at zero no longer locks. The all-zero state is the lock-up
   state of both generators, and no word checked from it counts towards
   lock (*Interface of the FEA block*, "PRBS checking").
@@ -40,40 +34,55 @@ so it is a new layout from synthesis rather than an ECO:
   first word written after a loss carries a mark, and the tally starts a
   new run there.
 
-Both were errors of releases 1.1 to 1.5 (release notes, "Errata").
-`rtl/` now holds release 1.4's flush edge and both fixes, and the flow
-does in its own stages what the ECOs did on routed databases: a last
-buffer at each far output pin (`flow/3_ports.tcl`), the scan chains
-dealt out by clock leaf before hold repair (`flow/scan_order.tcl`), and
-the spare clusters before global routing (`flow/4_spares.tcl`). Its
-sign-off configuration is `signoff/fea_dead_lane.toml`. Release 1.6 is
-not signed off: see "Open" below for where runs r34 and r35 stand.
+Both were errors of releases 1.1 to 1.5 (release notes, "Errata"). The
+flow does in its own stages what the ECOs of releases 1.2 to 1.5 did on
+routed databases: a last buffer at each far output pin
+(`flow/3_ports.tcl`), the scan chains dealt out by clock leaf before hold
+repair (`flow/scan_order.tcl`), the spare clusters before global routing
+(`flow/4_spares.tcl`), and hold repair at 5 ps. Its closing rounds route
+only the nets that they change, the slew stage looks again after each
+split, and a tie stage lets one tie cell serve up to four near loads.
+The die, core and pins are the frozen outline. The sign-off
+configuration is `signoff/fea_dead_lane.toml`, with goals that keep
+release 1.5's cells, cell area and power apart from what the two fixes
+add (1,894 cells and 174.1 um2, the difference of the two RTLs'
+syntheses with the same settings).
 
-The figures below are release 1.5's and come from run r33: its recorded run at
-`78e9b87` and its release run at `d10de41`, which agree. The FIFO
-proof's figures come from run r31 at `d2ee299`, and the dropped-record
-check's from run r32. Power, IR drop and paths through the SRAMs rest on
-typical-only SRAM views and are estimates.
+**Release 1.5** (run r33, `signoff/fea_hold_recovery.toml`) and the
+releases before it are ECOs on release 1.1's layout. That chain and its
+scripts (`eco/*.mk` and the step scripts under `eco/`) run at commit
+`7711c38`. They are kept in the tree, outside the build and CI.
 
-| Target | Limit | Result | Run |
+The figures below are release 1.6's and come from run r36: its recorded
+run at `d7bd982` and its release run at `1f652f7`, on the same
+database. Release 1.5's figures (run r33) stand beside them where release
+1.6 is bound to keep them. The FIFO proof's figures come from run r34,
+and the dropped-record check's from run r32. Power, IR drop and paths
+through the SRAMs rest on typical-only SRAM views and are estimates.
+
+| Target | Limit | Release 1.6 (run r36) | Release 1.5 (run r33) |
 |---|---|---|---|
-| Sign-off of release 1.5, `signoff/fea_hold_recovery.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_hold_recovery: 30 passed** (release run, lock judged, every earlier release passing in it) | r33 |
-| Codewords tallied at line rate | 100% | 100% | r33 (bench) |
-| Trigger latency from a codeword's last bit at the pins | 24 ns | 14.5 ns | r33 (bench) |
-| Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +6.3 ps (core_clk, SS), hold +5.3 ps (rxclk_b, FF) | r33 |
-| core_clk skew and insertion over every sink, SS | 80 ps, 350 ps | 56.3 ps, 275.0 to 331.3 ps | r33, clock report |
-| rxclk_a and rxclk_b skew and insertion, SS | 80 ps, 350 ps | 28.8 ps and 199.0 ps (A), 36.6 ps and 199.6 ps (B) | r33, clock report |
-| Per-lane capture skew, SS and FF | 50 ps | 24.7 to 32.2 ps at SS, 16.2 to 21.4 ps at FF (`doc/capture_table_hold_recovery.rst`) | r33, capture skew |
-| SLVT share | 32% | 20.5% | r33, layout report |
-| Static IR drop per rail | 2% (14 mV) | VDD 0.66% (4.61 mV) at 90.02 mW (sign-off); own grid analysis 1.25% and 1.43% at 151.0 mW | r33 |
-| Output port edges into 10 fF, SS/TT/FF | 100 ps | worst 76.1 ps (`rec_data[105]`) | r33 |
-| Hold cells on scan links (release 1.5) | at most half of release 1.4's 6,738 | 35; 5,155 hold cells in all, from 11,275 | r33, `make hold-recovery-census` |
-| Sign-off power at the workload (release 1.5) | under release 1.4's 90.264 mW | 90.020 mW | r33 |
-| Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | exact, as the interface gives it | 752 of 752 runs pass on release 1.4's RTL, which release 1.5 keeps | r29 |
-| Formal proof of the flag FIFO, every synchronizer free to resolve one edge late (`make fifo-proof`) | all eight properties proved | 8 of 8 by k-induction over 32 steps in 102 s, and all five covered cases reached, at `d2ee299` | r31 |
-| Records dropped at a close after a FIFO overflow (`make trace-drop`) | exact, as the interface gives it | `test=core_stop` 200 of 200 seeds on both RTLs, 5 drops counted; an uncounted drop rejected | r32 |
-| Hand-off views | built and checked | models within 0.12 ps of the flat block; LEF equal to release 1.1's; scan DEF of the chains | r33, views check |
-| Cells | about 50,000 | 85,457 placed and routed (open, see below) | r33, layout report |
+| Sign-off, `signoff/fea_dead_lane.toml` | SIGNOFF PASS | **SIGNOFF PASS fea_dead_lane: 28 passed** (release run at `1f652f7`; recorded run at `d7bd982`: 27 passed; the lock is not applicable in either, since the checkout had no lock beside it, and `signoff lock` in the project gave LOCK PASS) | SIGNOFF PASS fea_hold_recovery: 30 passed |
+| Codewords tallied at line rate | 100% | 100% | 100% |
+| Trigger latency from a codeword's last bit at the pins | 24 ns | 14.5 ns | 14.5 ns |
+| Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV | 0 | setup +13.5 ps (core_clk, SS), hold +1.7 ps (feedthrough inputs, FF) | +6.3 ps, +5.3 ps |
+| core_clk skew and insertion over every sink, SS | 80 ps, 350 ps | 68.0 ps, 253.6 to 321.6 ps | 56.3 ps, 275.0 to 331.3 ps |
+| rxclk_a and rxclk_b skew and insertion, SS | 80 ps, 350 ps | 32.6 ps and 194.3 ps (A), 34.1 ps and 204.4 ps (B) | 28.8 ps and 199.0 ps (A), 36.6 ps and 199.6 ps (B) |
+| Per-lane capture skew, SS and FF | 50 ps | 27.4 to 44.0 ps at SS, 17.4 to 24.0 ps at FF (`doc/capture_table.rst`) | 24.7 to 32.2 ps, 16.2 to 21.4 ps |
+| SLVT share | 32% | 19.6% | 20.5% |
+| Static IR drop per rail | 2% (14 mV) | 0.60% (4.20 mV) at 89.56 mW (sign-off); own grid analysis 0.69% and 1.03% at 113.0 mW | 0.66% at 90.02 mW |
+| Output port edges into 10 fF, SS/TT/FF | 100 ps | 0 ports over 100 ps | worst 76.1 ps |
+| Placed cells | release 1.5's plus the fixes' 1,894 (goal 87,351) | 86,798 | 85,457 |
+| Cell area | release 1.5's plus the fixes' 174.1 um2 (goal 12,546 um2) | 12,449.6 um2 | 12,372 um2 |
+| Sign-off power at the workload | release 1.5's (goal 90.02 mW) | 89.56 mW | 90.020 mW |
+| Hold cells on scan links | at most 3,369 | 41; 4,210 hold cells in all | 35; 5,155 in all |
+| Cell pins over the slew stage's 280 ps, SS/TT/FF | 0 | 0 | 0 |
+| Test inputs' settle time at SS (the flow's own 1 ns bound) | release 1.5's 1,021.6 ps | **1,030.8 ps, missed** (see Open) | 1,021.6 ps |
+| Flush edge of a quad reset with either synchronizer a cycle late (`make sync-jitter`) | exact, as the interface gives it | 792 of 792 runs pass on `rtl/` (run r34) | 752 of 752 |
+| Formal proof of the flag FIFO (`make fifo-proof`) | all properties proved | both k-induction tasks pass on `rtl/`, the stopped-clock task in 8 min 2 s on 4 cores (run r34) | 8 of 8 in 102 s (run r31) |
+| Records dropped at a close after a FIFO overflow (`make trace-drop`) | exact, as the interface gives it | `test=core_stop` 200 of 200 seeds, 5 drops counted (run r32; in CI since) | same |
+| Hand-off views | built and checked | models within 0.12 ps of the flat block at SS, TT and FF; LEF size, pins and supplies equal to the database; scan DEF of the chains | models within 0.12 ps of the flat block |
+| Cells | about 50,000 | 86,798 placed and routed (open, see below) | 85,457 |
 
 ## What is closed and open
 
@@ -82,36 +91,43 @@ Closed:
   notes, in `doc/`.
 - Reference model, RTL and top-level testbench (twelve runs, the most
   that sign-off takes; the `lock` run goes on with `test=dead_lane` and
-  the `core_stop` run with `test=core_stop_join`). The bench
-  passed on release 1.5's RTL and, through sign-off's gate-level
-  simulation, on both of its netlists. Coverage and mutants run in CI.
+  the `core_stop` run with `test=core_stop_join`). The bench passed on
+  `rtl/` and, through sign-off's gate-level simulation (24 of 24), on
+  release 1.6's synthesis and final netlists (run r36). Coverage and
+  mutants run in CI.
 - RTL of release 1.6: `rtl/` holds release 1.4's flush edge and the two
   fixes. `test=dead_lane` and `test=core_stop_join` fail on release 1.5's
   RTL and pass on `rtl/` (run r34), and `make defect-tests-fails` shows
   them failing again with each defect put back. `make sync-jitter` passes
   792 of 792 runs on `rtl/` (run r34).
-- Scan with 24 chains, each in one domain and on one edge, shifted clean on
-  the final netlist (`make scan-shift`).
+- Release 1.6, a new layout from synthesis (run r36): SIGNOFF PASS in its
+  recorded run and in its release run, with every own script passing in
+  the release run, inside the frozen outline. It keeps release 1.5's
+  placed cells, cell area, power, hold cells on scan links and slew
+  within the bounds in the table above; the test inputs' settle time is
+  missed (Open).
+- Scan with 24 chains, each in one domain and on one edge, dealt out by
+  clock leaf, shifted clean on the final netlist (`make scan-shift`),
+  with a scan DEF of the chains in the views (`make scan-def`).
 - Sign-off of releases 1.1 to 1.5, each with SIGNOFF PASS in a release
-  run. Release 1.5's release run (r33) is one `make signoff` in run r29's
-  build folder, which passed every release on the way.
-- Hold cell recovery (release 1.5, run r33). The census of release 1.4's
-  11,275 hold cells by the path each pads, with the parts of each hold
-  requirement, is in the run record; the scan chains are ordered by clock
-  leaf, 6,156 hold cells are removed, and the repair on the step's own
-  extraction keeps 5 ps where the flow kept 15 ps, since the two
-  extractions agree at every register endpoint.
+  run (release 1.5: run r33, in run r29's build folder).
+- Hold cells. The flow's hold repair keeps 5 ps above the specification's
+  uncertainty and OCV, and its closing rounds repair hold on the
+  extracted routed wires and route only the nets that they change.
+  Release 1.6 has 41 hold cells on scan links and 4,210 in all (release
+  1.4: 6,738 and 11,275; release 1.5: 35 and 5,155).
 - Slew. Every cell pin is within the slew stage's 280 ps at SS, TT and FF
   since release 1.3, and every output port switches within 100 ps into
-  10 fF since release 1.2.
-- The project's own layout scripts pass on every database of releases
-  1.1 to 1.5 (run r33).
+  10 fF since release 1.2. The slew stage now looks again after each
+  split (one net split in run r36).
+- The project's own layout scripts pass on release 1.6's database (run
+  r36's release run) and on every database of releases 1.1 to 1.5 (run
+  r33).
 - Hand-off views (GDS, netlist, LEF, SPEF, Liberty models at SS, TT and FF,
-  SDC for both modes), built and checked by `make views-check`. The LEF is
-  unchanged since release 1.1. Release 1.5's views add a scan DEF of its
-  chains (`make hold-recovery-chains`).
-- Spare cells for metal-only fixes (release 1.5: 52 clusters), described
-  in the integration notes ("Spare cells").
+  SDC for both modes, scan DEF), built and checked by `make views-check`.
+  The die, core and pins are the frozen outline.
+- Spare cells for metal-only fixes (release 1.6: 52 clusters, 870 cells),
+  described in the integration notes ("Spare cells").
 - Synchronizer resolution: `make sync-jitter` runs every test of the bench
   with synchronizers that resolve a cycle late at random, and sweeps the
   flush edge over offsets, phases and seeds. It fails on release 1.3's RTL
@@ -139,33 +155,21 @@ Closed:
   erratum of releases 1.1 to 1.4 in the release notes.
 
 Open:
-- Release 1.6 is not signed off. Run r34 laid it out to GDS, and its
-  recorded sign-off (at `f1c7591`) ended `SIGNOFF FAIL fea_dead_lane:
-  27 passed; failed: goals`: the die was 201.744 x 156.060 um (31,484
-  um2) against the frozen 31,058 um2, because the floorplan stage sized
-  the core from release 1.6's larger synthesis (review row Z5). Every
-  other check passed, gate-level simulation among them, so `dead_lane`
-  and `core_stop_join` pass on release 1.6's synthesis netlist and on run
-  r34's final netlist. The floorplan stage now takes the frozen core and
-  receive strip, and the floorplan check requires them (`make
-  outline-check-fails`), with a fill of 47% to 50% at the floorplan
-  (49.4% for release 1.6). Run r35 lays the block out again from the
-  floorplan at `544b5a7` with `THREADS=14`, from the clock tree stage at
-  `556fddf` after a fix to the scan order's buffer removal. It reached
-  detailed routing with 0 markers inside the frozen outline (global
-  route: overflow 0, core_clk setup -8.5 ps at one endpoint, left to the
-  closing rounds) and had started the first closing round when work
-  stopped (`runs/r35_relayout.rst`). Until release 1.6 is signed off,
-  the targets table above is release 1.5's.
-- Run r34's slew stage left one scan-enable net (`net9950`) at 285.5 ps
-  at FF, under the libraries' 320 ps but over the slew stage's own 280 ps
-  threshold, which releases 1.3 to 1.5 met everywhere. The stage splits
-  each slow net once and does not check again.
-- In release 1.6 the flow's 15 ps hold margin follows the leaf order
-  directly, so the clock tree stage padded about 2,487 scan links where
-  release 1.5's repair at 5 ps on routed wires left 35 (review row Z2).
-  On run r34's final database `make hold-census` counted 3,388 hold cells
-  on scan links among 7,910 in all.
+- The test inputs settle 1,030.8 ps after a change at SS in release 1.6
+  (run r36), 9.2 ps later than release 1.5's 1,021.6 ps, and the flow's
+  own 1 ns bound on them is missed at 1,366 endpoints by up to 101.1 ps.
+  The scan-enable distribution is a chain of up to about 20 buffers that
+  the placement stages' design repair built from the single `scan_en`
+  port, and no timing repair of the flow shortens it; the first closing
+  round's design repair lengthened it. One attempt was made (the closing
+  rounds keep the 1 ns bound). No sign-off mode times the test inputs,
+  and the integration notes ask for one shift period between a change
+  and the next clock edge.
+- Hold at FF is +1.7 ps in release 1.6 (at the feedthrough rank's inputs,
+  `tx_in_data[385]`), where the flow's own timing read +4.6 ps. It meets
+  sign-off's bar, which already holds the 10 ps uncertainty and 5% OCV,
+  but the flow's timing of those input paths is 2.9 ps optimistic against
+  sign-off's, which was not looked into.
 - Release 1.5's frozen check with the exception narrowed to the hold
   repair's cells (hold followed by a digit) has not been run. Release
   1.5's database comes only from the ECO chain of `7711c38`, about seven
@@ -179,30 +183,22 @@ Open:
   while RING_STATUS shows it loaded. This was found by working the ring
   reset through the RTL and shown in a simulation outside the bench. The
   interface and the release notes state it; the design is unchanged.
-- Hold cells on functional paths. Release 1.5 keeps 1,440 hold cells on
-  functional paths through logic, 578 more than release 1.4 because the
-  cells that a scan link shared with functional loads stayed. Only 317 of
-  them guard a path that would miss sign-off's bar; the rest were put in
-  by the flow's 15 ps margin and could go in a later recovery step.
+- Hold cells on functional paths. Release 1.6 keeps 1,023 hold cells on
+  functional paths through logic; 266 of them guard a path that would
+  miss sign-off's bar without them (hold cell census, run r36).
 - The own grid analysis (`make ir`) propagates activity without vectors
-  and leaves `scan_en` free, so its power follows the scan paths: it read
-  151.0 mW on release 1.5 against 115.0 mW on release 1.4 (1.43% drop on
-  VSS, within 2%), while sign-off's power at the workload fell from
-  90.264 to 90.020 mW. The script was left as it is.
-- DRT-1231. A detailed route that keeps the wires can stop at a scan flop's
-  SE pin that the ECO never touched. The cause inside the router is not
-  known, so the ECO steps route in sessions of their own and retry with
-  that pin's net unrouted too. Neither release 1.4's step nor release
-  1.5's two routes met it.
-- The flow's own 1 ns bound on the test inputs, which no sign-off mode
-  times, is missed by about 91 ps (release 1.5: -90.9 ps at 675
-  endpoints, run r33). The test inputs settle 1,021.6 ps after a change at
-  SS in release 1.5, and the integration notes ask for one shift period
-  between a change and the next clock edge.
-- The cell count (88,601 routed in release 1.1, 91,551 with the spare
-  cells in release 1.4, 85,457 in release 1.5) is 71% over the planned
-  50,000, with `NUM_ORDERINGS` at the lower
-  end of its range (`runs/r05_orderings.rst`).
+  and leaves `scan_en` free, so its power follows the scan paths (113.0
+  mW on release 1.6 against sign-off's 89.56 mW at the workload). The
+  script was left as it is.
+- DRT-1231. A detailed route that keeps the wires can stop at a scan
+  flop's SE pin that the change never touched. The cause inside the
+  router is not known. The closing rounds, the slew stage and the tie
+  stage route in sessions of their own and retry with that pin's net
+  unrouted too; run r36's first closing round needed three routes (three
+  scan-enable nets).
+- The cell count (86,798 placed and routed in release 1.6) is 74% over
+  the planned 50,000, with `NUM_ORDERINGS` at the lower end of its range
+  (`runs/r05_orderings.rst`).
 - Mutants 17 and 104 survive. The reason no pin tells them apart is given
   in `runs/r16_mutants.rst`.
 
