@@ -8,13 +8,20 @@ other port is on the east edge, towards the chip core. What the ports and
 registers do is specified in *Interface of the FEA block*, and the sizes and
 margins quoted here are derived in the *FEA design specification*.
 
-These notes describe release 1.5, the current signed-off release. Its
-databases, views and the ``make`` targets named below for releases 1.2
-to 1.5 are built at commit ``7711c38``. Release 1.6, being laid out in
-run r35 inside the same frozen outline and with the same pins, has two functional fixes
-(release notes, "Errata"). Release 1.5 keeps both errors: a lane held at zero can read
-locked, and a pair joined across a flag FIFO loss of a multiple of 17
-words is tallied.
+These notes describe release 1.6, the layout from synthesis of the RTL
+with the dead-lane lock rule and the flag FIFO loss mark. Its database
+and views are run r36's, built by the flow at commit ``d7bd982`` into
+``build/flow``, and every figure below that the layout gives is run
+r36's unless another run is named. Release 1.6 has the ports and
+outline of releases 1.1 to 1.5. The views check of run r36 found its
+LEF's size to be the die and all 2,895 signal pins on the database's
+layer and edge; the LEF was not compared with release 1.1's, so use
+release 1.6's LEF. "Sign-off status" gives its verdict.
+Releases 1.1 to 1.5 keep two errors that release 1.6 fixes: a lane held
+at zero can read locked, and a pair joined across a flag FIFO loss of a
+multiple of 17 words is tallied (release notes, "Errata"). Their
+databases, views and ``make`` targets are built at commit ``7711c38``,
+release 1.1 by the flow and releases 1.2 to 1.5 by the ECO chain.
 
 Pins and neighbours
 -------------------
@@ -74,25 +81,25 @@ Clocks
      - 1.000 ns
      - 10 ns
      - 30 ps
-     - 237 to 382 ps
+     - 239 to 340 ps
    * - ``rxclk_a``
      - forwarded by quad A, west pin
      - 1.50588 ns
      - 10 ns
      - 45.2 ps
-     - 153 to 196 ps
+     - 150 to 196 ps
    * - ``rxclk_b``
      - forwarded by quad B, west pin
      - 1.50588 ns
      - 10 ns
      - 45.2 ps
-     - 175 to 219 ps
+     - 158 to 202 ps
    * - ``ring_clk``
      - register ring, east pin
      - 10 ns
      - 10 ns
      - 300 ps
-     - 130 to 157 ps
+     - 122 to 148 ps
 
 Setup uncertainty is 3% of the functional period. In shift mode it is
 300 ps for every clock, and hold uncertainty is 10 ps for every clock in
@@ -101,9 +108,9 @@ clocks share a reference, so they have one frequency and an unknown phase.
 Every crossing inside the block is bounded at 1 ns with its hold check cut,
 and needs nothing from your constraints.
 
-The insertion runs from the shortest to the longest clock tree path of the
-models built from the database of run r14, over both edges of the clock
-pin. Each model carries it as the ``min_clock_tree_path`` and
+The insertion runs from the shortest to the longest clock tree path of
+release 1.6's SS model (run r36), over both edges of the clock pin. Each
+model carries it as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of its clock pins.
 
 Port budgets
@@ -202,11 +209,18 @@ functional constraints then treat ``scan_in`` as a static input and
 flop of its chain in functional operation too.
 
 Neither sign-off mode times a change of ``scan_en`` or ``test_mode``:
-each mode holds both at a constant. The flow bounds them at 1 ns from the
-pin to every scan-enable and clock-gate pin until routing, and its ECO
-then bounds them by the shift period (10 ns) and reports when the last
-pin settles at SS. Change either pin at least one shift period before
-the next clock edge that must see the new value.
+each mode holds both at a constant. The flow sets a bound of 1 ns from
+the pin to every scan-enable and clock-gate pin in every stage, and
+release 1.6 does not meet it. Its scan-enable distribution is a chain of
+up to about 20 buffers that the design repair of the placement stages
+built from the single ``scan_en`` port, and the repair of the closing
+rounds does not shorten it. ``make settle`` (``eco/settle.tcl``) reports
+on the final database when the last pin settles at SS and how many
+endpoints miss the 1 ns bound. In release 1.6 the last pin settles
+1,030.8 ps after a change, 9.2 ps later than in release 1.5, and the
+bound is missed at 1,366 endpoints, by 101.1 ps at worst (run r36).
+Change either pin at least one shift period before the next clock edge
+that must see the new value.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +240,12 @@ the next clock edge that must see the new value.
    * - 1.4
      - 1,023.2 ps
      - r28, ``make flush-edge-settle``, and r29 in ``make signoff``
+   * - 1.5
+     - 1,021.6 ps
+     - r33, ``make hold-recovery-settle``
+   * - 1.6
+     - 1,030.8 ps
+     - r36, ``make settle`` in ``make signoff``
 
 In shift mode both test pins are high and every clock runs at 100 MHz. The
 clock gates pass the clock while either pin is high, so every register
@@ -265,32 +285,46 @@ chain length *n* is odd. The flow's scan stitch stage lists each chain's
 length. Chains 15 and 22 shift on the falling edge, so their ``scan_out``
 changes half a cycle after the others.
 
-Release 1.5 orders the flops again by clock leaf. Each chain keeps its
-ports, clock, edge and length, but the flops of a clock and edge are
-dealt to that group's chains anew, and a chain visits one leaf's flops
-together, from later to earlier clock arrival. The order of each release
-is therefore the database's, not the stitch stage's. ``make
-hold-recovery-chains`` writes release 1.5's chains as a scan DEF,
-``build/eco/hold_recovery/final/views/fea_scan.def``, one ``+ ORDERED``
-list a chain from ``scan_in[i]`` to ``scan_out[i]`` with SI in and QN out
-at every flop, and the hand-off views of release 1.5 include it. Load
-that file into the pattern tool rather than the stitch stage's list.
+Once the clock trees are built, and before its hold repair, the clock
+tree stage deals the flops out again by clock leaf
+(``flow/scan_order.tcl``). Each chain keeps its ports, clock, edge and
+length, but the flops of a clock and edge are dealt to that group's
+chains anew, and a chain visits one leaf's flops together, from later to
+earlier clock arrival. The order of release 1.6 is therefore the final
+database's, not the stitch stage's. ``make scan-def`` writes the final
+database's chains as a scan DEF, ``build/flow/views/fea_scan.def``, one
+``+ ORDERED`` list a chain from ``scan_in[i]`` to ``scan_out[i]`` with SI
+in and QN out at every flop, and ``make signoff`` writes it beside the
+views. Load that file into the pattern tool rather than the stitch
+stage's list. Release 1.5's chains were ordered the same way by its hold
+recovery ECO, and its scan DEF is its own (``make hold-recovery-chains``
+at ``7711c38``).
+
+Every hold repair of the flow works to a margin of 5 ps above the
+specification's 10 ps hold uncertainty and 5% OCV: in the clock tree
+stage after the chains are dealt out, at global routing, and in the
+closing rounds on the extracted routed wires. The hold cell census
+(``make hold-census``, at FF on the sign-off run's parasitics) counts
+4,210 hold cells on release 1.6's final database, 41 of them on scan
+links: 33 between two leaves, 7 shared with functional loads and 1 at a
+chain head (release 1.5: 5,155 and 35, run r33). The buffers
+and hold cells of a scan link lie between two flops of its chain; the
+scan DEF lists the flops only.
 
 The shift-mode constraints hold ``scan_en`` and ``test_mode`` at 1 and
 give every port the tester's 3 ns maximum and 0 ns minimum from the mean
 arrival of its clock at the registers. A scan port takes the clock of the
 flop at its end of the chain. The receive pins are the tightest for hold
-in this mode, because their capture flops are clocked after the mean (up
-to 22 ps later on quad B in run r14). Capture uses the functional clocks
-and is timed in functional mode.
+in this mode, because their capture flops are clocked after the mean.
+Capture uses the functional clocks and is timed in functional mode.
 
 Power
 -----
 
 VDD and VSS are the block's supply pins. In the LEF each pin covers every
-M9 and every M8 strap of its net (32 and 33 M9 straps, 25 M8 straps each,
-on the database of run r14). Your grid must contact the M9 straps along
-their length, because the block's IR share was derived for that feed.
+M9 and every M8 strap of its net (VDD 32 M9 and 25 M8 straps, VSS 33
+M9 and 25 M8 straps on release 1.6's database, run r36). Your grid must
+contact the M9 straps along their length, because the block's IR share was derived for that feed.
 
 The block takes 2% of the supply per rail as its own share of the static
 IR drop, which is 14 mV at 0.7 V, the typical power corner. The rest of the
@@ -303,14 +337,14 @@ budget is the chip's.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 0.71% (4.99 mV)
-     - run r24, ir check of sign-off on the released database
+     - 0.56% (3.91 mV)
+     - run r36, ir check of sign-off on release 1.6's final database
    * - Static IR drop, VSS
-     - 0.61% (4.24 mV)
-     - run r24, as above
+     - 0.60% (4.20 mV)
+     - run r36, as above
    * - Power at TT, workload run
-     - 88.24 mW
-     - run r24, as above
+     - 89.56 mW
+     - run r36, as above
    * - Estimated drop per rail
      - 6.7 mV (about 1.0%) at about 100 mW
      - *FEA design specification*, section "IR drop"
@@ -324,18 +358,19 @@ Views
 
 You build the hand-off views from the final database with ``make views``.
 They are written to ``views/`` in the build folder (``BUILD``, by default
-``build/flow``) and are not committed. Release 1.3's views come from the
-metal-only ECO's final database with ``make metal-slew-views``, into
-``build/eco/metal_slew/final/views``, and release 1.2's from the port
-slew ECO's with ``make port-slew-views``, into
-``build/eco/port_slew/final/views``, by the same scripts and checks. Both
-targets also compare the LEF with release 1.1's, which must be equal,
-since no ECO moves a pin. Their capture tables are
-``doc/capture_table_metal_slew.rst`` and
-``doc/capture_table_port_slew.rst``. The target first regenerates the
-page *Per-lane capture skew* from the same database, so name the
-database's run as that target asks (``RUN=r14``). ``make signoff`` builds
-and checks the views at its end.
+``build/flow``) and are not committed. ``make scan-def`` writes the scan
+DEF into the same folder. The target first regenerates the page
+*Per-lane capture skew* (``doc/capture_table.rst``) from the same
+database, so name the database's run as that target asks (``RUN=r36``
+for release 1.6). ``make signoff`` builds and checks the views, writes
+the scan DEF and reads the output edges in the models beside its sign-off
+run. The views of releases 1.2 to 1.5 come from the ECO chain's targets
+at ``7711c38``, each into its step's final folder, by the same scripts
+and checks. Those targets also compare the LEF with release 1.1's, which
+is equal for each, since no ECO moves a pin. Their capture tables are
+``doc/capture_table_port_slew.rst``, ``doc/capture_table_metal_slew.rst``,
+``doc/capture_table_flush_edge.rst`` and
+``doc/capture_table_hold_recovery.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +399,10 @@ and checks the views at its end.
    * - ``fea_SS.lib``, ``fea_TT.lib``, ``fea_FF.lib``
      - timing models of the cell ``fea``, functional mode
      - one session a corner, with its SPEF
+   * - ``fea_scan.def``
+     - the 24 scan chains in the final database's order
+     - the final database (``eco/hold_recovery/chains.tcl``, by ``make
+       scan-def``)
 
 The SPEFs are written first, because the constraints and the models are
 resolved on them. The three are the same extraction, because the kit has
@@ -393,7 +432,8 @@ Note the following when you use the views at the top:
   and the core on M2 to M7. Reach each signal pin at the die edge, and the
   supply pins on M8 and M9 from above.
 * Propagate the clocks. With an ideal clock, OpenSTA takes the model's
-  insertion out of every check, which moved the receive checks by 165 ps.
+  insertion out of every check, which moves each check at a port by the
+  insertion of its clock (see "Clocks").
 * The models carry no OCV derate, because ``write_timing_model`` ignores
   ``set_timing_derate``. A derate at the top acts on the clock-to-output
   arcs but not on the setup and hold arcs, so add the figures below as
@@ -407,11 +447,11 @@ Note the following when you use the views at the top:
   arcs again on the flat block (no derate) and writes the timed tables in
   place. The pin's ``capacitance`` is the capacitance of that wire, which
   your top adds to the load of the net; the tables' loads include it.
-* Output edges: see "Output edges" below. Release 1.2's outputs switch
-  within 76.0 ps at SS into 10 fF; release 1.1's did not.
+* Output edges: see "Output edges" below. Release 1.6's outputs switch
+  within 79.7 ps into 10 fF at SS, TT and FF (run r36).
 
-The figures were measured by ``make views-check`` on the released
-database of run r24, in ps, as the largest loss of a port group.
+The figures were measured by ``make views-check`` on release 1.6's final
+database (run r36), in ps, as the largest loss of a port group.
 
 .. list-table::
    :header-rows: 1
@@ -421,25 +461,25 @@ database of run r24, in ps, as the largest loss of a port group.
      - TT
      - FF
    * - OCV, setup and hold, ``rxa_data``, ``rxb_data``
-     - 17.2, 17.3
-     - 12.3, 12.5
-     - 9.7, 9.9
+     - 18.4, 18.6
+     - 13.3, 13.5
+     - 10.5, 10.7
    * - OCV, setup and hold, ``tx_in_*``
-     - 24.9, 25.1
-     - 18.1, 18.3
-     - 14.4, 14.6
+     - 24.5, 24.7
+     - 17.9, 18.1
+     - 14.3, 14.5
    * - OCV, setup and hold, ``rec_ready``, ``ring_in``
-     - 21.1, 21.9
-     - 15.9, 15.8
-     - 13.0, 12.4
+     - 22.1, 24.0
+     - 17.1, 17.6
+     - 13.6, 14.0
    * - OCV, setup and hold, ``tx_out_*``, ``rec_*``, ``trigger``, ``ring_out``
-     - 30.2, 29.3
-     - 22.9, 22.3
-     - 19.0, 18.6
+     - 29.7, 28.8
+     - 21.8, 21.2
+     - 17.5, 17.0
    * - Output hold, late clock-to-output alone
-     - 25.7
-     - 18.4
-     - 14.0
+     - 29.9
+     - 21.7
+     - 16.4
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -473,41 +513,20 @@ fails.
      - 2 ps
      - the output arcs are the flat block's clock-to-output at the loads of
        their tables; at the constraints' 10 fF a top interpolates between
-       5.76 and 11.52 fF, at most 0.69 ps off on the database of run r24
+       5.76 and 11.52 fF, at most 0.12 ps off at SS on
+       release 1.6's database (run r36)
 
-On the database of run r14 every rule passed. The LEF matched all 2,895
-signal pins, and at each corner the model agreed with the flat block at
-2,314 input and 1,163 output port edges, its setup and hold within
-0.01 ps. ``make views-check-fails`` shows the check rejecting a LEF with
-``tx_in_data[512]`` moved 0.5 µm and an SS model with one setup arc of
-``rxa_data[100]`` 20 ps longer, and it did so on the same views.
-
-On the database of run r21, the models that ``write_timing_model`` wrote
-read the clock-to-output of ``tx_out_data`` up to 31.4 ps (SS), 34.0 ps
-(TT) and 35.7 ps (FF) early, because they left out the wire from each
-output buffer to its pin (1,024 of the block's 1,187 output buffers drive
-over 100 µm), and the check failed. With each clocked output arc timed
-on the flat block, the models of that database agreed with it at every
-output within 0.70 ps (SS), 0.42 ps (TT) and 0.20 ps (FF).
-
-On the database of run r23 every rule passed: the LEF matched
-all 2,895 signal pins, and at each corner the model agreed with the flat
-block at 2,314 input and 1,163 output port edges, the inputs within
-0.01 ps and the outputs within 0.71 ps (SS), 0.49 ps (TT) and 0.20 ps
-(FF). ``make views-check-fails`` showed the check rejecting a LEF with
+On release 1.6's final database (run r36, in its release run) every
+rule of all four parts passed: the LEF matched 2,895 of the 2,895 signal
+pins, and at each corner the model agreed with the flat block at 2,314
+input and 1,163 output port edges, the inputs within 0.00 ps and the
+outputs within 0.12 ps (SS), 0.09 ps (TT) and 0.08 ps (FF). ``make
+views-check-fails`` is made to show the check rejecting a LEF with
 ``tx_in_data[512]`` moved 0.5 µm, an SS model with one setup arc of
 ``rxa_data[100]`` 20 ps longer, and an FF model whose rising
-clock-to-output of ``tx_out_data[858]`` was made 5 ps later at every
-load (4.99 ps off), on the same views.
-
-On the released database of run r24 every rule passes: the LEF matches
-all 2,895 signal pins, and at each corner the model agrees with the flat
-block at 2,314 input and 1,163 output port edges, the inputs within
-0.00 ps and the outputs within 0.69 ps (SS), 0.50 ps (TT) and 0.20 ps
-(FF). On these views ``make views-check-fails`` rejects the LEF with
-``tx_in_data[512]`` moved 0.5 µm, the SS model with the longer setup arc
-of ``rxa_data[100]`` (20.00 ps off) and the FF model with the later
-clock-to-output of ``tx_out_data[858]`` (4.98 ps off).
+clock-to-output of ``tx_out_data[858]`` is 5 ps later at every load.
+``make signoff`` does not run it, and it was not run on release 1.6's
+views.
 
 The check compares no arc of the reset, test or scan ports, and does not
 time the shift-mode constraints.
@@ -522,119 +541,93 @@ old so that make does not rebuild the flow, for example:
 Output edges
 ------------
 
-Release 1.1 drives its outputs from the port buffers of the floorplan
-stage, which the placer left beside the logic that feeds them: the
-rank's BUFx2 and BUFx3 in the north band, up to 153 µm above their
-``tx_out_data`` pins, and the record stream's buffers at the east edge's
-south end, up to 66 µm from their pins. The wire then sets the edge,
-and at the chip these nets end on the TX SerDes' inputs, which the
-library holds to 0.32 ns. Release 1.2 is release 1.1 with the port slew
-ECO (``eco/port_slew/``): a last buffer beside each of the 1,070 output
-pins whose driver lay more than 10 µm away (a BUFx6f at the south pins,
-a BUFx4f at the east pins) and, for each transmit bit, a BUFx4f repeater
-between the bank rows. Every output now switches within 100 ps at SS, TT
-and FF into 10 fF, the edge class of the BUFx4_ASAP7_75t_L that the
-block's own input budgets assume at its inputs (about 37 ps at SS into
-10 fF), with room for a short wire to the pin. Release 1.2's sign-off
-configuration holds every output port to 100 ps
-(``eco/port_slew/port_slew.sdc``).
+The port buffers that the floorplan stage gives the outputs are placed
+beside the logic that feeds them. In release 1.1 the rank's lay in the
+north band, up to 153 µm above their ``tx_out_data`` pins, and the record
+stream's at the east edge's south end, up to 66 µm from their pins, and
+the wire set the edge (run r25). At the chip the
+transmit nets end on the TX SerDes' inputs, which the library holds to
+0.32 ns. After detailed placement the flow therefore gives every output
+whose driver lies more than 10 µm from its pin a last buffer at the pin
+(``flow/3_ports.tcl``): a BUFx6f at the south pins and a BUFx4f at the
+east pins. Each transmit bit also gets a BUFx4f repeater midway, between
+the bank rows. Only the new buffers are placed; every other cell is
+locked. In run r36 the stage gave 1,083 output ports a last buffer, the
+furthest 17.3 µm from its pin (``tx_out_data[860]``), and placed 1,024
+repeaters. Both sign-off modes hold every output port
+to 100 ps into 10 fF at SS, TT and FF (``set_max_transition 100
+[all_outputs]`` in ``constraints/fea_common.sdc``), the edge class of the
+BUFx4_ASAP7_75t_L that the block's own input budgets assume at its inputs
+(about 37 ps at SS into 10 fF), with room for a short wire to the pin.
 
-Worst edge of each port group, in ps, into 10 fF: flat timing of the
-final database on its extracted wires, one corner a session
-(``eco/port_slew/measure.tcl``), and in brackets the Liberty models read
-at 10 fF beyond each pin's own capacitance
-(``eco/port_slew/lib_edges.py``). Both were run by ``make
-port-slew-edges`` on run r25's databases.
+Worst edge of each port group of release 1.6, in ps, into 10 fF: flat
+timing of the final database on its extracted wires, one corner a
+session (``eco/port_slew/measure.tcl``, by ``make port-edges``), and in
+brackets the Liberty models read at 10 fF beyond each pin's own
+capacitance (``eco/port_slew/lib_edges.py``, by ``make
+port-edges-models``). Both ran in ``make signoff`` on run r36's database.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Release 1.1, SS
-     - TT
-     - FF
-     - Release 1.2, SS
+     - SS
      - TT
      - FF
    * - ``tx_out_data`` (1,024)
-     - 439.0 (439.1)
-     - 387.7 (387.7)
-     - 360.8 (360.8)
-     - 45.7 (45.9)
-     - 36.1 (36.3)
-     - 31.5 (31.7)
+     - 41.8 (41.9)
+     - 32.2 (32.4)
+     - 27.6 (27.7)
    * - ``tx_out_valid`` (1)
-     - 66.7 (66.6)
-     - 43.8 (43.6)
-     - 31.6 (31.5)
-     - 67.0 (66.9)
-     - 44.0 (43.9)
-     - 31.8 (31.7)
+     - 66.6 (66.5)
+     - 43.7 (43.6)
+     - 31.6 (31.4)
    * - ``rec_data`` (128)
-     - 212.4 (212.4)
-     - 171.3 (171.4)
-     - 152.5 (152.6)
-     - 76.0 (76.0)
-     - 50.2 (50.2)
-     - 37.0 (36.9)
+     - 79.7 (79.9)
+     - 53.4 (53.4)
+     - 39.6 (39.7)
    * - ``rec_valid`` (1)
-     - 112.8 (112.8)
-     - 84.0 (84.1)
-     - 70.2 (70.3)
-     - 36.5 (36.2)
-     - 24.4 (24.2)
-     - 18.1 (17.8)
+     - 37.4 (37.2)
+     - 24.9 (24.7)
+     - 18.5 (18.3)
    * - ``trigger`` (1)
-     - 88.8 (88.9)
-     - 61.2 (61.2)
-     - 47.0 (47.0)
-     - 36.2 (36.0)
-     - 24.1 (24.0)
-     - 17.9 (17.7)
+     - 67.3 (67.3)
+     - 44.3 (44.2)
+     - 32.0 (31.9)
    * - ``ring_out`` (8)
-     - 148.5 (148.2)
-     - 112.9 (113.0)
-     - 95.9 (96.0)
-     - 38.1 (37.8)
-     - 25.5 (25.2)
-     - 19.0 (18.8)
+     - 72.3 (72.2)
+     - 48.2 (48.0)
+     - 35.4 (35.3)
    * - ``scan_out`` (24)
      - 66.7 (66.5)
-     - 43.8 (43.7)
-     - 31.7 (31.6)
-     - 66.7 (66.5)
-     - 43.8 (43.7)
+     - 43.8 (43.6)
      - 31.7 (31.6)
 
-The medians of ``tx_out_data`` were 312.6, 261.0 and 237.2 ps (SS, TT,
-FF) in release 1.1 and are 31.8, 22.5 and 17.7 ps in release 1.2.
-``tx_out_valid`` and ``scan_out`` had their buffer at the pin already
-and are unchanged, as are the 92 ``rec_data`` bits whose driver lay
-within 10 µm of the pin (the group's worst in release 1.2,
-``rec_data[105]``, is one of them).
-
-Release 1.3 keeps release 1.2's output buffers, and its
-sign-off configuration holds every output to the same 100 ps. The worst
-edge over SS, TT and FF is again 76.0 ps (``rec_data[105]``), and
-``tx_out_data``'s is 45.7 ps.
+The medians of ``tx_out_data`` are 31.3, 22.1 and 17.3 ps (SS, TT, FF).
+Release 1.1 had no last buffers at its far pins, and its worst ``tx_out_data`` edge was
+439.0 ps at SS (run r25). Releases 1.2 to 1.5 had theirs from the port
+slew ECO, with a worst edge over SS, TT and FF of 76.1 ps in release 1.5
+(``rec_data[105]``, run r33).
 
 The output budgets are unchanged (450 ps from the mean clock arrival).
-The new buffers and repeaters take the place of wire delay: setup slack
-of ``core_clk`` at SS was +9.0 ps in release 1.1 and is +9.3 ps in
-release 1.2.
+The last buffers and repeaters take the place of wire delay, and the
+setup slack of ``core_clk`` at SS is +13.5 ps in release 1.6 (run r36),
+on a path into an SRAM; the worst output port has +197.6 ps
+(``tx_out_data[831]``).
 
 Spare cells
 -----------
 
-Release 1.3 carries spare cells for later metal-only fixes: 804 spare
-cells and 52 tie cells, 0.94% of release 1.2's 90,695 logic cells. They
-sit in 52 clusters in sites that fill and decap took in release 1.2,
-with every other cell in its place (``eco/spares/place.tcl``). A full
-cluster holds one tie cell and the cells below, all LVT. Their inputs are tied low to the
-cluster's tie cell ``spare_NN_tie`` (net ``spare_NN_low``) and their outputs are open.
-Each cell is named ``spare_NN_<cell>_<k>``, for example
-``spare_25_bufx6f_0``, and is marked do-not-touch, so that no repair
-resizes or removes it.
+Release 1.6 carries spare cells for later metal-only fixes. The flow
+places them after the clock tree stage and before global routing
+(``flow/4_spares.tcl``), in free sites, with every other cell in its
+place. In run r36 the stage placed 870 spare cells with their tie
+cells, 1.03% of 84,613 logic cells, in 52 clusters. A full cluster holds one tie cell and the
+cells below, all LVT. Their inputs are tied low to the cluster's tie cell
+``spare_NN_tie`` (net ``spare_NN_low``) and their outputs are open. Each
+cell is named ``spare_NN_<cell>_<k>``, for example ``spare_25_bufx6f_0``.
+The cells and their tie net are marked do-not-touch, so that no repair
+resizes or removes them. Release 1.6 uses no spare.
 
 .. list-table::
    :header-rows: 1
@@ -667,35 +660,36 @@ resizes or removes it.
      - 1
      - tie low for every input of the cluster
 
-The mix follows the commonest functions of release 1.2's netlist, counted
-by the step into ``reports/functions.txt`` (drive strength and threshold
-flavour merged): scan flops 14.5% (SDFH), inverters 12.5%, buffers 11.7%,
-hold buffers 11.1%, XNOR2 7.4%, AO21 5.9%, NAND2 4.1%, NOR2 3.6%. The
-library has no multiplexer cell, and synthesis builds its 2:1 muxes from
-AO22 with an inverter.
+The mix follows the commonest functions of release 1.2's netlist
+(drive strength and threshold flavour merged, run r26): scan flops 14.5%
+(SDFH), inverters 12.5%, buffers 11.7%, hold buffers 11.1%, XNOR2 7.4%,
+AO21 5.9%, NAND2 4.1%, NOR2 3.6%. The stage counts release 1.6's netlist
+the same way into ``build/flow/reports/functions.txt``, and keeps the
+mix. The library has no multiplexer cell, and synthesis builds its 2:1
+muxes from AO22 with an inverter.
 
 Clusters
 ~~~~~~~~
 
-.. image:: ../runs/r26_spares.png
-   :width: 100%
+The clusters stand on the points of a grid of seven columns and six
+rows over the core that lie clear of the macros, their halos and the
+fences, one in each capture region, four along the feedthrough band,
+four in the east column beside the trace and histogram SRAMs, one beside
+the read side of each flag FIFO and one at the input registers of each
+tally. Where a register lies more than 25 µm from every cluster, the
+stage adds a cluster there, the furthest register first. A cluster in a
+fenced region belongs to that region's group. A cluster with fewer than
+500 logic cells nearest it holds one cell of each kind and its tie cell.
+In run r36 the grid's points gave 28 clusters, 4 were added for far
+registers and 2 hold one cell of each kind, and every register of the
+block lies within 23.5 µm of a cluster's centre. ``build/flow/reports/clusters.txt`` lists each cluster
+with its place and the logic cells nearest it.
 
-The clusters (highlighted) stand on the points of a grid of seven
-columns and six rows over the core that lie clear of the macros, their
-halos and the fences (28 points), one in each capture region, four along the feedthrough
-band, four in the east column beside the trace and histogram SRAMs, one
-beside the read side of each flag FIFO and one at the input registers of
-each tally. Release 1.4's fix of the FIFO flush at a quad reset took a
-NOR2 and a scan flop from each flag FIFO's cluster (``spare_18``,
-``spare_12``) and a NOR2 from each of the clusters next to them
-(``spare_40``, ``spare_41``). Four more were added where a register lay over 25 µm from
-every cluster (beside banks 0, 2, 4 and 6). A cluster in a fenced region
-belongs to that region's group. Every register of the block lies within
-22.8 µm of a cluster's centre. The four clusters with fewer than 500
-logic cells nearest them (the band's east end and the east column) hold
-one cell of each kind and their tie cell. ``reports/clusters.txt`` in
-the step's build folder lists each cluster with its place and the logic
-cells nearest it.
+Releases 1.3 to 1.5 carry other clusters: the 52 of the spare ECO step on
+release 1.2 (``eco/spares/place.tcl``, run r26), in sites that fill and
+decap took, every register within 22.8 µm of one. Release 1.4's fix of
+the FIFO flush at a quad reset used a NOR2 and a scan flop from each flag
+FIFO's cluster and a NOR2 from each of the clusters next to them.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -711,9 +705,14 @@ a spare:
 #. Take the wires off every net whose pins changed, the tie net included.
 #. End the global route, and route in detail with the fill in place.
 
-``eco/metal_slew/connect.tcl`` and ``route.tcl`` do this for load splits
-on slow nets. Its sign-off configuration keeps ``base_layers`` frozen,
-which fails if any cell or fill moved.
+``eco/metal_slew/connect.tcl`` and ``route.tcl`` did this for a load
+split on the spare step's database of release 1.3. ``flow/route_changed.tcl`` routes
+the nets without wires with every other wire kept, in a session of its
+own, and names the net of a pin that stops the route with DRT-1231;
+``flow/eco_route.tcl`` then routes again with that net's wires off too.
+The sign-off configuration of such a fix freezes ``base_layers`` against
+the database that it starts from, as ``signoff/fea_metal_slew.toml``
+does, which fails if any cell or fill moved.
 
 A spare flop that joins a clock needs more. Choose ``SDFHx1`` for a
 rising-edge register and ``SDFLx1`` for the falling-edge capture flops.
@@ -723,11 +722,12 @@ insertion and skew with ``make clock-report`` and sign-off's clocks
 check. Either insert it into a chain of its clock and edge (SE on the
 local scan-enable net, SI from a flop of the same leaf, and that flop's
 successor on the spare's output), or tie SI low and keep it outside every
-chain, and update the chain list. The frozen check of the tree counts the
-new sink: list the spare under ``except``, with its new name if it takes a
-register's name. ``eco/flush_edge/connect.tcl`` does all of this for the
-two flops of release 1.4, and the scan shift simulation shifts them with
-their chains.
+chain, and write the scan DEF again (``make scan-def``). The frozen
+check of the tree counts the new sink: list the spare under ``except``,
+with its new name if it takes a register's name.
+``eco/flush_edge/connect.tcl`` did all of this for the two flops of
+release 1.4 on release 1.3's database, and the scan shift simulation
+shifted them with their chains.
 
 Estimates from typical-only SRAM views
 --------------------------------------
@@ -740,8 +740,8 @@ estimates:
 
 * the slack of every path into or out of an SRAM, at every corner
 * the arrival at the SRAM clock pins
-* power and static IR drop (run r15), where the SRAMs take 70.09 of
-  86.78 mW
+* power and static IR drop, where the SRAMs take 70.09 of 89.56 mW
+  (run r36)
 * the SRAM power that the sign-off limits assume (6 mW for each bank and
   for the codeword histogram, 10 mW for the trace buffer)
 
@@ -751,6 +751,35 @@ views.
 
 Sign-off status
 ---------------
+
+Release 1.6 is the database of run r36 (``build/flow``), laid out from
+synthesis of the RTL with the dead-lane lock rule and the flag FIFO loss
+mark. Its sign-off configuration is ``signoff/fea_dead_lane.toml``,
+which reads the final database, the synthesis netlist and the modes
+func and shift, with goals for placed cells (at most 87,351), cell area
+(at most 12,546 µm²) and power at the workload (at most 90.02 mW) beside
+the specification's. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release RUN=r36`` at ``1f652f7``, ended ``SIGNOFF PASS
+fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults``. The project's own layout scripts beside it
+all passed (floorplan check, scan shift, clock report, capture skew,
+layout report, views, IR, output edges, settle and scan DEF), and its
+views check passed every rule. Its LEF matches its own database and was
+not compared with release 1.1's. Its die and core are release 1.1's
+frozen outline, and its pins are placed on it by the floorplan stage's
+rules; the placement, the clock trees, the scan order and the spare
+clusters are its own. Its test inputs settle 1,030.8 ps after a change at SS,
+later than release 1.5's 1,021.6 ps ("Test and scan"). Release 1.6 is
+the release to integrate.
+
+Release 1.5 is the database of the hold recovery ECO of run r33, on
+release 1.4's. Its release run, ``make signoff SIGNOFF_FLAGS=--release``
+at ``d10de41``, ended ``SIGNOFF PASS fea_hold_recovery: 30 passed``, with
+SIGNOFF PASS for releases 1.1 to 1.4 and the spare step in the same run.
+Its views pass their check with the LEF equal to release 1.1's, and the
+main flow's own layout scripts pass on it. Its database comes only from
+the ECO chain of ``7711c38``. It keeps the two errors that release 1.6
+fixes (release notes, "Errata").
 
 Release 1.4 is the database of the flush edge ECO of run r28, on release
 1.3's. It changes the function at one point: the flush edge of a quad
@@ -762,7 +791,7 @@ SIGNOFF_FLAGS=--release`` of an empty build folder, which rebuilt every
 release from synthesis and ended ``SIGNOFF PASS fea_flush_edge: 29
 passed``, with SIGNOFF PASS for releases 1.1 to 1.3 too. Its views pass
 their check with the LEF equal to release 1.1's, and the main flow's own
-layout scripts pass on it. Release 1.4 is the release to integrate.
+layout scripts pass on it.
 
 Release 1.3 is the database of the metal-only slew ECO of run r26, on
 the spare step's, on release 1.2's. ``make signoff-metal-slew
@@ -782,6 +811,6 @@ holds every net and under the libraries' 0.32 ns. Release 1.3 mends it.
 
 Release 1.1 is the database of run r24. ``make signoff
 SIGNOFF_FLAGS=--release`` on it ends ``SIGNOFF PASS fea: 28 passed``, and
-every own layout script and the views check pass beside it. The README
-gives each target with its figure and what remains open, none of it a
-sign-off item. Its output edges are slow (see "Output edges").
+every own layout script and the views check pass beside it. Its output
+edges are slow: ``tx_out_data`` switches in up to 439.0 ps at SS into
+10 fF (run r25).

@@ -3,8 +3,12 @@ Release notes
 
 Every release of ``fea`` is the final database of one run. The installed
 ``signoff`` command judges it with the configuration named below, and only
-SIGNOFF PASS counts. Release 1.1 is built by the main flow, and each later
-release is an ECO on the one before it.
+SIGNOFF PASS counts. Releases 1.1 and 1.6 are laid out from synthesis by
+the main flow of their commit. Releases 1.2 to 1.5 are each an ECO on the
+one before it, made by the ECO chain that runs at commit ``7711c38``
+(``eco/*.mk`` and the step scripts under ``eco/``), which is kept in the
+tree outside the build and CI. Release 1.6 is the current
+release, the newest whose verdict below is SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +19,11 @@ release is an ECO on the one before it.
      - Database
      - Configuration
      - Verdict
+   * - 1.6
+     - r36
+     - ``build/flow``
+     - ``signoff/fea_dead_lane.toml``
+     - SIGNOFF PASS
    * - 1.5
      - r33
      - ``build/eco/hold_recovery/final``
@@ -37,7 +46,7 @@ release is an ECO on the one before it.
      - SIGNOFF PASS
    * - 1.1
      - r24
-     - ``build/flow``
+     - ``build/flow`` (flow of ``bd66e74``, the same by content up to ``7711c38``)
      - ``signoff/fea.toml``
      - SIGNOFF PASS
    * - 1.0
@@ -45,6 +54,371 @@ release is an ECO on the one before it.
      - ``build/flow`` (flow of ``367d2b7``)
      - ``signoff/fea.toml``
      - withdrawn, not signed off
+
+Release 1.6: dead-lane lock rule and FIFO loss mark, laid out from synthesis
+----------------------------------------------------------------------------
+
+Release 1.6 is run r36's database (``build/flow``), a new layout from
+synthesis of ``rtl/``. The RTL holds release 1.4's flush edge of a quad
+reset and fixes two errors of releases 1.1 to 1.5:
+
+* A lane held at zero no longer locks. No word counts towards lock while
+  the generator state is all zero, the lock-up state of both generators
+  (*Interface of the FEA block*, "PRBS checking"). A lane at constant
+  zero, from a dead transmitter or a squelched receiver, stays unlocked,
+  and its flow's pairs are not tallied (`Errata`_, "A lane held at zero
+  locks").
+* The first word written into a flag FIFO after words were lost to it
+  carries a mark, and the tally starts a new run of positions there. A
+  pair joined across a loss of 17 words or a multiple of 17 is therefore
+  no longer tallied (*Interface of the FEA block*, "Tally" and "Where
+  requests meet"; `Errata`_, "A pair joined across a flag FIFO loss of 17
+  words or a multiple").
+
+``test=dead_lane`` and ``test=core_stop_join`` fail on release 1.5's RTL
+and pass on ``rtl/`` (run r34). The bench runs them inside its ``lock``
+and ``core_stop`` runs, so sign-off's bench and gate-level simulation
+run them on the RTL, on the synthesis netlist and on the final netlist.
+``make sync-jitter`` passed 792 of 792 runs on ``rtl/`` (run r34).
+
+Release 1.6 is a new layout and not an ECO. An ECO needs release 1.5's
+final database, which exists only at the end of the ECO chain of
+``7711c38``: release 1.1's flow, then the port slew, spare, metal-only
+slew, flush edge and hold recovery steps, each with a detailed route.
+That takes about seven hours from an empty build folder (run r29 reached
+release 1.4 in 6 h 34 min at 8 threads, and release 1.5's step adds about
+an hour). A layout from synthesis takes the flow's time alone, and a
+later change starts from the same place.
+
+The flow therefore does in its own stages what the ECOs did on routed
+databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Release
+     - ECO on a routed database
+     - Stage of the flow
+   * - 1.2
+     - last buffers at the output pins (``eco/port_slew/``)
+     - ``flow/3_ports.tcl`` after detailed placement, every other cell
+       locked: a last buffer at each output pin whose driver lies more
+       than 10 µm away, and a repeater midway on each transmit bit.
+       ``set_max_transition 100`` on every output is in
+       ``constraints/fea_common.sdc``, which both modes read.
+   * - 1.3
+     - spare clusters (``eco/spares/``), a load split from a spare
+       (``eco/metal_slew/``)
+     - ``flow/4_spares.tcl`` after the clock tree stage and before
+       global routing; the slew stage ``6_slew`` works in rounds, each on
+       the last round's routed wires, until no net is over 280 ps, for
+       at most four rounds, and a net still over after the fourth
+       stops the stage
+   * - 1.4
+     - flush edge: an RTL patch, made in metal on spare cells (``eco/flush_edge/``)
+     - in ``rtl/``
+   * - 1.5
+     - chains dealt out by clock leaf, hold cells removed, hold repaired
+       at 5 ps on routed wires (``eco/hold_recovery/``)
+     - ``flow/scan_order.tcl`` in the clock tree stage, before its hold
+       repair; every hold repair works to a margin of 5 ps
+       (``hold_margin`` in ``flow/fea.tcl``, 15 ps in release 1.1's flow)
+
+The closing rounds ``6_eco`` and ``6_eco2`` take the wires off only the
+nets whose pins changed and the nets of new, resized or moved cells, and
+route those with every other wire in place (``flow/eco_route.tcl``,
+``flow/route_changed.tcl``), each route in a session of its own. A route
+that stops with DRT-1231 names the pin's net, and the next session takes
+that net's wires off too. The slew stage routes its splits the same way.
+The closing rounds keep the flow's 1 ns bound on the test inputs, but
+their repair does not shorten the scan-enable distribution, and the
+final database misses that bound (see "Test inputs" below). No sign-off
+mode times those inputs (*Integration notes for the FEA block*, "Test
+and scan").
+
+The tie stage ``6_ties`` (``flow/6_ties.tcl``) runs after the slew stage
+and before ``6_final``. The closing rounds' repair gives each load of a
+shared tie cell a tie cell of its own. The tie stage lets one tie cell
+serve the loads of the tie cells of the same master within 3 µm of it,
+up to four loads, removes the others and routes the changed nets the
+same way as the closing rounds. Tie cells of the spare clusters and tie
+cells on a port stay as they are. The stages of the flow after detailed
+routing are therefore ``6_eco``, ``6_eco2``, ``6_slew``, ``6_ties`` and
+``6_final``. In run r36 the stages from detailed placement on did the
+following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Stage
+     - Run r36
+     - Cells after it
+   * - ``3_dpl``
+     - detailed placement
+     - 78,349
+   * - ``4_cts``
+     - clock trees, chains dealt out by clock leaf, 2,145 hold buffers
+     - 84,613
+   * - ``5_grt``
+     - global routing and its repair, after the spare stage ``4_spares``
+       placed 870 spare cells with their tie cells
+     - 85,614
+   * - ``6_eco``
+     - 1,778 cells new, resized or moved; 2,622 nets routed again, and
+       3 scan-enable nets more after DRT-1231 at three pins, in 3 routes
+     - 87,303
+   * - ``6_eco2``
+     - 863 cells new, resized or moved; 926 nets routed again in 1 route
+     - 87,376
+   * - ``6_slew``
+     - round 1: ``net9686`` (299.6 ps at a load pin) split; round 2: no
+       net over 280 ps at SS, TT or FF
+     - 87,377
+   * - ``6_ties``
+     - 579 of 786 tie cells removed, their loads moved to a tie cell of
+       the same master within 3 µm, at most 4 loads each; 202 nets
+       routed again
+     - 86,798
+   * - ``6_final``
+     - final database and GDS
+     - 86,798
+
+The die and core are the frozen outline: die 200.394 × 154.980 µm,
+core 196.074 × 150.660 µm and receive strip 61.236 µm (``core_size``
+and ``rx_width`` in ``flow/fea.tcl``), release 1.1's. The floorplan check
+requires the frozen die and core on every database it reads (``make
+outline-check-fails`` shows it rejecting a grown die). The floorplan
+stage places the pins on that outline, and the floorplan check confirms
+the edge of every pin group and the bit order of the receive and
+transmit pins on the floorplan, placed and final databases. In the release run of run r36 the views check found
+the LEF's size to be the die and all 2,895 signal pins of the LEF on the
+database's layer and edge within 5 nm. That check compares the LEF with
+release 1.6's own database only. Release 1.6's LEF was not compared with
+release 1.1's (no ``cmp`` of the two was made in run r36), so it is not
+shown that every pin lies exactly where release 1.1's does.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/fea_dead_lane.toml`` judges ``build/flow/6_final.odb`` and
+``6_final.gds`` against the synthesis netlist ``build/flow/1_synth.v``,
+in the modes func and shift (``constraints/fea_func.sdc`` and
+``constraints/fea_shift.sdc``, each reading ``constraints/fea_common.sdc``
+with the output edge limit). It includes the specification's limits and
+the design entries that every configuration shares. It has no frozen
+check, since every cell is placed anew. Beside the specification's goals
+(every codeword tallied at line rate, trigger latency at most 24 ns, die
+area at most 31,058 µm²) it has three of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Goal
+     - Limit
+     - How it was set
+   * - Placed cells
+     - at most 87,351
+     - release 1.5's 85,457 (run r33) and 1,894 cells for the two fixes
+   * - Cell area
+     - at most 12,546 µm²
+     - release 1.5's 12,372 µm² (run r33) and 174.1 µm² for the two fixes
+   * - Sign-off power at the workload
+     - at most 90.02 mW
+     - release 1.5's 90.020 mW (run r33), with no allowance
+
+The allowance is the difference of two syntheses with the same flow
+settings: ``rtl/`` gives 74,882 cells and 14,308.5 µm² with the macros,
+and release 1.5's RTL (that of releases 1.1 to 1.3 with release 1.4's
+flush edge patch) 72,988 cells and 14,134.5 µm² (run r36; run r34 gave the same cell
+counts). The power goal takes no allowance: the fixes add 1.4% to the
+cell area, and run r34's layout of the same RTL, with 5,606 cells more
+than release 1.5, read 89.86 mW at the workload.
+
+.. list-table::
+   :widths: 30 70
+
+   * - Run
+     - r36
+   * - Flow
+     - ``flow/``, ``constraints/`` and ``rtl/`` at commit ``d7bd982``
+       (``runs/r36_release16.rst`` gives the commit at which each stage
+       ran)
+   * - Recorded run
+     - ``make signoff SIGNOFF_FLAGS=--record RUN=r36`` at ``d7bd982``: ``SIGNOFF PASS fea_dead_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
+   * - Release run
+     - ``make signoff SIGNOFF_FLAGS=--release RUN=r36`` at ``1f652f7``: ``SIGNOFF PASS fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+   * - Record
+     - ``runs/r36_release16.rst``
+
+Figures
+~~~~~~~
+
+Every figure of release 1.6 below comes from run r36, and every figure
+of release 1.5 from run r33 where the cell names no other run. Power, IR
+drop and paths through the SRAMs rest on typical-only SRAM views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 32 28
+
+   * - Target
+     - Limit
+     - Release 1.6 (run r36)
+     - Release 1.5 (run r33)
+   * - Sign-off
+     - SIGNOFF PASS
+     - **SIGNOFF PASS fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** in the release run at ``1f652f7``; the recorded run at ``d7bd982`` passed 27
+     - **SIGNOFF PASS fea_hold_recovery: 30 passed** in the release run at ``d10de41``
+   * - Bench tests ``dead_lane`` and ``core_stop_join`` (inside the ``lock`` and ``core_stop`` runs), on the RTL and in gate-level simulation of both netlists
+     - every run passes
+     - pass: the bench's 12 runs on the RTL, and gate-level simulation's 24 runs (12 tests on each netlist, from three random starts and all ones)
+     - not in release 1.5's bench; both fail on its RTL (run r34)
+   * - Codewords tallied at line rate
+     - 100%
+     - 100%
+     - 100%
+   * - Trigger latency from a codeword's last bit at the pins
+     - 24 ns
+     - 14.5 ns
+     - 14.5 ns
+   * - Placed cells
+     - at most 87,351
+     - 86,798
+     - 85,457
+   * - Cell area
+     - at most 12,546 µm²
+     - 12,449.6 µm²
+     - 12,372 µm²
+   * - Sign-off power at the workload (TT)
+     - at most 90.02 mW
+     - 89.56 mW
+     - 90.020 mW
+   * - Die
+     - 31,058 µm², the frozen outline
+     - 200.394 × 154.980 µm (31,057 µm²) by construction; floorplan check: every rule passed on the floorplan, placed and final databases, the frozen outline among them
+     - 200.394 × 154.980 µm
+   * - Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV
+     - 0
+     - setup +13.5 ps (core_clk, func, SS, into an SRAM), hold +1.7 ps (core_clk, func and shift, FF, at ``tx_in_data[385]`` into the feedthrough rank)
+     - setup +6.3 ps (core_clk, func, SS), hold +5.3 ps (core_clk and rxclk_b, FF)
+   * - Hold cells on scan links (census at FF)
+     - at most 3,369, half of release 1.4's 6,738
+     - 41 (33 between two leaves, 7 shared with functional loads, 1 at a chain head); 4,210 hold cells in all
+     - 35; 5,155 hold cells in all
+   * - Every cell pin within the slew stage's 280 ps, SS/TT/FF
+     - 280 ps
+     - 0 nets over after two rounds of the slew stage (one net split in the first); worst slew slack against 280 ps 5.1 ps (FF)
+     - 0 nets over
+   * - Output port edges into 10 fF, SS/TT/FF
+     - 100 ps
+     - worst 79.7 ps (``rec_data[68]``, SS), ``tx_out_data`` 41.8 ps
+     - worst 76.1 ps (``rec_data[105]``), ``tx_out_data`` 45.7 ps
+   * - Static IR drop per rail
+     - 2% (14 mV)
+     - 0.60% (4.20 mV, VSS) at 89.56 mW (sign-off); own grid analysis VDD 0.69%, VSS 1.03% at 113.0 mW
+     - 0.66% (4.61 mV) at 90.02 mW (sign-off); own grid analysis VDD 1.25%, VSS 1.43% at 151.0 mW
+   * - core_clk skew and insertion over every sink, SS
+     - 80 ps, 350 ps
+     - 68.0 ps, 253.6 to 321.6 ps
+     - 56.3 ps, 275.0 to 331.3 ps
+   * - Receive capture insertion, SS
+     - 257 ps
+     - 194.3 ps (A), 204.4 ps (B)
+     - 199.0 ps
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 54.4 ps
+     - 55.5 ps
+   * - Per-lane capture skew, SS and FF
+     - 50 ps
+     - 27.4 to 44.0 ps at SS, 17.4 to 24.0 ps at FF (``doc/capture_table.rst``)
+     - 24.7 to 32.2 ps at SS, 16.2 to 21.4 ps at FF (``doc/capture_table_hold_recovery.rst``)
+   * - SLVT share, utilization
+     - 32%
+     - 19.6%, 57.4%
+     - 20.5%, 57.2%
+   * - Spare cells
+     - about 1% of cells, every register within about 25 µm of a cluster
+     - 52 clusters, 870 spare cells with their tie cells (1.03% of 84,613 logic cells); every register within 23.5 µm
+     - 52 clusters of release 1.3 (run r26), every register within 22.8 µm
+   * - Test inputs settle after a change, SS
+     - one shift period (10 ns)
+     - **1,030.8 ps, 9.2 ps later than release 1.5**; the flow's 1 ns bound missed at 1,366 endpoints, worst -101.1 ps
+     - 1,021.6 ps; the 1 ns bound missed at 675 endpoints, worst -90.9 ps
+   * - Own layout scripts: floorplan check (placed and final), scan shift, clock report, capture skew, layout report, IR, settle, scan DEF
+     - pass
+     - all pass in the release run (settle and IR report figures and judge none; their figures are in the rows above)
+     - all pass
+   * - Hand-off LEF and pins
+     - release 1.1's
+     - not compared with release 1.1's LEF (no ``cmp`` in run r36); the views check found the LEF's size and all 2,895 signal pins equal to release 1.6's database
+     - equal to release 1.1's (``cmp``)
+   * - Hand-off models against the flat block
+     - 1 ps inputs, 2 ps outputs
+     - inputs 0.00 ps, outputs 0.12 / 0.09 / 0.08 ps at SS / TT / FF
+     - inputs 0.00 ps, outputs 0.12 / 0.10 / 0.08 ps at SS / TT / FF
+
+Hold at FF is +1.7 ps at the feedthrough rank's inputs
+(``tx_in_data[385]``), under the hold repair's 5 ps margin; the flow's
+own timing of ``6_final`` read +4.6 ps for ``core_clk`` at FF (run r36).
+
+Test inputs
+~~~~~~~~~~~
+
+Release 1.6 misses release 1.5's settle time of the test inputs. After a
+change of ``scan_en`` or ``test_mode`` the last pin settles 1,030.8 ps
+later at SS (``u_quad_b/g_lane[2].u_cap/rise_q[62]``, SE), against
+release 1.5's 1,021.6 ps (run r33), and the flow's own 1 ns bound is
+missed at 1,366 endpoints, by 101.1 ps at worst (run r36, ``make
+settle``). The scan-enable distribution is a chain of up to about 20
+buffers that the design repair of the placement stages built from the
+single ``scan_en`` port, and the repair of the closing rounds does not
+shorten it: in run r36 the last pin settled 1,048.3 ps after a change
+before ``6_eco``, 1,127.0 ps after it, 1,040.6 ps after ``6_eco2`` and
+1,030.8 ps on the final database. No sign-off mode times the test
+inputs. The integration notes ask for one shift period (10 ns) between a
+change of either pin and the next clock edge that must see it
+(*Integration notes for the FEA block*, "Test and scan").
+
+What an integrator redoes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 has the ports and outline of releases 1.1 to 1.5. Its LEF
+matches its own database (views check of run r36) but was not compared
+with release 1.1's, so take release 1.6's LEF too. Everything else of
+the hand-off is new, since every cell was placed and every wire routed
+again:
+
+* Take the LEF, the netlist, the GDS, the three SPEFs, the Liberty models at SS,
+  TT and FF and the constraints of both modes from release 1.6's views
+  (``make views``, into ``build/flow/views``). The constraints name
+  internal registers as the reference pins of the port budgets, and
+  those are the new netlist's.
+* Load the scan DEF of release 1.6 (``make scan-def``, into
+  ``build/flow/views/fea_scan.def``) into the pattern tool. The chains
+  have release 1.5's ports, clocks and edges, but their lengths and order
+  are the new database's, dealt out by clock leaf.
+* Time the top again with the new models and SPEFs: the clock insertion
+  of each clock pin, the OCV figures at the ports and the output edges are
+  run r36's (*Integration notes for the FEA block*, "Clocks", "Views"
+  and "Output edges").
+* Take the per-lane capture skew from ``doc/capture_table.rst``, which
+  ``make views`` writes from run r36's database.
+* Take the IR drop and power from *Integration notes for the FEA block*,
+  "Power", and the test inputs' settle time from "Test and scan": allow
+  one shift period between a change of ``scan_en`` or ``test_mode`` and
+  the next clock edge that must see it.
+* For a later metal-only fix, use release 1.6's spare clusters
+  (*Integration notes for the FEA block*, "Spare cells"): they are placed anew and are not
+  release 1.3's.
+* A lane held at zero now reads unlocked, and its flow's pairs count as
+  unlocked, where releases 1.1 to 1.5 tallied them with lane counts of
+  zero. Software that reads the lock status and the counters sees the
+  difference.
 
 Release 1.5: hold cell recovery
 -------------------------------
@@ -515,10 +889,12 @@ and extracted wires, ``6_slew``, between the second ECO round and
 its far loads and routes the whole block again. In run r24 it split two
 nets, ``net16804`` (quad A's lane 0 scan enable) and ``net16819``.
 
-The ECOs of releases 1.2 and 1.3 changed no RTL, constraint or stage
-script, so release 1.1 stays as it is and ``make final`` rebuilds it with
-the same stamps. The RTL is frozen at the content of commit ``f580f48``
-(``NUM_ORDERINGS`` = 4), and the outline at 200.394 x 154.980 um
+The ECOs of releases 1.2 to 1.5 changed nothing in ``rtl/``,
+``constraints/`` or the flow's stage scripts (release 1.4 patches a copy
+of the RTL), so up to commit ``7711c38`` ``make final`` rebuilds release
+1.1 with the same stamps. The flow of later commits builds release 1.6.
+Release 1.1's RTL is the content of commit ``f580f48`` (``NUM_ORDERINGS``
+= 4), and its outline, which release 1.6 keeps, is 200.394 x 154.980 um
 (31,057 um2).
 
 The recorded run passed 27 checks. ``make signoff SIGNOFF_FLAGS=--release``
@@ -592,7 +968,7 @@ SRAMs, power and IR drop are estimates.
      - r24, ``make clock-report``
    * - Per-lane capture skew, SS and FF
      - 50 ps
-     - 25.9 to 35.3 ps at SS, 16.6 to 20.1 ps at FF (``doc/capture_table.rst``)
+     - 25.9 to 35.3 ps at SS, 16.6 to 20.1 ps at FF
      - r24, ``make capture-skew``
    * - Routing, DRC, LVS
      - clean

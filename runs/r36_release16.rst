@@ -1,5 +1,5 @@
 Run r36: release 1.6 laid out from synthesis with hold repair at 5 ps and closing rounds that route only their changes
-=====================================================================================================================
+======================================================================================================================
 
 Release 1.6 (the dead-lane lock rule and the FIFO loss mark, ``rtl/``) is
 laid out once more from synthesis, so that the same layout also keeps

@@ -42,7 +42,8 @@ repair (`flow/scan_order.tcl`), the spare clusters before global routing
 (`flow/4_spares.tcl`), and hold repair at 5 ps. Its closing rounds route
 only the nets that they change, the slew stage looks again after each
 split, and a tie stage lets one tie cell serve up to four near loads.
-The die, core and pins are the frozen outline. The sign-off
+The die and core are the frozen outline, and the pins are placed on it
+by the floorplan's rules (not compared with release 1.1's LEF). The sign-off
 configuration is `signoff/fea_dead_lane.toml`, with goals that keep
 release 1.5's cells, cell area and power apart from what the two fixes
 add (1,894 cells and 174.1 um2, the difference of the two RTLs'
@@ -125,7 +126,8 @@ Closed:
   r33).
 - Hand-off views (GDS, netlist, LEF, SPEF, Liberty models at SS, TT and FF,
   SDC for both modes, scan DEF), built and checked by `make views-check`.
-  The die, core and pins are the frozen outline.
+  The die and core are the frozen outline; release 1.6's LEF was checked
+  against its own database and not compared with release 1.1's.
 - Spare cells for metal-only fixes (release 1.6: 52 clusters, 870 cells),
   described in the integration notes ("Spare cells").
 - Synchronizer resolution: `make sync-jitter` runs every test of the bench
