@@ -100,7 +100,8 @@ $(eval $(call flow_stage,6_eco,$(BUILD)/5_drt.odb,$(SDC) $(SHIFT_SDC) flow/extra
 $(eval $(call flow_stage,6_eco2,$(BUILD)/6_eco.odb,$(SDC) $(SHIFT_SDC) flow/extract.tcl flow/shift_hold.tcl flow/band.tcl flow/clock_slew.tcl flow/6_eco.tcl $(ECO_ROUTE)))
 $(eval $(call flow_stage,6_slew,$(BUILD)/6_eco2.odb,flow/extract.tcl $(ECO_ROUTE)))
 $(eval $(call flow_stage,6_ties,$(BUILD)/6_slew.odb,$(ECO_ROUTE)))
-$(eval $(call flow_stage,6_final,$(BUILD)/6_ties.odb,))
+$(eval $(call flow_stage,6_se_tree,$(BUILD)/6_ties.odb,$(SDC) flow/extract.tcl $(ECO_ROUTE)))
+$(eval $(call flow_stage,6_final,$(BUILD)/6_se_tree.odb,))
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_drt.odb

@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/fea.tcl
-load_stage 6_ties
+load_stage 6_se_tree
 
 set block [ord::get_db_block]
 
