@@ -16,19 +16,19 @@ fea,timed_endpoints,59166
 fea,wire_length_um,622300
 fea_dead_lane,bench_codewords_tallied_pct,100
 fea_dead_lane,bench_trigger_latency_ns,14.514
-fea_dead_lane,cell_area_um2,12449.6
+fea_dead_lane,cell_area_um2,12400.3
 fea_dead_lane,core_area_um2,29540.5
 fea_dead_lane,die_area_um2,31057.1
 fea_dead_lane,excepted_endpoints,1988
 fea_dead_lane,exceptions,28
-fea_dead_lane,hold_slack_ns,0.001722
+fea_dead_lane,hold_slack_ns,0.001553
 fea_dead_lane,max_delays_ns,1
 fea_dead_lane,period_ns,1
-fea_dead_lane,power_mw,89.5625
-fea_dead_lane,setup_slack_ns,0.01349
+fea_dead_lane,power_mw,89.5493
+fea_dead_lane,setup_slack_ns,0.013025
 fea_dead_lane,synth_cells,74872
 fea_dead_lane,timed_endpoints,59254
-fea_dead_lane,wire_length_um,657502
+fea_dead_lane,wire_length_um,658284
 fea_flush_edge,bench_codewords_tallied_pct,100
 fea_flush_edge,bench_trigger_latency_ns,14.514
 fea_flush_edge,cell_area_um2,12988.5
