@@ -7,7 +7,7 @@ THREADS  := 8
 BUILD    ?= build/flow
 
 .PHONY: all synth floorplan place cts route final ir clocks early signoff \
-        floorplan-check floorplan-check-fails fence-check-fails tap-check-fails outline-check-fails utilization-check-fails floorplan-check-final ci-flow flow-check-fails clean-flow
+        floorplan-check floorplan-check-fails fence-check-fails tap-check-fails outline-check-fails utilization-check-fails floorplan-check-final se-tree-check-fails ci-flow flow-check-fails clean-flow
 all: final
 
 FORCE:
@@ -192,6 +192,24 @@ outline-check-fails: $(BUILD)/3_dpl.odb
 	  echo "floorplan check passed a grown die"; exit 1; fi
 	@grep "FAIL: die .* as frozen" $(BUILD)/logs/outline_check_fails.log
 	@echo "floorplan check rejected the grown die, as it must"
+
+# Show the scan-enable tree stage's last check rejecting the chains that
+# the stage replaces: its report session runs on the tie stage's routed
+# database, with the chains' nets renamed as tree nets, in a scratch
+# folder, where a pass would write nothing that the flow reads.
+SE_TREE_CASE := $(BUILD)/se_tree_case
+se-tree-check-fails: $(BUILD)/6_ties.odb
+	@rm -rf $(SE_TREE_CASE); mkdir -p $(SE_TREE_CASE)/logs
+	SRC=$(BUILD)/6_ties.odb OUT=$(SE_TREE_CASE)/6_se_tree_built_routed.odb \
+	  $(OPENROAD) -exit -no_init -threads 1 tests/cases/se_tree_chains.tcl
+	@if BUILD=$(SE_TREE_CASE) THREADS=$(THREADS) SE_TREE_REPORT=1 $(OPENROAD) -exit -no_init \
+	    -threads $(THREADS) -log $(SE_TREE_CASE)/logs/report.log flow/6_se_tree.tcl \
+	    > $(SE_TREE_CASE)/logs/report.out 2>&1; then \
+	  echo "the tree stage's check passed the chains"; exit 1; fi
+	@grep "^\[stage\]" $(SE_TREE_CASE)/logs/report.log
+	@grep "endpoints miss the flow's 1 ns bound" $(SE_TREE_CASE)/logs/report.out
+	@test ! -e $(SE_TREE_CASE)/6_se_tree.odb
+	@echo "the tree stage's check rejected the chains, as it must"
 
 # The placed rules on the final database: fences, chains, spares and taps
 floorplan-check-final: $(BUILD)/6_final.odb
