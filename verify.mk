@@ -39,7 +39,7 @@ ci-sync-jitter:
 LAYOUT_STAGE ?= 6_final
 DB ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift clock-report capture-skew capture-table layout-report scan-shift-fails \
+.PHONY: scan-shift clock-report capture-skew capture-table layout-report port-reference scan-shift-fails \
         clock-report-fails capture-skew-fails layout-report-fails
 
 scan-shift: $(BUILD)/$(LAYOUT_STAGE).odb
@@ -78,6 +78,14 @@ port-edges-models: $(foreach corner,$(EDGE_CORNERS),$(BUILD)/views/fea_$(corner)
 	@for corner in $(EDGE_CORNERS); do \
 	  eco/port_slew/lib_edges.py $(BUILD)/views/fea_$$corner.lib || exit 1; \
 	done
+
+# Hold at the feedthrough inputs with the port budgets' reference
+# register chosen before and after the extracted wires
+port-reference: $(DB)
+	@mkdir -p $(BUILD)/logs
+	@DB=$(DB) $(CHECK) -log $(BUILD)/logs/port_reference.log scripts/port_reference.tcl \
+	  > $(BUILD)/logs/port_reference.out 2>&1 || { tail -20 $(BUILD)/logs/port_reference.out; exit 1; }
+	@grep -E "^\[stage\]" $(BUILD)/logs/port_reference.log
 
 # How late the test inputs settle at SS
 settle: $(DB)
