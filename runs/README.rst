@@ -258,6 +258,14 @@ beside this file give the reports and what each run decided.
      - 0
      - 0 (sign-off drc)
      - 12,450 (86,798 cells), 57.4% utilization, die 200.394 x 154.980 um
+   * - r37_se_tree
+     - release 1.6: run r36's database from ``6_ties`` on, with the scan-enable distribution built again as a balanced tree (``6_se_tree``) and ``6_final``, ``THREADS=12``; recorded sign-off at ``2a7e07e``: SIGNOFF PASS fea_dead_lane, 27 passed; release run at ``5845645``
+     - +13.0 (core_clk, func, SS, sign-off)
+     - 0
+     - +1.6 (func and shift, FF, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 12,400 (86,551 cells), 57.3% utilization, die 200.394 x 154.980 um
 
 ``r09_mutants``, ``r15_gatesim`` and ``r16_mutants`` record runs of the
 testbench (mutants, and gate-level simulation, power and IR through
