@@ -445,3 +445,19 @@ chain tails never reconnect a do-not-touch cell.
        core at every stage. Run r35 lays release 1.6 out again from the
        floorplan.
      - ``make outline-check-fails`` (in ``make ci``); run r35
+   * - Z6
+     - The placement stages' design repair left ``scan_en`` as chains:
+       each buffer drove up to 80 flops and the next buffer, so the
+       latest flop sat behind 26 buffers. Release 1.6's test inputs
+       settled 1,030.8 ps after a change at SS in run r36, later than
+       release 1.5's 1,021.6 ps, and the flow's 1 ns bound was missed at
+       1,366 endpoints. The closing rounds' timing repair did not shorten
+       these paths.
+     - serious
+     - The stage ``6_se_tree`` takes the buffers off and builds a tree of
+       buffers split by count along the longer side of the sinks' box,
+       each buffer at the mean place of what it drives. It stops if any
+       test-input path misses the 1 ns bound or a tree pin is over 280
+       ps. ``make settle`` in ``make signoff`` reports the figure on the
+       final database.
+     - run r37

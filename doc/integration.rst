@@ -10,10 +10,11 @@ margins quoted here are derived in the *FEA design specification*.
 
 These notes describe release 1.6, the layout from synthesis of the RTL
 with the dead-lane lock rule and the flag FIFO loss mark. Its database
-and views are run r36's, built by the flow at commit ``d7bd982`` into
-``build/flow``, and every figure below that the layout gives is run
-r36's unless another run is named. Release 1.6 has the ports and
-outline of releases 1.1 to 1.5. The views check of run r36 found its
+and views are run r37's: run r36's layout with the scan-enable
+distribution built again as a tree, by the flow at commit ``2a7e07e``
+into ``build/flow``. Every figure below that the layout gives is run
+r37's unless another run is named. Release 1.6 has the ports and
+outline of releases 1.1 to 1.5. The views check of run r37 found its
 LEF's size to be the die and all 2,895 signal pins on the database's
 layer and edge; the LEF was not compared with release 1.1's, so use
 release 1.6's LEF. "Sign-off status" gives its verdict.
@@ -87,13 +88,13 @@ Clocks
      - 1.50588 ns
      - 10 ns
      - 45.2 ps
-     - 150 to 196 ps
+     - 150 to 195 ps
    * - ``rxclk_b``
      - forwarded by quad B, west pin
      - 1.50588 ns
      - 10 ns
      - 45.2 ps
-     - 158 to 202 ps
+     - 157 to 201 ps
    * - ``ring_clk``
      - register ring, east pin
      - 10 ns
@@ -109,7 +110,7 @@ Every crossing inside the block is bounded at 1 ns with its hold check cut,
 and needs nothing from your constraints.
 
 The insertion runs from the shortest to the longest clock tree path of
-release 1.6's SS model (run r36), over both edges of the clock pin. Each
+release 1.6's SS model (run r37), over both edges of the clock pin. Each
 model carries it as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of its clock pins.
 
@@ -210,15 +211,14 @@ flop of its chain in functional operation too.
 
 Neither sign-off mode times a change of ``scan_en`` or ``test_mode``:
 each mode holds both at a constant. The flow sets a bound of 1 ns from
-the pin to every scan-enable and clock-gate pin in every stage, and
-release 1.6 does not meet it. Its scan-enable distribution is a chain of
-up to about 20 buffers that the design repair of the placement stages
-built from the single ``scan_en`` port, and the repair of the closing
-rounds does not shorten it. ``make settle`` (``eco/settle.tcl``) reports
-on the final database when the last pin settles at SS and how many
+the pin to every scan-enable and clock-gate pin in every stage. Its
+stage ``6_se_tree`` builds the scan-enable distribution as a balanced
+tree of buffers from the port buffer of ``scan_en`` (341 buffers on
+five levels over 13,827 sinks in release 1.6) and stops if any of these
+paths misses the bound. ``make settle`` (``eco/settle.tcl``) reports on
+the final database when the last pin settles at SS and how many
 endpoints miss the 1 ns bound. In release 1.6 the last pin settles
-1,030.8 ps after a change, 9.2 ps later than in release 1.5, and the
-bound is missed at 1,366 endpoints, by 101.1 ps at worst (run r36).
+422.1 ps after a change, and no endpoint misses the bound (run r37).
 Change either pin at least one shift period before the next clock edge
 that must see the new value.
 
@@ -244,8 +244,8 @@ that must see the new value.
      - 1,021.6 ps
      - r33, ``make hold-recovery-settle``
    * - 1.6
-     - 1,030.8 ps
-     - r36, ``make settle`` in ``make signoff``
+     - 422.1 ps
+     - r37, ``make settle`` in ``make signoff``
 
 In shift mode both test pins are high and every clock runs at 100 MHz. The
 clock gates pass the clock while either pin is high, so every register
@@ -323,7 +323,7 @@ Power
 
 VDD and VSS are the block's supply pins. In the LEF each pin covers every
 M9 and every M8 strap of its net (VDD 32 M9 and 25 M8 straps, VSS 33
-M9 and 25 M8 straps on release 1.6's database, run r36). Your grid must
+M9 and 25 M8 straps on release 1.6's database, run r37). Your grid must
 contact the M9 straps along their length, because the block's IR share was derived for that feed.
 
 The block takes 2% of the supply per rail as its own share of the static
@@ -337,14 +337,14 @@ budget is the chip's.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 0.56% (3.91 mV)
-     - run r36, ir check of sign-off on release 1.6's final database
+     - 0.56% (3.90 mV)
+     - run r37, ir check of sign-off on release 1.6's final database
    * - Static IR drop, VSS
      - 0.60% (4.20 mV)
-     - run r36, as above
+     - run r37, as above
    * - Power at TT, workload run
-     - 89.56 mW
-     - run r36, as above
+     - 89.55 mW
+     - run r37, as above
    * - Estimated drop per rail
      - 6.7 mV (about 1.0%) at about 100 mW
      - *FEA design specification*, section "IR drop"
@@ -361,7 +361,7 @@ They are written to ``views/`` in the build folder (``BUILD``, by default
 ``build/flow``) and are not committed. ``make scan-def`` writes the scan
 DEF into the same folder. The target first regenerates the page
 *Per-lane capture skew* (``doc/capture_table.rst``) from the same
-database, so name the database's run as that target asks (``RUN=r36``
+database, so name the database's run as that target asks (``RUN=r37``
 for release 1.6). ``make signoff`` builds and checks the views, writes
 the scan DEF and reads the output edges in the models beside its sign-off
 run. The views of releases 1.2 to 1.5 come from the ECO chain's targets
@@ -448,10 +448,10 @@ Note the following when you use the views at the top:
   place. The pin's ``capacitance`` is the capacitance of that wire, which
   your top adds to the load of the net; the tables' loads include it.
 * Output edges: see "Output edges" below. Release 1.6's outputs switch
-  within 79.7 ps into 10 fF at SS, TT and FF (run r36).
+  within 79.7 ps into 10 fF at SS, TT and FF (run r37).
 
 The figures were measured by ``make views-check`` on release 1.6's final
-database (run r36), in ps, as the largest loss of a port group.
+database (run r37), in ps, as the largest loss of a port group.
 
 .. list-table::
    :header-rows: 1
@@ -461,24 +461,24 @@ database (run r36), in ps, as the largest loss of a port group.
      - TT
      - FF
    * - OCV, setup and hold, ``rxa_data``, ``rxb_data``
-     - 18.4, 18.6
-     - 13.3, 13.5
-     - 10.5, 10.7
+     - 18.3, 18.5
+     - 13.2, 13.4
+     - 10.5, 10.6
    * - OCV, setup and hold, ``tx_in_*``
      - 24.5, 24.7
      - 17.9, 18.1
      - 14.3, 14.5
    * - OCV, setup and hold, ``rec_ready``, ``ring_in``
      - 22.1, 24.0
-     - 17.1, 17.6
+     - 17.0, 17.6
      - 13.6, 14.0
    * - OCV, setup and hold, ``tx_out_*``, ``rec_*``, ``trigger``, ``ring_out``
-     - 29.7, 28.8
-     - 21.8, 21.2
+     - 29.8, 28.9
+     - 21.9, 21.2
      - 17.5, 17.0
    * - Output hold, late clock-to-output alone
      - 29.9
-     - 21.7
+     - 21.6
      - 16.4
 
 Checking the views
@@ -514,9 +514,9 @@ fails.
      - the output arcs are the flat block's clock-to-output at the loads of
        their tables; at the constraints' 10 fF a top interpolates between
        5.76 and 11.52 fF, at most 0.12 ps off at SS on
-       release 1.6's database (run r36)
+       release 1.6's database (run r37)
 
-On release 1.6's final database (run r36, in its release run) every
+On release 1.6's final database (run r37, in its release run) every
 rule of all four parts passed: the LEF matched 2,895 of the 2,895 signal
 pins, and at each corner the model agreed with the flat block at 2,314
 input and 1,163 output port edges, the inputs within 0.00 ps and the
@@ -565,7 +565,7 @@ timing of the final database on its extracted wires, one corner a
 session (``eco/port_slew/measure.tcl``, by ``make port-edges``), and in
 brackets the Liberty models read at 10 fF beyond each pin's own
 capacitance (``eco/port_slew/lib_edges.py``, by ``make
-port-edges-models``). Both ran in ``make signoff`` on run r36's database.
+port-edges-models``). Both ran in ``make signoff`` on run r37's database.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +575,8 @@ port-edges-models``). Both ran in ``make signoff`` on run r36's database.
      - TT
      - FF
    * - ``tx_out_data`` (1,024)
-     - 41.8 (41.9)
-     - 32.2 (32.4)
+     - 41.9 (42.0)
+     - 32.3 (32.4)
      - 27.6 (27.7)
    * - ``tx_out_valid`` (1)
      - 66.6 (66.5)
@@ -585,22 +585,22 @@ port-edges-models``). Both ran in ``make signoff`` on run r36's database.
    * - ``rec_data`` (128)
      - 79.7 (79.9)
      - 53.4 (53.4)
-     - 39.6 (39.7)
+     - 39.6 (39.6)
    * - ``rec_valid`` (1)
      - 37.4 (37.2)
      - 24.9 (24.7)
      - 18.5 (18.3)
    * - ``trigger`` (1)
-     - 67.3 (67.3)
-     - 44.3 (44.2)
-     - 32.0 (31.9)
+     - 67.2 (67.3)
+     - 44.3 (44.1)
+     - 32.0 (31.8)
    * - ``ring_out`` (8)
      - 72.3 (72.2)
      - 48.2 (48.0)
      - 35.4 (35.3)
    * - ``scan_out`` (24)
      - 66.7 (66.5)
-     - 43.8 (43.6)
+     - 43.8 (43.7)
      - 31.7 (31.6)
 
 The medians of ``tx_out_data`` are 31.3, 22.1 and 17.3 ps (SS, TT, FF).
@@ -611,8 +611,8 @@ slew ECO, with a worst edge over SS, TT and FF of 76.1 ps in release 1.5
 
 The output budgets are unchanged (450 ps from the mean clock arrival).
 The last buffers and repeaters take the place of wire delay, and the
-setup slack of ``core_clk`` at SS is +13.5 ps in release 1.6 (run r36),
-on a path into an SRAM; the worst output port has +197.6 ps
+setup slack of ``core_clk`` at SS is +13.0 ps in release 1.6 (run r37),
+on a path into an SRAM; the worst output port has +196.3 ps
 (``tx_out_data[831]``).
 
 Spare cells
@@ -740,8 +740,8 @@ estimates:
 
 * the slack of every path into or out of an SRAM, at every corner
 * the arrival at the SRAM clock pins
-* power and static IR drop, where the SRAMs take 70.09 of 89.56 mW
-  (run r36)
+* power and static IR drop, where the SRAMs take 70.09 of 89.55 mW
+  (run r37)
 * the SRAM power that the sign-off limits assume (6 mW for each bank and
   for the codeword histogram, 10 mW for the trace buffer)
 
@@ -752,14 +752,15 @@ views.
 Sign-off status
 ---------------
 
-Release 1.6 is the database of run r36 (``build/flow``), laid out from
-synthesis of the RTL with the dead-lane lock rule and the flag FIFO loss
-mark. Its sign-off configuration is ``signoff/fea_dead_lane.toml``,
+Release 1.6 is the database of run r37 (``build/flow``): run r36's
+layout from synthesis of the RTL with the dead-lane lock rule and the
+flag FIFO loss mark, with its scan-enable distribution built again as a
+tree. Its sign-off configuration is ``signoff/fea_dead_lane.toml``,
 which reads the final database, the synthesis netlist and the modes
 func and shift, with goals for placed cells (at most 87,351), cell area
 (at most 12,546 µm²) and power at the workload (at most 90.02 mW) beside
 the specification's. Its release run, ``make signoff
-SIGNOFF_FLAGS=--release RUN=r36`` at ``1f652f7``, ended ``SIGNOFF PASS
+SIGNOFF_FLAGS=--release RUN=r37`` at ``5845645``, ended ``SIGNOFF PASS
 fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna,
 rebuilt, levels, faults``. The project's own layout scripts beside it
 all passed (floorplan check, scan shift, clock report, capture skew,
@@ -768,8 +769,8 @@ views check passed every rule. Its LEF matches its own database and was
 not compared with release 1.1's. Its die and core are release 1.1's
 frozen outline, and its pins are placed on it by the floorplan stage's
 rules; the placement, the clock trees, the scan order and the spare
-clusters are its own. Its test inputs settle 1,030.8 ps after a change at SS,
-later than release 1.5's 1,021.6 ps ("Test and scan"). Release 1.6 is
+clusters are its own. Its test inputs settle 422.1 ps after a change at
+SS, against release 1.5's 1,021.6 ps ("Test and scan"). Release 1.6 is
 the release to integrate.
 
 Release 1.5 is the database of the hold recovery ECO of run r33, on

@@ -20,7 +20,7 @@ release, the newest whose verdict below is SIGNOFF PASS.
      - Configuration
      - Verdict
    * - 1.6
-     - r36
+     - r36, r37
      - ``build/flow``
      - ``signoff/fea_dead_lane.toml``
      - SIGNOFF PASS
@@ -58,8 +58,10 @@ release, the newest whose verdict below is SIGNOFF PASS.
 Release 1.6: dead-lane lock rule and FIFO loss mark, laid out from synthesis
 ----------------------------------------------------------------------------
 
-Release 1.6 is run r36's database (``build/flow``), a new layout from
-synthesis of ``rtl/``. The RTL holds release 1.4's flush edge of a quad
+Release 1.6 is run r37's database (``build/flow``): run r36's new
+layout from synthesis of ``rtl/``, with the scan-enable distribution
+built again as a balanced tree of buffers by the stage ``6_se_tree``
+(see "Test inputs" below). The RTL holds release 1.4's flush edge of a quad
 reset and fixes two errors of releases 1.1 to 1.5:
 
 * A lane held at zero no longer locks. No word counts towards lock while
@@ -132,8 +134,8 @@ route those with every other wire in place (``flow/eco_route.tcl``,
 that stops with DRT-1231 names the pin's net, and the next session takes
 that net's wires off too. The slew stage routes its splits the same way.
 The closing rounds keep the flow's 1 ns bound on the test inputs, but
-their repair does not shorten the scan-enable distribution, and the
-final database misses that bound (see "Test inputs" below). No sign-off
+their repair does not shorten the scan-enable distribution; the stage
+``6_se_tree`` builds it again (see "Test inputs" below). No sign-off
 mode times those inputs (*Integration notes for the FEA block*, "Test
 and scan").
 
@@ -143,17 +145,18 @@ shared tie cell a tie cell of its own. The tie stage lets one tie cell
 serve the loads of the tie cells of the same master within 3 µm of it,
 up to four loads, removes the others and routes the changed nets the
 same way as the closing rounds. Tie cells of the spare clusters and tie
-cells on a port stay as they are. The stages of the flow after detailed
-routing are therefore ``6_eco``, ``6_eco2``, ``6_slew``, ``6_ties`` and
-``6_final``. In run r36 the stages from detailed placement on did the
-following:
+cells on a port stay as they are. The scan-enable tree stage
+``6_se_tree`` (``flow/6_se_tree.tcl``) follows it. The stages of the
+flow after detailed routing are therefore ``6_eco``, ``6_eco2``,
+``6_slew``, ``6_ties``, ``6_se_tree`` and ``6_final``. In runs r36 and
+r37 the stages from detailed placement on did the following:
 
 .. list-table::
    :header-rows: 1
    :widths: 14 70 16
 
    * - Stage
-     - Run r36
+     - Run r36, and run r37 from ``6_se_tree`` on
      - Cells after it
    * - ``3_dpl``
      - detailed placement
@@ -181,9 +184,15 @@ following:
        the same master within 3 µm, at most 4 loads each; 202 nets
        routed again
      - 86,798
+   * - ``6_se_tree``
+     - run r37: the 588 buffers behind the port buffer of ``scan_en``
+       taken off, a tree of 341 buffers on five levels built over its
+       13,827 sinks; 345 nets routed again in 3 routes (DRT-1231 at two
+       pins of nets it had not touched)
+     - 86,551
    * - ``6_final``
-     - final database and GDS
-     - 86,798
+     - final database and GDS (run r37)
+     - 86,551
 
 The die and core are the frozen outline: die 200.394 × 154.980 µm,
 core 196.074 × 150.660 µm and receive strip 61.236 µm (``core_size``
@@ -192,11 +201,11 @@ requires the frozen die and core on every database it reads (``make
 outline-check-fails`` shows it rejecting a grown die). The floorplan
 stage places the pins on that outline, and the floorplan check confirms
 the edge of every pin group and the bit order of the receive and
-transmit pins on the floorplan, placed and final databases. In the release run of run r36 the views check found
+transmit pins on the floorplan, placed and final databases. In the release run of run r37 the views check found
 the LEF's size to be the die and all 2,895 signal pins of the LEF on the
 database's layer and edge within 5 nm. That check compares the LEF with
 release 1.6's own database only. Release 1.6's LEF was not compared with
-release 1.1's (no ``cmp`` of the two was made in run r36), so it is not
+release 1.1's (no ``cmp`` of the two was made in runs r36 and r37), so it is not
 shown that every pin lies exactly where release 1.1's does.
 
 Sign-off configuration
@@ -240,23 +249,23 @@ than release 1.5, read 89.86 mW at the workload.
 .. list-table::
    :widths: 30 70
 
-   * - Run
-     - r36
+   * - Runs
+     - r36 (synthesis to ``6_ties``), r37 (``6_se_tree`` and ``6_final``)
    * - Flow
-     - ``flow/``, ``constraints/`` and ``rtl/`` at commit ``d7bd982``
-       (``runs/r36_release16.rst`` gives the commit at which each stage
-       ran)
+     - ``flow/``, ``constraints/`` and ``rtl/`` at commit ``2a7e07e``
+       (``runs/r36_release16.rst`` and ``runs/r37_se_tree.rst`` give the
+       commit at which each stage ran)
    * - Recorded run
-     - ``make signoff SIGNOFF_FLAGS=--record RUN=r36`` at ``d7bd982``: ``SIGNOFF PASS fea_dead_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
+     - ``make signoff SIGNOFF_FLAGS=--record RUN=r37`` at ``2a7e07e``: ``SIGNOFF PASS fea_dead_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
    * - Release run
-     - ``make signoff SIGNOFF_FLAGS=--release RUN=r36`` at ``1f652f7``: ``SIGNOFF PASS fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
-   * - Record
-     - ``runs/r36_release16.rst``
+     - ``make signoff SIGNOFF_FLAGS=--release RUN=r37`` at ``5845645``: ``SIGNOFF PASS fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+   * - Records
+     - ``runs/r36_release16.rst``, ``runs/r37_se_tree.rst``
 
 Figures
 ~~~~~~~
 
-Every figure of release 1.6 below comes from run r36, and every figure
+Every figure of release 1.6 below comes from run r37, and every figure
 of release 1.5 from run r33 where the cell names no other run. Power, IR
 drop and paths through the SRAMs rest on typical-only SRAM views and are
 estimates.
@@ -267,11 +276,11 @@ estimates.
 
    * - Target
      - Limit
-     - Release 1.6 (run r36)
+     - Release 1.6 (run r37)
      - Release 1.5 (run r33)
    * - Sign-off
      - SIGNOFF PASS
-     - **SIGNOFF PASS fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** in the release run at ``1f652f7``; the recorded run at ``d7bd982`` passed 27
+     - **SIGNOFF PASS fea_dead_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** in the release run at ``5845645``; the recorded run at ``2a7e07e`` passed 27
      - **SIGNOFF PASS fea_hold_recovery: 30 passed** in the release run at ``d10de41``
    * - Bench tests ``dead_lane`` and ``core_stop_join`` (inside the ``lock`` and ``core_stop`` runs), on the RTL and in gate-level simulation of both netlists
      - every run passes
@@ -287,15 +296,15 @@ estimates.
      - 14.5 ns
    * - Placed cells
      - at most 87,351
-     - 86,798
+     - 86,551
      - 85,457
    * - Cell area
      - at most 12,546 µm²
-     - 12,449.6 µm²
+     - 12,400.3 µm²
      - 12,372 µm²
    * - Sign-off power at the workload (TT)
      - at most 90.02 mW
-     - 89.56 mW
+     - 89.55 mW
      - 90.020 mW
    * - Die
      - 31,058 µm², the frozen outline
@@ -303,7 +312,7 @@ estimates.
      - 200.394 × 154.980 µm
    * - Setup and hold, func and shift, SS/TT/FF, extracted, 5% OCV
      - 0
-     - setup +13.5 ps (core_clk, func, SS, into an SRAM), hold +1.7 ps (core_clk, func and shift, FF, at ``tx_in_data[385]`` into the feedthrough rank)
+     - setup +13.0 ps (core_clk, func, SS), hold +1.6 ps (core_clk, func and shift, FF, at ``tx_in_data[385]`` into the feedthrough rank)
      - setup +6.3 ps (core_clk, func, SS), hold +5.3 ps (core_clk and rxclk_b, FF)
    * - Hold cells on scan links (census at FF)
      - at most 3,369, half of release 1.4's 6,738
@@ -311,35 +320,35 @@ estimates.
      - 35; 5,155 hold cells in all
    * - Every cell pin within the slew stage's 280 ps, SS/TT/FF
      - 280 ps
-     - 0 nets over after two rounds of the slew stage (one net split in the first); worst slew slack against 280 ps 5.1 ps (FF)
+     - 0 pins over at SS, TT and FF (``make port-edges``); worst slew slack against 280 ps 20.3 ps (SS). The slew stage split one net in run r36, and the tree stage's own check found its pins at most 188.8 ps
      - 0 nets over
    * - Output port edges into 10 fF, SS/TT/FF
      - 100 ps
-     - worst 79.7 ps (``rec_data[68]``, SS), ``tx_out_data`` 41.8 ps
+     - worst 79.7 ps (``rec_data[68]``, SS), ``tx_out_data`` 41.9 ps
      - worst 76.1 ps (``rec_data[105]``), ``tx_out_data`` 45.7 ps
    * - Static IR drop per rail
      - 2% (14 mV)
-     - 0.60% (4.20 mV, VSS) at 89.56 mW (sign-off); own grid analysis VDD 0.69%, VSS 1.03% at 113.0 mW
+     - 0.60% (4.20 mV, VSS) at 89.55 mW (sign-off); own grid analysis VDD 0.69%, VSS 1.03% at 113.0 mW
      - 0.66% (4.61 mV) at 90.02 mW (sign-off); own grid analysis VDD 1.25%, VSS 1.43% at 151.0 mW
    * - core_clk skew and insertion over every sink, SS
      - 80 ps, 350 ps
-     - 68.0 ps, 253.6 to 321.6 ps
+     - 67.5 ps, 253.8 to 321.3 ps
      - 56.3 ps, 275.0 to 331.3 ps
    * - Receive capture insertion, SS
      - 257 ps
-     - 194.3 ps (A), 204.4 ps (B)
+     - 193.6 ps (A), 202.8 ps (B)
      - 199.0 ps
    * - Clock-pin slew at TT
      - 60 ps
-     - 54.4 ps
+     - 54.8 ps
      - 55.5 ps
    * - Per-lane capture skew, SS and FF
      - 50 ps
-     - 27.4 to 44.0 ps at SS, 17.4 to 24.0 ps at FF (``doc/capture_table.rst``)
+     - 27.1 to 43.7 ps at SS, 17.3 to 23.7 ps at FF (``doc/capture_table.rst``)
      - 24.7 to 32.2 ps at SS, 16.2 to 21.4 ps at FF (``doc/capture_table_hold_recovery.rst``)
    * - SLVT share, utilization
      - 32%
-     - 19.6%, 57.4%
+     - 19.5%, 57.3%
      - 20.5%, 57.2%
    * - Spare cells
      - about 1% of cells, every register within about 25 µm of a cluster
@@ -347,7 +356,7 @@ estimates.
      - 52 clusters of release 1.3 (run r26), every register within 22.8 µm
    * - Test inputs settle after a change, SS
      - one shift period (10 ns)
-     - **1,030.8 ps, 9.2 ps later than release 1.5**; the flow's 1 ns bound missed at 1,366 endpoints, worst -101.1 ps
+     - 422.1 ps (``g_bank[5].u_bank/u_gate/u_icg``, SE); the flow's 1 ns bound met at every endpoint
      - 1,021.6 ps; the 1 ns bound missed at 675 endpoints, worst -90.9 ps
    * - Own layout scripts: floorplan check (placed and final), scan shift, clock report, capture skew, layout report, IR, settle, scan DEF
      - pass
@@ -355,40 +364,57 @@ estimates.
      - all pass
    * - Hand-off LEF and pins
      - release 1.1's
-     - not compared with release 1.1's LEF (no ``cmp`` in run r36); the views check found the LEF's size and all 2,895 signal pins equal to release 1.6's database
+     - not compared with release 1.1's LEF (no ``cmp`` in runs r36 and r37); the views check found the LEF's size and all 2,895 signal pins equal to release 1.6's database
      - equal to release 1.1's (``cmp``)
    * - Hand-off models against the flat block
      - 1 ps inputs, 2 ps outputs
      - inputs 0.00 ps, outputs 0.12 / 0.09 / 0.08 ps at SS / TT / FF
      - inputs 0.00 ps, outputs 0.12 / 0.10 / 0.08 ps at SS / TT / FF
 
-Hold at FF is +1.7 ps at the feedthrough rank's inputs
+Hold at FF is +1.6 ps at the feedthrough rank's inputs
 (``tx_in_data[385]``), under the hold repair's 5 ps margin; the flow's
-own timing of ``6_final`` read +4.6 ps for ``core_clk`` at FF (run r36).
+own timing of ``6_final`` reads +5.4 ps on that path (run r37). The flow
+reads the constraints before the extracted wires, so the port budgets'
+reference register is chosen on clock latencies without wires; read
+again with the wires in place, the flow picks another register and
+times the path at +0.6 ps on its own extraction. The flow was not
+changed for it, since every stage reads that procedure.
 
 Test inputs
 ~~~~~~~~~~~
 
-Release 1.6 misses release 1.5's settle time of the test inputs. After a
-change of ``scan_en`` or ``test_mode`` the last pin settles 1,030.8 ps
-later at SS (``u_quad_b/g_lane[2].u_cap/rise_q[62]``, SE), against
-release 1.5's 1,021.6 ps (run r33), and the flow's own 1 ns bound is
-missed at 1,366 endpoints, by 101.1 ps at worst (run r36, ``make
-settle``). The scan-enable distribution is a chain of up to about 20
-buffers that the design repair of the placement stages built from the
-single ``scan_en`` port, and the repair of the closing rounds does not
-shorten it: in run r36 the last pin settled 1,048.3 ps after a change
-before ``6_eco``, 1,127.0 ps after it, 1,040.6 ps after ``6_eco2`` and
-1,030.8 ps on the final database. No sign-off mode times the test
-inputs. The integration notes ask for one shift period (10 ns) between a
-change of either pin and the next clock edge that must see it
-(*Integration notes for the FEA block*, "Test and scan").
+After a change of ``scan_en`` or ``test_mode`` the last pin of release
+1.6 settles 422.1 ps later at SS (``g_bank[5].u_bank/u_gate/u_icg``, SE),
+against release 1.5's 1,021.6 ps (run r33), and the flow's own 1 ns
+bound is met at every endpoint (run r37, ``make settle``).
+
+The placement stages' design repair buffers the scan-enable
+distribution as chains, each buffer driving flops and the next buffer,
+and the closing rounds' timing repair does not shorten them (run r36's
+figures are in ``runs/r36_release16.rst`` and ``runs/r37_se_tree.rst``).
+
+The stage ``6_se_tree`` (``flow/6_se_tree.tcl``) takes every buffer
+behind the port buffer off and builds the distribution again. It splits
+the sinks by count into at most four groups along the longer side of
+their box, and each group again, until a group has at most 56 sinks,
+and gives each group a buffer at the mean place of what it drives, clear
+of the SRAMs; a buffer in a fence joins it. Only the new cells are
+legalised, and the changed nets are routed with every other wire in
+place. A last session on the extracted wires stops the stage if any
+test-input path misses the 1 ns bound or any pin of the tree is over
+280 ps. In run r37 it replaced 588 buffers with 341 on five levels over
+13,827 sinks, and the highest slew at a tree pin was 188.8 ps.
+
+No sign-off mode times the test inputs. The integration notes ask for
+one shift period (10 ns) between a change of either pin and the next
+clock edge that must see it (*Integration notes for the FEA block*,
+"Test and scan").
 
 What an integrator redoes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.6 has the ports and outline of releases 1.1 to 1.5. Its LEF
-matches its own database (views check of run r36) but was not compared
+matches its own database (views check of run r37) but was not compared
 with release 1.1's, so take release 1.6's LEF too. Everything else of
 the hand-off is new, since every cell was placed and every wire routed
 again:
@@ -404,10 +430,10 @@ again:
   are the new database's, dealt out by clock leaf.
 * Time the top again with the new models and SPEFs: the clock insertion
   of each clock pin, the OCV figures at the ports and the output edges are
-  run r36's (*Integration notes for the FEA block*, "Clocks", "Views"
+  run r37's (*Integration notes for the FEA block*, "Clocks", "Views"
   and "Output edges").
 * Take the per-lane capture skew from ``doc/capture_table.rst``, which
-  ``make views`` writes from run r36's database.
+  ``make views`` writes from run r37's database.
 * Take the IR drop and power from *Integration notes for the FEA block*,
   "Power", and the test inputs' settle time from "Test and scan": allow
   one shift period between a change of ``scan_en`` or ``test_mode`` and
