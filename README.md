@@ -172,16 +172,16 @@ Closed:
 Open:
 - Hold at FF is +1.6 ps in release 1.6 (at the feedthrough rank's inputs,
   `tx_in_data[385]`), where the flow's own timing of `6_final` reads
-  +5.4 ps on that path. It meets sign-off's bar, which already holds the 10 ps
-  uncertainty and 5% OCV. The cause of the gap: the flow reads the
-  constraints before the extracted wires, so the port
-  budgets' reference register (`at_mean_arrival`) is chosen on clock
-  latencies without wires. Read again once the wires are in, the flow
-  picks another register and times that path at +0.6 ps on its own
-  extraction. Reading the constraints after the wires changes
-  `flow/fea.tcl`, which every stage reads, so it waits for the next
-  layout; until then the flow's hold repair at the ports works against
-  the earlier reference.
+  +5.4 ps on that path. It meets sign-off's bar, which already holds the
+  10 ps uncertainty and 5% OCV. The gap comes from the flow reading the
+  constraints before the extracted wires: the port budgets' reference
+  register (`at_mean_arrival`) is then chosen on clock latencies without
+  wires. Read again once the wires are in, the flow picks another
+  register and times that path at +0.6 ps on its own extraction (`make
+  port-reference`, run r37). Reading the constraints after the wires
+  changes `flow/fea.tcl`, which every stage reads, so it waits for the
+  next layout; until then the flow's hold repair at the ports works
+  against the earlier reference.
 - Release 1.5's frozen check with the exception narrowed to the hold
   repair's cells (hold followed by a digit) has not been run. Release
   1.5's database comes only from the ECO chain of `7711c38`, about seven
@@ -207,8 +207,8 @@ Open:
   router is not known. The closing rounds, the slew stage and the tie
   stage route in sessions of their own and retry with that pin's net
   unrouted too; run r36's first closing round needed three routes (three
-  scan-enable nets), and run r37's tree stage three (a flag FIFO flop's D
-  and a feedthrough flop's D).
+  scan-enable nets), and run r37's tree stage three routes (at a flag
+  FIFO flop's D and a feedthrough flop's D).
 - The cell count (86,551 placed and routed in release 1.6) is 73% over
   the planned 50,000, with `NUM_ORDERINGS` at the lower end of its range
   (`runs/r05_orderings.rst`).
